@@ -1,0 +1,370 @@
+Fils-BSF specification
+======================
+
+Fils-BSF is the beamlet stream formatter of a multi-beam wafer writer's
+blanking data chip. It takes a 256-bit stream of 4-bit gray pixels and turns
+it into four blanker link streams, one for each channel of 4,096 beamlets, at
+64 pixels per core cycle. We build it in ASAP7 at a 1.125 GHz core clock
+(888.9 ps) as a top level, ``bsf_top``, and one channel partition,
+``bsf_channel``, hardened once and placed four times. Ports, registers,
+packet formats and the link frame are specified in the interface note; this
+note gives the structure, the pipeline, the clocks and the floorplan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - top
+     - ``bsf_top``
+     - ingest parser, configuration decoder, status stream, one window unit per channel (tile writer, reader, 4 tile SRAMs, map SRAM, word select), stage-position interpolator, four ``bsf_channel`` instances
+   * - partition
+     - ``bsf_channel``
+     - landing register, resampling shifter, gearbox, two corner-turn buffers, remap crossbar, slice encoder, link framer, asynchronous link FIFO
+
+``bsf_channel`` is instantiated four times with no parameter override.
+``COLUMNS`` (16 planned, 12 to 16 accepted) is a package constant of
+``bsf_pkg``, set by the ``BSF_COLUMNS`` define, and both levels read it.
+
+Wrappers
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - contents
+   * - ``bsf_sram_256x64``
+     - ``fakeram_256x64``, single port, one read or write per cycle, read data in the cycle after the address
+   * - ``bsf_clock_gate``
+     - ``ICGx1_ASAP7_75t_R``: enable latched while the clock is low, test enable from ``scan_en``
+   * - ``bsf_sync``
+     - two-flop synchronizer for a level or a Gray-coded bus
+   * - ``bsf_reset_sync``
+     - two-flop reset synchronizer, asynchronous assertion, synchronous release, bypassed by ``test_mode``
+
+The reset synchronizers are the only flops with an asynchronous reset. Every
+other flop has a synchronous reset or none, because the kit's scan flops have
+no reset pin. Each pipeline stage that has an enable is clocked through a
+``bsf_clock_gate``.
+
+Data flow
+---------
+
+A pixel beat carries 16 pixels for each channel. Each channel's lane goes to
+that channel's window unit, where the tile writer stores it in the ring of the
+half that the beat belongs to. The interface note defines the pixel stream,
+the two halves and the ring of 512 words per half.
+
+Tile storage. Each channel has four tile SRAMs, one for each half and word
+parity. Ring word ``r`` of half ``h`` is stored in SRAM ``(h, r[0])`` at address
+``r[8:1]``, so bank 0 is addresses 0 to 127 and bank 1 is 128 to 255 of every
+SRAM, and the reader's two words ``w`` and ``w+1`` always lie in the two
+SRAMs of one half. The low-half SRAMs are read only in even cycles and the
+high-half SRAMs only in odd cycles. The writer writes a low-half word in a
+cycle in which the low-half SRAMs are not read, and a high-half word likewise,
+so a word waits at most one cycle in the writer's queue and reads and writes
+never meet on an SRAM port. The seam between banks needs no copy, because
+the reader can read the first word of the bank being filled as soon as it has
+been written.
+
+This replaces the per-bank ping and pong SRAM pairs of the first plan, in
+which the reader held both SRAMs of a bank every cycle. There, the two halves
+of one frame needed words of both banks at once (with the halves 128 words
+apart in one stream), and a bank could not be read while it was refilled,
+which cost about 20 cycles of ingest in every 512.
+
+Reader. Each channel's reader issues one read per cycle while the channel
+runs and its data is available: the low half in even cycles and the high half
+in odd cycles. A read of half ``h`` fetches words ``w`` and ``w+1`` at the
+channel position of the previous cycle. The word select at the top puts word
+``w`` on ``rd_tile[63:0]`` and ``w+1`` on ``rd_tile[127:64]`` whatever their
+parity, and forces edge words to 0 while the channel drains. Every read that
+completes an input row also reads the map word of the output row that the
+corner-turn will emit with it (map address ``128h + ((r - 16) mod 128)`` for
+input row ``r``), so the map word travels with the tile data and stays in step
+with the corner-turn through stalls and gearbox gaps. We therefore state the
+map-read delay in rows (16), not in cycles.
+
+Partition. Each read lands in the partition and goes through the resampler
+(funnel shift and two-tap interpolation), the gearbox (a wire at 16 columns),
+the corner-turn buffer of its half, the crossbar and the slice encoder. The
+framer latches each low-half output row, writes it with the following
+high-half row as one 128-bit link word, and puts a header ahead of every 128
+data words. The link FIFO carries the words to ``lnk_clk``.
+
+Rates. At 16 columns each half gives one 16-pixel row every two cycles, so a
+channel produces 16 beamlet values a cycle and the four channels 64, matching
+the ingest's 64 pixels a beat. A frame of 4,096 beamlets takes 256 cycles and
+129 link words, which is 129 x 1.333 ns = 172 ns of link time against 227.6 ns
+of frame time (76%), so the FIFO does not fill in steady state. With COLUMNS
+below 16 the gearbox gives a row on COLUMNS/16 of the reads, a frame takes
+4,096 / COLUMNS cycles, and the writer stalls the ingest to match through its
+bank rule.
+
+Position
+--------
+
+The stage-position interpolator sits at the south edge. ``pos_sample`` is
+taken into a 40-bit holding register on ``pos_clk`` and a toggle changes. The
+toggle passes through ``bsf_sync`` into ``core_clk``, and an edge detector
+loads the held sample into the core-side sample register. In the cycle after,
+the accumulator loads sample plus CORRECTION, and otherwise it adds VELOCITY.
+Both operands go through one select into one 40-bit adder, so the accumulator
+is one cycle. Each channel then adds its OFFSET into its channel position
+(bits 20 to 0 only, since bits 20 to 8 are the ring pixel and 7 to 5 the
+fraction).
+
+Pipeline
+--------
+
+Cycle numbers count from the capture of a sample (cycle 0) and match the read
+issued in cycle 3. Registers are named as in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+     - unit
+     - place
+   * - 0
+     - ``pos_sample_q``, ``pos_load_q``
+     - ``bsf_position``
+     - top, south
+   * - 1
+     - ``acc_q``
+     - ``bsf_position``
+     - top, south
+   * - 2
+     - ``chpos_q``
+     - ``bsf_position`` (one per channel)
+     - top, channel band
+   * - 3
+     - ``sram_addr_q``, ``sram_ce_q``, ``sram_we_q``, ``sram_wd_q``
+     - ``bsf_window``
+     - top, beside the SRAM pins
+   * - 4
+     - SRAM output; ``sel_*_q`` and ``rd_*_q`` (to the partition ports)
+     - ``bsf_window``
+     - SRAM, top
+   * - 5
+     - ``land_*_q``
+     - ``bsf_land``
+     - partition, west edge
+   * - 6
+     - ``fun_pix_q``, the funnel register and first resampler register
+     - ``bsf_resampler``
+     - partition
+   * - 7
+     - ``int_pix_q``
+     - ``bsf_resampler``
+     - partition
+   * - 7 to 8
+     - corner-turn buffer written at the end of cycle 7; ``ct_row_q`` holds the output row in cycle 8
+     - ``bsf_corner_turn`` (one per half)
+     - partition
+   * - 9
+     - ``xb_row_q``
+     - ``bsf_crossbar``
+     - partition
+   * - 10
+     - ``enc_row_q``
+     - ``bsf_slice_encoder``
+     - partition
+   * - 11
+     - ``frm_low_q``; FIFO write at the end of the high-half row's cycle 11
+     - ``bsf_framer``
+     - partition, east
+   * - link
+     - ``lnk_data_q``, ``lnk_valid_q``, ``lnk_sof_q``
+     - ``bsf_link_fifo``
+     - partition, east edge
+
+With 16 columns the gearbox is a wire. With fewer columns it adds the row
+register ``gbx_row_q`` between cycles 7 and 8, and every later cycle moves by
+one. The map word follows the same registers from the landing register to the
+crossbar input.
+
+Fixed latencies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency
+     - cycles
+     - limit
+   * - position accumulator (captured sample to ``acc_q``)
+     - 1
+     - 1
+   * - captured sample to the funnel register (SRAM read included)
+     - 6
+     - 10
+
+The four spare cycles are kept for repeater flops on long top-level runs,
+which the floorplan is meant to avoid.
+
+Read-side settings
+------------------
+
+OFFSET, the dose table and FRAME_TAG are shadowed as the interface note
+states. The top keeps, per channel, the pending flag, its bank tag, the armed
+flag and the pending OFFSET, and marks the committing read with ``rd_commit``.
+The partition keeps the shadow and in-force copies of its registers and
+copies the shadow into force at the next output frame boundary after a read
+with ``rd_commit`` lands, which is exactly the frame whose first input row
+that read completes, because output frame ``k`` begins 16 rows after input
+row ``128k``. The dose table switches when that frame's first row reaches the
+slice encoder, and FRAME_TAG in that frame's header.
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released synchronously by
+its own ``bsf_reset_sync``. Each handshake output is ANDed with its domain's
+synchronized reset, which falls with the asynchronous assertion, so no
+transfer completes in the cycle in which a reset is asserted. That path is
+timed as a reset-to-output path. The partition synchronizes ``core_rst_n``
+itself, from the same top pin as the top's own synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what it does
+   * - ``core_rst_n``
+     - resets the top and the core side of every partition: channels stopped, registers at their reset values, accumulator 0, status queue and event flags cleared; every link FIFO is cleared on both sides and ``lnk_valid`` stays low until both sides are out of reset
+   * - ``lnk_rst_nN``
+     - clears channel N's link FIFO on both sides through the reset synchronizer of each side; the framer drops words up to the next frame boundary and resumes with a header
+   * - ``pos_rst_n``
+     - clears the holding register and toggle; the core side ignores the toggle during the reset and three cycles after and reloads its edge reference, so no false sample is loaded; the accumulator goes on extrapolating
+
+No port accepts a transfer while the logic behind it is in reset: ``ing_ready``
+and ``sts_valid`` are low during a core reset, ``lnk_validN`` during a link or
+core reset, and ``pos_valid`` is ignored during a position reset.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (func)
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - 888.9 ps
+     - 27 ps
+     - 8 ps
+   * - ``lnk_clk0`` .. ``lnk_clk3`` (partition ``lnk_clk``)
+     - 1,333.3 ps
+     - 40 ps
+     - 8 ps
+   * - ``pos_clk``
+     - 20 ns
+     - 40 ps
+     - 8 ps
+
+In ``shift`` every clock is 10 ns. The clocks are asynchronous to each other.
+Crossings are the position toggle (synchronizer, with the held sample as
+qualified data), the link FIFO pointers (Gray code through synchronizers,
+with the FIFO words as qualified data) and the reset synchronizers.
+
+core_clk enters at the south-west corner beside the keep-out. The top tree is
+a trunk on M7 with a double-width rule up to a split point at mid-height,
+then matched branches to the partition clock pins at the middle of each
+partition's west edge. Each channel's five SRAM clock pins (25 fF each) are
+driven by an SRAM clock buffer of their own, fed from a trunk tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink
+     - planned arrival from the core_clk pin at SS
+   * - partition clock pin
+     - 190 ps
+   * - partition flops (internal tree 110 to 170 ps)
+     - 330 +/- 30 ps
+   * - top flops
+     - 310 +/- 20 ps
+   * - SRAM clock pins (scheduled offset)
+     - median - 100 ps at SS, about median - 50 ps at FF
+
+The budget of a core path that leaves a top flop at 310 ps and ends at a
+partition flop at 330 ps is 888.9 - 27 (uncertainty) - 5% OCV on both
+clock paths (about 32 ps) + 20 ps of skew, about 850 ps. The SRAM offset
+gives the SRAM inputs their 50 ps of hold and the read path into the landing
+register about 80 ps of hold margin, with about 500 ps of setup slack. The
+offset is buffer delay, so it is about half as large at FF, and the offset
+table plans each corner.
+
+The ingest, status and link port budgets count from the mean clock arrival at
+the port registers, as the limits state. An input that may change 0 ps after
+the clock therefore needs hold only against the skew of its registers
+around that mean, not against the insertion delay.
+
+Floorplan
+---------
+
+The partition outline is one wide to two high, with the link pins on the east
+edge, read data, control, configuration and scan on the west edge, and the
+datapath flowing west to east. The rows of each half (low half north, high
+half south) are stacked north to south, so each half's corner-turn buffer sits
+on its own side. At an assumed 0.14 um2 per cell and 15% growth, 20,000 cells
+at 52% need about 6,200 um2, or about 56 x 112 um. The outline is fixed at
+RTL freeze from the routed cell area.
+
+At the top the four partitions stack along the east edge, channel 0 at the
+south, with gaps of about 6 um (plain channels at most 12 um wide). West of
+each partition, in its own band, sit that channel's five SRAMs in columns of
+two and one, mirrored so that their pins (all on one edge) face east toward
+the partition. The channels on the pin side hold the window unit's address,
+write data and select registers. The ingest parser, configuration decoder and
+status logic sit in the west strip at mid-height, the interpolator at the
+south, east of the 50 x 50 um keep-out at the south-west corner, next to the
+position pins. The SRAMs and partitions count as macros for utilization.
+About 41,500 um2 at 53% gives a die of about 166 x 470 um, which RTL freeze
+also fixes.
+
+Partitions use M1 to M6, with power pins on M6. The top routes signals up to
+M7 and carries power on M8 and M9, with M5 straps over the SRAMs to reach
+their M4 pins, and M8 straps over the partitions' M6 stripes. Static IR drop
+is shared as 2.5% for the top and 0.5% for the partition.
+
+Sizes and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - cells
+     - 20,000 each partition, 17,000 top, 97,000 placed in all
+   * - SRAMs
+     - 20 ``fakeram_256x64``, 16.72 x 42 um each, 4 mW each for IR drop
+   * - port budgets, func
+     - ingest and status 400 ps, link 600 ps, position 10 ns
+   * - static IR drop
+     - 2.5% top, 0.5% partition
+   * - hold buffers
+     - under 8% of cell area in the partition, 10% at the top
+   * - SLVT
+     - at most 35% of cells
+
+Every figure that depends on the fakeram view, which is typical only, is an
+estimate.
+
+Test
+----
+
+Scan uses the kit's SDFH flops, swapped and stitched by the project's own odb
+script. Each chain stays in one clock domain, holds at most 500 flops, and
+never ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
+their test enable. The partition has 12 chains and the top 16 of its own; the
+top's ``scan_in`` and ``scan_out`` also carry the partitions' chains.
