@@ -569,10 +569,12 @@ Link frames
 Output rows of a half are grouped into frames of 128: frame ``k`` holds output
 rows ``128k`` to ``128k+127`` of both halves, which are beamlets 0 to 2,047
 (low half) and 2,048 to 4,095 (high half). A frame is one header word followed
-by 128 data words, each word 32 four-bit slice codes, following the full-frame
-readout format of *Arbitration-tree pixel readout* (the full-frame readout
-section): a fixed header, then fixed-width words, with the channel's two
-halves latched alternately into each word.
+by 128 data words, each word 32 four-bit slice codes. This follows the
+full-frame readout of the paper on a low-power, high-speed arbitration tree
+for pixel detector readout: a fixed header followed by a fixed-width word per
+pixel (Section VI, Experimental Results), with the array's two halves latched
+alternately into the output serializer (Section V-B, Increasing Speed Using
+the Ping-Pong Approach).
 
 Data word ``i`` of frame ``k``:
 

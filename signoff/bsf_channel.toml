@@ -1,0 +1,38 @@
+include = "signoff/bsf_channel.limits.toml"
+design = "designs/bsf_channel.json"
+patience = 3
+
+[files]
+synth = "build/bsf_channel/results/asap7/bsf_channel/base/1_2_yosys.v"
+odb = "build/bsf_channel/results/asap7/bsf_channel/base/6_final.odb"
+gds = "build/bsf_channel/results/asap7/bsf_channel/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bsf_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bsf_channel.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lnk_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets enter only through the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_link_fifo*write_gray*", "*u_link_fifo*read_gray*"]
+reason = "link FIFO pointers cross in Gray code through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_link_fifo*storage*"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written"

@@ -1,0 +1,47 @@
+include = "signoff/bsf_top.limits.toml"
+design = "designs/bsf_top.json"
+patience = 4
+
+[files]
+synth = "build/bsf_top/results/asap7/bsf_top/base/1_2_yosys.v"
+odb = "build/bsf_top/results/asap7/bsf_top/base/6_final.odb"
+gds = "build/bsf_top/results/asap7/bsf_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bsf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bsf_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "bsf_channel"
+lef = "build/bsf_channel/abstract/bsf_channel.lef"
+gds = "build/bsf_channel/results/asap7/bsf_channel/base/6_final.gds"
+lib = { slow = "build/bsf_channel/abstract/bsf_channel_SS.lib", typical = "build/bsf_channel/abstract/bsf_channel_TT.lib", fast = "build/bsf_channel/abstract/bsf_channel_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lnk_rst_n*", "pos_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets enter only through the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pos_valid", "*u_position*toggle*"]
+reason = "the sample toggle crosses from pos_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["pos_sample", "*u_position*hold*"]
+reason = "the held sample is read only after the synchronized toggle shows it stable"
