@@ -449,8 +449,9 @@ core reset.
 - START moves a stopped channel to running. The next pixel beat is beat 0 (low
   half, word 0, bank 0), both banks are free, the frame count restarts at 0 and
   the reader waits for its first read.
-- STOP moves a running or draining channel to stopped at once. No read is
-  issued from the next cycle on, and a frame in progress on the link is cut
+- STOP moves a running or draining channel to stopped. Its last read may be
+  issued in cycle ``t+2`` (command timing), so a low-half read may stand
+  without its high-half partner, and a frame in progress on the link is cut
   short: the next frame after a start begins with a header.
 - STRIPE_END moves a running channel to draining. The reader finishes the
   frame in progress (below), and the channel then stops by itself and sends a

@@ -1,0 +1,757 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "model"))
+import bsf_model as m  # noqa: E402
+
+HEADER = "// made by tests/gen_cases.py, do not edit"
+
+CLOCKS = {
+    "core_period": 889,            # ps, from +period_ns=0.8889
+    "core_first": 2000,
+    "lnk_period": 1333,
+    "lnk_first": [1111, 1444, 1777, 1234],
+    "pos_period": 20000,
+    "pos_first": 7300,
+    "margin": 40,
+}
+
+RESET_CORE = 1
+RESET_LINK = 2
+RESET_POS = 3
+
+IDENTITY_MAP = 0xFEDCBA9876543210
+
+
+# CASE
+
+class Case:
+    def __init__(self, name, columns, seed):
+        self.name = name
+        self.columns = columns
+        self.seed = seed
+        self.random = random.Random(seed * 7919 + columns)
+        self.sim = m.Simulation(columns, CLOCKS, seed)
+        self.resets = []            # (kind, channel, assert ps, release ps)
+        self.measure = {}
+        self.velocity = columns * 128
+        self.pause = (0, 0, 0)
+
+    def safe(self, time_ps):
+        """True when a reset pin may change at this time: the bench samples
+        every output 50 ps before each rising clock edge."""
+        clocks = [(CLOCKS["core_first"], CLOCKS["core_period"]),
+                  (CLOCKS["pos_first"], CLOCKS["pos_period"])]
+        clocks += [(first, CLOCKS["lnk_period"]) for first in CLOCKS["lnk_first"]]
+        for first, period in clocks:
+            phase = (time_ps - first) % period
+            if phase < 60 or phase > period - 60:
+                return False
+        return True
+
+    def phase_in(self, tick):
+        """A random phase inside a core_clk cycle that is safe for a reset pin."""
+        sim = self.sim
+        while True:
+            phase = self.random.randrange(60, CLOCKS["core_period"] - 60)
+            if self.safe(sim.tick_time(tick) + phase):
+                return phase
+
+    def safe_after(self, time_ps):
+        while not self.safe(time_ps):
+            time_ps += 37
+        return time_ps
+
+    # BOOT
+
+    def boot(self, release_tick=8):
+        """Release every reset and take a READ of ID in the first cycle
+        that ing_ready allows, with the beat presented during the reset."""
+        sim = self.sim
+        phase = self.phase_in(release_tick)
+        sim.release_core(release_tick, phase)
+        self.resets.append((RESET_CORE, 0, 0, sim.tick_time(release_tick) + phase))
+        for channel in range(4):
+            self.resets.append((RESET_LINK, channel, 0, self.safe_after(3000 + 517 * channel)))
+        sim.pos_reset(0, self.safe_after(4000))
+        self.resets.append((RESET_POS, 0, 0, self.safe_after(4000)))
+        action = sim.read(m.REG_ID, elastic=True)
+        action["present_tick"] = release_tick - 2
+
+    def random_map(self):
+        return [self.random.getrandbits(64) for _ in range(256)]
+
+    def random_dose(self):
+        return self.random.getrandbits(32), self.random.getrandbits(32)
+
+    def load_maps(self, channels, identity=False):
+        maps = {}
+        for channel in channels:
+            words = [IDENTITY_MAP] * 256 if identity else self.random_map()
+            self.sim.map_load(channel, words)
+            maps[channel] = words
+        return maps
+
+    def core_reset(self, assert_tick, duration_ticks):
+        sim = self.sim
+        release_tick = assert_tick + duration_ticks
+        assert_phase = self.phase_in(assert_tick)
+        release_phase = self.phase_in(release_tick)
+        sim.core_reset(assert_tick, assert_phase, release_tick, release_phase)
+        self.resets.append((RESET_CORE, 0, sim.tick_time(assert_tick) + assert_phase,
+                            sim.tick_time(release_tick) + release_phase))
+        return release_tick
+
+    def link_reset(self, channel, assert_tick, duration_ps):
+        sim = self.sim
+        assert_ps = sim.tick_time(assert_tick) + self.phase_in(assert_tick)
+        release_ps = self.safe_after(assert_ps + duration_ps)
+        sim.link_reset(channel, assert_ps, release_ps)
+        self.resets.append((RESET_LINK, channel, assert_ps, release_ps))
+
+    def pos_reset(self, assert_ps, release_ps):
+        assert_ps = self.safe_after(assert_ps)
+        release_ps = self.safe_after(release_ps)
+        self.sim.pos_reset(assert_ps, release_ps)
+        self.resets.append((RESET_POS, 0, assert_ps, release_ps))
+
+    def lead_offset(self, words, shift=0, fraction=0, at_tick=None):
+        """OFFSET that puts the channel position the given number of words
+        behind ring word 0 in the tick given (default: now), with the
+        velocity in force."""
+        sim = self.sim
+        tick = sim.tick if at_tick is None else at_tick
+        acc = (sim.block.acc_value + self.velocity * (tick - sim.tick)) & m.MASK40
+        target = (-words * 4096 + shift * 256 + fraction * 32) & m.MASK21
+        return (target - acc) & m.MASK21
+
+    def continuity_sample(self, load_tick, delta, velocity=None):
+        """Sample that moves the accumulator by delta (1/256 pixel) against
+        its course, when it loads in the tick given."""
+        sim = self.sim
+        velocity = self.velocity if velocity is None else velocity
+        acc = (sim.block.acc_value + velocity * (load_tick - sim.tick)) & m.MASK40
+        return (acc + velocity + delta - sim.block.correction) & m.MASK40
+
+    # OUTPUT
+
+    def finish(self, drain=400):
+        self.result = self.sim.finish(drain)
+        return self
+
+    def write(self, folder):
+        sim = self.sim
+        base = os.path.join(folder, self.name)
+        end_tick = self.result["end_tick"]
+
+        # stimulus
+        lines = [HEADER]
+        for action in sim.records:
+            beat = action["beat"]
+            flags = int(beat.cfg) | (int(beat.last) << 1)
+            data = beat.data
+            if beat.index is not None:
+                flags |= 4
+                data = beat.index
+            tolerance = 0
+            not_before = 0
+            tick = action["tick"]
+            if action["elastic"]:
+                flags |= 8
+                present = action.get("present_tick", action["present"])
+                tolerance = action["tick"] - present
+                tick = present
+                not_before = action["not_before"] or 0
+            lines.append("%02x%02x%04x%08x%08x%064x" % (1, flags, tolerance, not_before, tick, data))
+        lines.append("ff" + "0" * 86)
+        write_lines(base + ".stim", lines)
+
+        # status ready
+        lines = [HEADER]
+        previous = None
+        for tick, value in enumerate(sim.sts_trace):
+            if value != previous:
+                lines.append("%08x%02x" % (tick, value))
+                previous = value
+        lines.append("ffffffff00")
+        write_lines(base + ".sready", lines)
+
+        # resets
+        lines = [HEADER]
+        for kind, channel, assert_ps, release_ps in self.resets:
+            lines.append("%02x%02x%016x%016x" % (kind, channel, assert_ps, release_ps))
+        lines.append("ff" + "0" * 34)
+        write_lines(base + ".rst", lines)
+
+        # position samples
+        lines = [HEADER]
+        for edge, valid, sample in sorted(sim.pos_records):
+            lines.append("%08x%02x%010x" % (edge, valid, sample))
+        lines.append("ffffffff" + "0" * 12)
+        write_lines(base + ".pos", lines)
+
+        # ing_ready per tick
+        lines = [HEADER] + ["%x" % code for code in sim.ready_trace] + ["f"]
+        write_lines(base + ".rdy", lines)
+
+        # link words
+        for channel in range(4):
+            lines = [HEADER]
+            frames = sim.block.channels[channel].frames
+            for segment in range(len(sim.segment_starts)):
+                lines.append("8" + "0" * 33)
+                for frame in frames:
+                    if frame.segment != segment:
+                        continue
+                    for i, (sof, data) in enumerate(frame.link_words()):
+                        flags = frame.flags if i == 0 else 0
+                        lines.append("%x%01x%032x" % (flags, sof, data))
+            lines.append("f" + "0" * 33)
+            write_lines(base + ".lnk%d" % channel, lines)
+
+        # status words
+        lines = [HEADER]
+        for entries in self.result["status"]:
+            lines.append("8" + "0" * 9)
+            for mandatory, word in entries:
+                lines.append("%x0%08x" % (1 if mandatory else 2, word))
+        lines.append("f" + "0" * 9)
+        write_lines(base + ".sts", lines)
+
+        # run settings
+        values = [0] * 64
+        values[0] = 0xB5F0CA5E
+        values[1] = self.columns
+        values[2] = CLOCKS["core_period"]
+        values[3] = CLOCKS["core_first"]
+        values[4] = CLOCKS["lnk_period"]
+        for channel in range(4):
+            values[5 + channel] = CLOCKS["lnk_first"][channel]
+        values[9] = CLOCKS["pos_period"]
+        values[10] = CLOCKS["pos_first"]
+        values[11] = end_tick
+        values[12] = self.seed
+        values[13] = len(sim.segment_starts)
+        for i, start in enumerate(sim.segment_starts[:4]):
+            values[14 + i] = start
+        values[18] = self.measure.get("mode", 0)
+        values[19] = self.measure.get("channel", 0)
+        values[20] = self.measure.get("velocity", 0)
+        values[21] = self.measure.get("first_frame", 2)
+        values[23] = self.measure.get("until", 0)
+        values[30] = self.pause[0] + 1 if self.pause[2] else 0
+        values[31] = self.pause[1]
+        values[32] = self.pause[2]
+        samples = self.measure.get("samples", [])
+        values[22] = len(samples)
+        for i, (track, load_cycle) in enumerate(samples[:8]):
+            values[24 + 2 * i] = track
+            values[25 + 2 * i] = load_cycle
+        lines = [HEADER] + ["%016x" % value for value in values]
+        write_lines(base + ".cfg", lines)
+
+    def summary(self):
+        sim = self.sim
+        events = {}
+        for tick, channel, code, late, segment in sim.block.triggers:
+            events[(channel, code)] = events.get((channel, code), 0) + 1
+        frames = [len(channel.frames) for channel in sim.block.channels]
+        status = sum(len(entries) for entries in self.result["status"])
+        return ("%-12s cols %2d ticks %5d beats %5d frames %s status words %d events %s"
+                % (self.name, self.columns, self.result["end_tick"], len(sim.records), frames,
+                   status, sorted(events.items())))
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def underruns(case, before=None):
+    return [t for t in case.sim.block.triggers
+            if t[2] == m.EV_UNDERRUN and (before is None or t[0] < before)]
+
+
+# RUNS
+
+def run_workload(columns):
+    """Sustained traffic on all channels with their own maps, dose tables,
+    frame tags, offsets and fractions."""
+    case = Case("workload", columns, 11)
+    sim = case.sim
+    case.boot()
+    case.load_maps(range(4))
+    for channel in range(4):
+        dose_lo, dose_hi = case.random_dose()
+        sim.write(m.REG_DOSE_LO, dose_lo, channel)
+        sim.write(m.REG_DOSE_HI, dose_hi, channel)
+        sim.write(m.REG_FRAME_TAG, case.random.getrandbits(32), channel)
+    sim.write(m.REG_VELOCITY, case.velocity)
+    sim.run_idle()
+
+    # Channel 0 reads each word in the first cycle in which the interface
+    # note makes it available, so one more cycle of delay underruns.
+    first_beat = sim.tick + 8
+    leads = [(3, 0, 0), (4, 4, 1), (7, 9, 5), (9, 15, 7)]
+    for channel, (words, shift, fraction) in enumerate(leads):
+        sim.write(m.REG_OFFSET, case.lead_offset(words, shift, fraction, first_beat), channel)
+    for channel in range(4):
+        sim.cmd(m.OP_START, channel)
+    sim.run_idle()
+    if sim.tick != first_beat:
+        raise AssertionError("workload setup took %d ticks" % (sim.tick - first_beat))
+    frames = 9
+    sim.pixels(frames * 4096 // columns, earliest=first_beat + 1)
+    sim.run_idle()
+    end_of_data = sim.tick
+    case.finish(300)
+    if underruns(case, end_of_data):
+        raise AssertionError("workload underruns: %s" % underruns(case, end_of_data)[:4])
+    case.measure = {"mode": 1, "first_frame": 2}
+    return case
+
+
+def run_latency(columns):
+    """Samples that move the position of channel 0, decoded from its link
+    words with an identity map and dose table."""
+    case = Case("latency", columns, 12)
+    sim = case.sim
+    case.boot()
+    case.load_maps([0], identity=True)
+    correction = 5 * 256
+    sim.write(m.REG_CORRECTION, correction)
+    sim.cmd(m.OP_START, 0)
+
+    # ring pixel P holds (P >> 2) mod 16, so 12 or more columns give P mod 64
+    def structured(first, count):
+        for n in range(first, first + count):
+            k = n >> 1
+            word = m.word_of([((16 * k + i) >> 2) & 15 for i in range(16)])
+            sim.pixel_lanes([word, 0, 0, 0])
+
+    velocity = 256
+    structured(0, 200)
+    sim.write(m.REG_VELOCITY, velocity)
+    structured(200, 824)
+    sim.run_until(lambda s: s.block.channels[0].next_beat >= 400)
+    case.velocity = velocity
+
+    samples = []
+    for i, parity in enumerate((0, 1, 0, 1)):
+        edge, load = sim.pos_edge_for(sim.tick + 60, parity)
+        # new track 32 pixels away from the old one (mod 64) and inside the data
+        acc = (sim.block.acc_value + velocity * (load - sim.tick)) & m.MASK40
+        target_pixel = 1200 + 500 * i
+        old_pixel = (acc >> 8) + 4
+        target_pixel += ((old_pixel + 32 - target_pixel) % 64)
+        sample = (target_pixel << 8) - correction
+        sim.pos_sample(edge, sample)
+        samples.append(((sample + correction) >> 8, load - sim.segment_start))
+        sim.run_to(load + 200)
+    sim.run_idle()
+    measured_until = sim.tick - sim.segment_start
+
+    # A read in bank 1 releases bank 0. A sample then lands so that the
+    # high-half read of a pair already uses its position in the free bank:
+    # that read takes edge words with an underrun, and the next low-half
+    # read cannot issue.
+    edge, load = sim.pos_edge_for(sim.tick + 10)
+    sim.pos_sample(edge, 300 * 4096 - correction)
+    sim.run_to(load + 60)
+    edge, load = sim.pos_edge_for(sim.tick + 10, parity=0)
+    sim.pos_sample(edge, 100 * 4096 - correction)
+    sim.run_to(load + 40)
+    edge, load = sim.pos_edge_for(sim.tick + 10)
+    sim.pos_sample(edge, 350 * 4096 - correction)
+    sim.run_to(load + 300)
+    case.finish(300)
+    edges = [r for r in sim.block.reads if r[7]]
+    if len(edges) != 1 or edges[0][3] != 1 or len(underruns(case)) != 2:
+        raise AssertionError("latency run: edge reads %s, underruns %s" % (edges, underruns(case)))
+    case.measure = {"mode": 2, "channel": 0, "velocity": velocity, "samples": samples,
+                    "until": measured_until}
+    return case
+
+
+def run_seams(columns):
+    """Reads across every bank seam of both halves at every shift, from even
+    and odd start words, with ingest gaps, and an underrun."""
+    case = Case("seams", columns, 13)
+    sim = case.sim
+    case.boot()
+    case.load_maps([0, 1])
+    for channel in (0, 1):
+        dose_lo, dose_hi = case.random_dose()
+        sim.write(m.REG_DOSE_LO, dose_lo, channel)
+        sim.write(m.REG_DOSE_HI, dose_hi, channel)
+    sim.write(m.REG_OFFSET, 8 * 256, 1)      # channel 1 reads 8 pixels further on
+    sim.cmd(m.OP_START, 0)
+    sim.cmd(m.OP_START, 1)
+    gaps = [case.random.choice((0,) * 9 + (1, 2, 4)) for _ in range(2040)]
+    sim.pixels(2040, gaps=gaps)
+
+    def place(word, shift, fraction, parity=None, after=None):
+        edge, load = sim.pos_edge_for(after if after is not None else sim.tick + 4, parity)
+        sample = (word * 4096 + shift * 256 + fraction * 32) & m.MASK21
+        sim.pos_sample(edge, sample)
+        sim.run_to(load + 1)
+        return load
+
+    # bank 0 full and bank 1 written past word 258
+    sim.run_until(lambda s: s.block.channels[0].next_beat >= 2 * 259 + 8)
+    targets = [(word, shift) for shift in range(8) for word in (254, 255)]
+    case.random.shuffle(targets)
+    for word, shift in targets:
+        place(word, shift, case.random.randrange(8))
+
+    # a read in bank 1 releases bank 0, whose next fill gives words 0 and 1
+    place(300, 0, 0)
+    sim.run_until(lambda s: s.block.channels[0].next_beat >= 1024 + 2 * 3 + 8)
+    targets = [(word, shift) for shift in range(8) for word in (510, 511)]
+    case.random.shuffle(targets)
+    for word, shift in targets:
+        place(word, shift, case.random.randrange(8))
+
+    # a read in the refilled bank 0 releases bank 1, then a jump ahead of
+    # the writer underruns and a jump back resumes
+    place(100, 3, 1)
+    sim.run_for(30)
+    written = max(0, (sim.block.channels[0].next_beat - 1536) // 2)
+    place(256 + written + 40, 0, 0, parity=1)
+    sim.run_for(40)
+    place(100, 9, 4)
+    sim.run_for(100)
+    case.finish(300)
+    seam_reads = {(r[2], r[3], r[4], r[5]) for r in sim.block.reads if r[4] in (255, 511)}
+    for half in (0, 1):
+        for word in (255, 511):
+            shifts = {r[3] for r in seam_reads if r[1] == half and r[2] == word}
+            if len(shifts) != 16:
+                raise AssertionError("seam %d of half %d read at shifts %s" % (word, half, sorted(shifts)))
+    if not underruns(case):
+        raise AssertionError("seams run has no underrun")
+    return case
+
+
+def run_settings(columns):
+    """Shadowed writes on running channels, map loads that are refused or of
+    the wrong length, register reads and bad commands."""
+    case = Case("settings", columns, 14)
+    sim = case.sim
+    case.boot()
+    case.load_maps([0, 1, 2])
+
+    # wrong lengths on stopped channels
+    sim.map_load(1, case.random_map(), beats=10)
+    sim.map_load(2, case.random_map(), beats=67, last_on=66)
+    sim.cmd(m.OP_MAP_LOAD, 3, last=True, gap=6)
+
+    sim.write(m.REG_VELOCITY, case.velocity, gap=6)
+    sim.run_idle()
+    first_beat = sim.tick + 6
+    # channel 2 reads far behind its writer, so a set tagged with the bank
+    # being filled waits long for its arming read
+    for channel, words in ((0, 20), (1, 24), (2, 236)):
+        sim.write(m.REG_OFFSET, case.lead_offset(words, channel * 3, channel, first_beat), channel)
+    for channel in (0, 1, 2):
+        sim.cmd(m.OP_START, channel)
+    sim.run_idle()
+    beats_per_frame = 4096 // columns
+    channel2 = sim.block.channels[2]
+
+    sim.pixels(beats_per_frame)
+    # dose table and tag of channel 0, offset of channel 1
+    for address in (m.REG_DOSE_LO, m.REG_DOSE_HI, m.REG_FRAME_TAG):
+        sim.write(address, case.random.getrandbits(32), 0)
+    sim.write(m.REG_OFFSET, (sim.block.channels[1].offset + 3 * 256 + 2 * 32) & m.MASK21, 1)
+
+    # channel 2: a dose write while its reader is in the bank being filled,
+    # then a tag write for the next bank before the first commits, so that
+    # both commit with the later bank
+    joined = False
+    for attempt in range(3):
+        sim.run_idle()
+        while channel2.next_beat % 512 != 480:
+            sim.pixels(1)
+            sim.run_idle()
+        sim.write(m.REG_DOSE_LO, case.random.getrandbits(32), 2)
+        sim.run_idle()
+        while channel2.next_beat % 512 != 0:
+            sim.pixels(1)
+            sim.run_idle()
+        if channel2.pending is not None:
+            sim.write(m.REG_FRAME_TAG, 0xC0FFEE00 + attempt, 2)
+            joined = True
+            break
+    if not joined:
+        raise AssertionError("no join of pending sets on channel 2")
+    sim.pixels(beats_per_frame)
+
+    # map load on a running channel
+    sim.map_load(0, case.random_map(), gap=8)
+    sim.pixels(beats_per_frame // 2)
+
+    # reads and bad commands, apart so that the status order is fixed
+    spaced = {"gap": 10}
+    sim.read(m.REG_ID, **spaced)
+    sim.read(m.REG_VELOCITY, **spaced)
+    sim.read(m.REG_DOSE_LO, 0, **spaced)
+    sim.read(m.REG_FRAME_TAG, 0, **spaced)
+    sim.read(m.REG_OFFSET, 1, **spaced)
+    sim.read(m.REG_STATE, 0, **spaced)
+    sim.write(m.REG_ID, 0x12345678, 1, **spaced)
+    sim.write(m.REG_STATE, 1, 2, **spaced)
+    sim.write(m.REG_FRAME_COUNT, 1, 3, **spaced)
+    sim.read(0x05, 2, **spaced)
+    sim.cmd(0x0, 3, **spaced)
+    sim.cmd(0x7, 1, **spaced)
+    sim.cmd(0xF, 2, **spaced)
+    sim.cmd(m.OP_START, 0, **spaced)
+    sim.cmd(m.OP_STRIPE_END, 3, **spaced)
+    sim.cmd(m.OP_STOP, 3, **spaced)
+    sim.write(m.REG_CORRECTION, 0xFFFFFF00, **spaced)
+    sim.read(m.REG_CORRECTION, **spaced)
+    sim.pixels(beats_per_frame)
+    sim.run_idle()
+    sim.read(m.REG_DOSE_LO, 2, **spaced)
+    sim.read(m.REG_FRAME_TAG, 2, **spaced)
+    sim.read(m.REG_STATE, 2, **spaced)
+    sim.pixels(beats_per_frame // 2)
+    case.finish(300)
+    commits = [(c[0], c[2], sorted(c[3])) for c in sim.block.commits]
+    if len(commits) < 3 or not any(c[0] == 2 and len(c[2]) == 2 for c in commits):
+        raise AssertionError("settings commits: %s" % commits)
+    return case
+
+
+def stream_setup(case, channels, leads, doses=True):
+    sim = case.sim
+    for channel in channels:
+        if doses:
+            dose_lo, dose_hi = case.random_dose()
+            sim.write(m.REG_DOSE_LO, dose_lo, channel)
+            sim.write(m.REG_DOSE_HI, dose_hi, channel)
+            sim.write(m.REG_FRAME_TAG, case.random.getrandbits(32), channel)
+    sim.write(m.REG_VELOCITY, case.velocity)
+    sim.run_idle()
+    first_beat = sim.tick + len(channels) * 2
+    for channel in channels:
+        words, shift, fraction = leads[channel]
+        sim.write(m.REG_OFFSET, case.lead_offset(words, shift, fraction, first_beat), channel)
+    for channel in channels:
+        sim.cmd(m.OP_START, channel)
+    sim.run_idle()
+
+
+def run_resets_core(columns):
+    """Core resets at random phases in mid-traffic, with status words queued,
+    a beat held through the reset and a transfer in the first cycle after it."""
+    case = Case("resets_core", columns, 15)
+    sim = case.sim
+    case.boot()
+    case.load_maps([0, 1])
+    leads = {0: (12, 5, 3), 1: (16, 11, 6)}
+    for round_index in range(3):
+        stream_setup(case, (0, 1), leads, doses=(round_index != 1))
+        sim.pixels(500 + 97 * round_index)
+        if round_index == 2:
+            break
+        # status words waiting behind a low sts_ready are lost with the reset
+        sim.run_idle()
+        sim.set_sts_ready(sim.tick + 2, 0)
+        sim.read(m.REG_ID, gap=2)
+        sim.read(m.REG_VELOCITY, gap=2)
+        sim.run_idle()
+        assert_tick = sim.tick + 120 + 11 * round_index
+        release_tick = case.core_reset(assert_tick, 9 + 3 * round_index)
+        while sim.tick < assert_tick - 1:
+            sim.pixels(1)
+            sim.run_idle()
+        sim.set_sts_ready(release_tick - 4, 1)
+        action = sim.read(m.REG_ID, elastic=True, earliest=release_tick)
+        action["present_tick"] = assert_tick
+        sim.run_to(release_tick + 1)
+    case.finish(300)
+    return case
+
+
+def run_resets_link(columns):
+    """Each link reset alone and a position reset, in mid-traffic."""
+    case = Case("resets_link", columns, 16)
+    sim = case.sim
+    case.boot()
+    case.load_maps(range(4))
+    leads = {0: (14, 1, 0), 1: (16, 6, 2), 2: (18, 10, 4), 3: (20, 14, 6)}
+    stream_setup(case, range(4), leads)
+    sim.pixels(2100 * columns // 16)
+
+    # link clock 3 stopped long enough to overflow its FIFO across a frame
+    # boundary, away from the frame boundaries at both ends
+    frame_ticks = 4096 // columns
+    pause_start = sim.tick + 120
+    pause_stop = pause_start + frame_ticks + 100
+    sim.link_pause(3, pause_start, pause_stop)
+    case.pause = (3, case.safe_after(sim.tick_time(pause_start) + 300),
+                  case.safe_after(sim.tick_time(pause_stop) + 300))
+
+    # link resets, one channel at a time
+    start = sim.tick + 500
+    for channel in (2, 0, 3, 1):
+        sim.run_to(start)
+        case.link_reset(channel, start, case.random.randrange(9000, 30000))
+        start += 290 + case.random.randrange(60)
+
+    # position samples, three before the reset so that the toggle is high
+    for i in range(3):
+        edge, load = sim.pos_edge_for(sim.tick + 30)
+        sim.pos_sample(edge, case.continuity_sample(load, (-1) ** i * 40))
+        sim.run_to(load + 2)
+
+    # a sample during the reset and at the first two edges after it are ignored
+    edge, load = sim.pos_edge_for(sim.tick + 30)
+    assert_ps = sim.pos_edge_time(edge) - case.random.randrange(2000, 15000)
+    release_ps = assert_ps + 45000 + case.random.randrange(5000)
+    case.pos_reset(assert_ps, release_ps)
+    far = case.continuity_sample(load, 150 * 4096)
+    taken = edge
+    while sim.pos_ignored(sim.pos_edge_time(taken)):
+        sim.pos_sample(taken, far, expect_load=False)
+        taken += 1
+    while sim.load_tick(sim.pos_edge_time(taken)) is None:
+        taken += 1
+    load = sim.load_tick(sim.pos_edge_time(taken))
+    sim.pos_sample(taken, case.continuity_sample(load, 56))
+    sim.run_idle()
+    case.finish(300)
+    return case
+
+
+def run_status(columns):
+    """sts_ready held low until the queue is full: READs wait, events
+    coalesce, and every word comes out in order."""
+    case = Case("status", columns, 17)
+    sim = case.sim
+    case.boot()
+    case.load_maps([0, 1])
+    sim.write(m.REG_OFFSET, 12 * 4096 + 7 * 256, 1)
+    sim.cmd(m.OP_START, 0)
+    sim.cmd(m.OP_START, 1)
+    sim.pixels(512)
+    sim.run_idle()
+    sim.run_for(20)
+
+    low_from = sim.tick + 4
+    sim.set_sts_ready(low_from, 0)
+    spaced = {"gap": 10, "earliest": low_from + 2}
+    sim.cmd(0x0, 3, **spaced)
+    sim.read(0x7E, 2, gap=10)
+    sim.read(m.REG_ID, gap=10)
+    sim.read(m.REG_OFFSET, 1, gap=10)
+    sim.read(m.REG_STATE, 0, gap=10)
+    velocity = 4096
+    sim.write(m.REG_VELOCITY, velocity, gap=10)
+    sim.run_idle()
+
+    # each sample brings both channels back into bank 0, and both underrun
+    # at its end
+    for episode in range(7):
+        edge, load = sim.pos_edge_for(sim.tick + 20)
+        word = 210 if episode < 6 else 262
+        sim.pos_sample(edge, word * 4096)
+        sim.run_to(load + 40)
+        if episode == 4:
+            for address in (m.REG_ID, m.REG_VELOCITY):
+                sim.read(address, elastic=True, gap=0)
+    sim.run_for(30)
+    rise = sim.tick + 3
+    for action in sim.queue:
+        action["not_before"] = rise
+    sim.set_sts_ready(rise, 1)
+    sim.run_idle()
+    sim.run_for(600)
+    case.finish(200)
+    if min(sim.status_floor(t) for t in range(rise - 40, rise)) < 16:
+        raise AssertionError("status queue not full before sts_ready rises")
+    return case
+
+
+def run_stripe(columns):
+    """STRIPE_END with draining, edge words and the stripe-done event, a
+    second stripe, and STOP and START in the middle of a frame."""
+    case = Case("stripe", columns, 18)
+    sim = case.sim
+    case.boot()
+    case.load_maps([0, 1])
+    leads = {0: (12, 2, 1), 1: (14, 13, 5)}
+    stream_setup(case, (0, 1), leads)
+    beats_per_frame = 4096 // columns
+    sim.pixels(2 * beats_per_frame + 77)
+    sim.cmd(m.OP_STRIPE_END, 0)
+    sim.pixels(60)
+    sim.run_idle()
+    sim.cmd(m.OP_STRIPE_END, 0, gap=20)
+    sim.pixels(20)
+    sim.cmd(m.OP_START, 0, gap=20)
+    sim.pixels(20)
+    sim.read(m.REG_STATE, 0, gap=20)
+    sim.pixels(40)
+    sim.run_idle()
+    sim.run_until(lambda s: s.block.stripe_ends)
+    sim.pixels(64)
+    sim.run_idle()
+    sim.read(m.REG_FRAME_COUNT, 0, gap=10)
+    sim.read(m.REG_STATE, 1, gap=10)
+
+    # second stripe of channel 0
+    sim.run_idle()
+    first_beat = sim.tick + 2 + 1
+    sim.write(m.REG_OFFSET, case.lead_offset(10, 7, 3, first_beat), 0)
+    sim.cmd(m.OP_START, 0)
+    sim.pixels(beats_per_frame + 90)
+
+    # STOP in the middle of a frame of channel 1, then a new start
+    sim.cmd(m.OP_STOP, 1)
+    sim.pixels(30)
+    sim.run_idle()
+    first_beat = sim.tick + 2 + 1 + 6
+    sim.write(m.REG_OFFSET, case.lead_offset(11, 1, 6, first_beat), 1, gap=5)
+    sim.cmd(m.OP_START, 1)
+    sim.pixels(beats_per_frame + 150)
+    case.finish(300)
+    if len(sim.block.stripe_ends) != 1:
+        raise AssertionError("stripe end not reached")
+    return case
+
+
+RUNS = {
+    "workload": run_workload,
+    "latency": run_latency,
+    "seams": run_seams,
+    "settings": run_settings,
+    "resets_core": run_resets_core,
+    "resets_link": run_resets_link,
+    "status": run_status,
+    "stripe": run_stripe,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases into tests/cases/cCOLUMNS.")
+    parser.add_argument("--columns", type=int, nargs="*", default=[16, 12])
+    parser.add_argument("--runs", nargs="*", default=list(RUNS))
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
+    args = parser.parse_args()
+    for columns in args.columns:
+        folder = os.path.join(args.out, "c%d" % columns)
+        os.makedirs(folder, exist_ok=True)
+        for name in args.runs:
+            case = RUNS[name](columns)
+            case.write(folder)
+            print(case.summary())
+
+
+if __name__ == "__main__":
+    main()
