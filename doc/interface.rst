@@ -712,7 +712,7 @@ Global registers ignore the channel field.
      - channel
      - RO
      - 0
-     - ``[15:0]`` frames begun since the start
+     - ``[15:0]`` frames whose header was formed since the first read after the last start
 
 Unused bits read as 0. Registers 0x20 to 0x23 live in the partition at
 partition addresses 0x00 to 0x03. Partition address 0x0F (COMMIT) is written

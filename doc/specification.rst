@@ -177,7 +177,7 @@ issued in cycle 3. Registers are named as in the RTL.
      - ``bsf_slice_encoder``
      - partition
    * - 11
-     - ``frm_low_q``; FIFO write at the end of the high-half row's cycle 11
+     - ``frm_low_q``, ``frm_word_q``; FIFO write at the end of cycle 11
      - ``bsf_framer``
      - partition, east
    * - link
@@ -185,10 +185,15 @@ issued in cycle 3. Registers are named as in the RTL.
      - ``bsf_link_fifo``
      - partition, east edge
 
-With 16 columns the gearbox is a wire. With fewer columns it adds the row
-register ``gbx_row_q`` between cycles 7 and 8, and every later cycle moves by
-one. The map word follows the same registers from the landing register to the
-crossbar input.
+With 16 columns the gearbox is left out by a generate block in
+``bsf_channel``. With fewer columns it adds the row register ``gbx_row_q``
+between cycles 7 and 8, and every later cycle moves by one. The map word
+follows the same registers from the landing register to the crossbar input.
+The framer's word register ``frm_word_q`` holds the header in the low-half
+row's cycle 11 and the data word in the high-half row's cycle 11, and the FIFO
+entry is written at the end of that cycle. The time stamp counter
+(``landing_count_q``) runs two cycles behind the core cycle count (three with
+the gearbox), so the stamp needs no subtractor.
 
 Fixed latencies:
 
@@ -214,11 +219,18 @@ Read-side settings
 OFFSET, the dose table and FRAME_TAG are shadowed as the interface note
 states. The top keeps, per channel, the pending flag, its bank tag, the armed
 flag and the pending OFFSET, and marks the committing read with ``rd_commit``.
-The partition keeps the shadow and in-force copies of its registers and
-copies the shadow into force at the next output frame boundary after a read
-with ``rd_commit`` lands, which is exactly the frame whose first input row
-that read completes, because output frame ``k`` begins 16 rows after input
-row ``128k``. The dose table switches when that frame's first row reaches the
+The partition keeps shadow, staged and in-force copies of its registers.
+When a read with ``rd_commit`` lands, the shadow is copied into the staged
+copy, and the staged copy is put in force at the next output frame boundary.
+That is exactly the frame whose first input row the read completes, because
+output frame ``k`` begins 16 rows after input row ``128k``. The staged copy
+keeps a write that arrives between the committing read and the boundary out
+of that frame, so the top must present every shadowed write of the pending
+set on the ``cfg_*`` ports by the cycle in which the committing read is on
+the ``rd_*`` ports (the top forwards a write in cycle ``t+2`` for a beat
+accepted at the end of cycle ``t``, well ahead of it). A commit still waiting
+for its boundary when the channel stops takes effect on frame 0 after the
+next start, unless a COMMIT write copies the shadow in force first. The dose table switches when that frame's first row reaches the
 slice encoder, and FRAME_TAG in that frame's header.
 
 Resets
