@@ -434,7 +434,9 @@ word (bits ``[4j+3:4j]``) is the corner-turn lane that feeds output lane ``j``.
 
 A map can be loaded only while its channel is stopped. A MAP_LOAD to a
 running or draining channel is refused with a map-refused event, and its data
-beats are taken and discarded. If ``ing_last`` comes before the 64th data
+beats are taken and discarded (a MAP_LOAD beat that itself carries
+``ing_last`` gives a map-length event whatever the channel's state). If
+``ing_last`` comes before the 64th data
 beat, or is still low on it, the load ends with a map-length event: words
 already received are written, and beats after the 64th are discarded up to
 ``ing_last``. A MAP_LOAD beat with ``ing_last`` high loads nothing and gives a
@@ -643,7 +645,9 @@ arming read:
 If a shadowed register is written while a pending set with another tag
 exists, the new value joins the pending set and the whole set takes the new
 tag, so the earlier values commit with the later bank. On a stopped channel a
-write takes effect at once. A READ returns the value in force.
+write takes effect at once. A pending set that has not committed when its
+channel stops (STOP or the end of a drain) is put in force at the stop. A
+READ returns the value in force.
 
 Registers
 ---------
@@ -764,7 +768,9 @@ Status stream
      - bad command (channel field of the command)
 
 Read responses keep the order of their READ commands, and the two words of a
-response are sent back to back. A READ waits, with ``ing_ready`` low, until
+response are sent back to back. An event word is queued whenever the queue
+has a free word for it; the ``ing_ready`` rule keeps the room that the
+responses of READs already taken need. A READ waits, with ``ing_ready`` low, until
 the status queue has room for its response. Events never hold the ingest:
 each (channel, event) pair has a pending flag, set by the event and cleared
 when its event word is queued, so repeated events coalesce while

@@ -49,8 +49,8 @@ Wrappers
 
 The reset synchronizers are the only flops with an asynchronous reset. Every
 other flop has a synchronous reset or none, because the kit's scan flops have
-no reset pin. Each pipeline stage that has an enable is clocked through a
-``bsf_clock_gate``.
+no reset pin. Each wide pipeline stage that has an enable is clocked through
+a ``bsf_clock_gate``.
 
 Data flow
 ---------
@@ -219,6 +219,11 @@ Read-side settings
 OFFSET, the dose table and FRAME_TAG are shadowed as the interface note
 states. The top keeps, per channel, the pending flag, its bank tag, the armed
 flag and the pending OFFSET, and marks the committing read with ``rd_commit``.
+Configuration accesses reach the partition's ``cfg_*`` ports two cycles
+after the command executes. A write to a stopped channel is followed by a
+COMMIT in the next free access slot, and a READ of that register before the
+COMMIT is answered from a copy at the top.
+
 The partition keeps shadow, staged and in-force copies of its registers.
 When a read with ``rd_commit`` lands, the shadow is copied into the staged
 copy, and the staged copy is put in force at the next output frame boundary.

@@ -1,0 +1,270 @@
+// Status queue with event flags and read responses.
+module bsf_status
+  import bsf_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // Event pulses, bit k for event code k+1
+  input  logic [CHANNELS-1:0][5:0] event_set,
+
+  // Read response of the command executed now
+  input  logic                     rsp_valid,
+  input  logic [31:0]              rsp_head,
+  input  logic                     rsp_local,
+  input  logic [31:0]              rsp_data,
+  input  logic [31:0]              part_data,
+
+  // Status port
+  output logic                     sts_valid,
+  input  logic                     sts_ready,
+  output logic [31:0]              sts_data,
+
+  // Ready conditions for the next cycle
+  output logic                     sts_room,
+  output logic                     sts_room_read
+);
+
+  localparam int DEPTH = 16;
+  localparam int EVENTS = CHANNELS * 6;
+
+  logic [EVENTS-1:0]           event_flag_q;
+  logic [EVENTS-1:0]           event_flag_d;
+  logic                        event_any_q;    // some event flag is set
+  logic [EVENTS-1:0]           event_first;
+  logic [EVENTS-1:0]           event_take;
+  logic                        event_below;
+  logic                        event_room;
+  logic                        event_go;
+  logic [1:0]                  event_channel;
+  logic [2:0]                  event_code;
+  logic [31:0]                 event_word;
+
+  logic [DEPTH-1:0][31:0]      entry_out;
+  logic [DEPTH-1:0]            hold_q;         // header waiting for its partition read data
+  logic [DEPTH-1:0]            entry_load;
+  logic [DEPTH-1:0][31:0]      entry_word;
+  logic [DEPTH-1:0]            entry_clk;
+  logic [3:0]                  write_ptr_q;
+  logic [DEPTH-1:0]            write_hot_q;    // write pointer, one-hot
+  logic [3:0]                  read_ptr_q;
+  logic [DEPTH-1:0]            read_hot_q;     // read pointer, one-hot
+  logic [DEPTH-1:0]            read_hot_next;
+  logic [31:0]                 entry_head;
+  logic [31:0]                 entry_after;
+  logic                        hold_head;
+  logic                        hold_after;
+  logic [4:0]                  fill_q;
+  logic [2:0]                  slot_enable;
+  logic [2:0][31:0]            slot_word;
+  logic [1:0]                  write_count;
+  logic [3:0]                  head_index;
+  logic [3:0]                  data_index;
+  logic                        pop;
+  logic [DEPTH-1:0]            hold_d;
+  logic [4:0]                  fill_stay;      // words after the edge without a pop
+  logic [3:0]                  read_next;
+  logic [31:0]                 entry_next;
+  logic [31:0]                 head_stay;
+  logic [31:0]                 head_next;
+  logic                        valid_stay;
+  logic                        valid_next;
+  logic [31:0]                 head_q;         // word at the read pointer
+  logic                        valid_q;
+  logic [4:0]                  load_base;
+
+  logic [2:0]                  fill_valid_q;   // partition read data pending, by age
+  logic [2:0][3:0]             fill_slot_q;
+
+  // EVENT FLAGS
+  // An event takes any free word. The ready rule keeps a READ from being
+  // taken above 10 words, so its response always finds its two words.
+  assign event_room = ({1'b0, fill_q} + {4'd0, rsp_valid, 1'b0} <= 6'd15);
+  assign event_go = event_any_q & event_room;
+  assign event_take = event_go ? event_first : '0;
+
+  always_comb begin
+    event_below = 1'b0;
+    event_channel = 2'd0;
+    event_code = 3'd0;
+    for (int i = 0; i < EVENTS; i++) begin
+      event_first[i] = event_flag_q[i] & !event_below;
+      event_below = event_below | event_flag_q[i];
+      if (event_first[i]) begin
+        event_channel = event_channel | 2'(i / 6);
+        event_code = event_code | 3'(i % 6 + 1);
+      end
+    end
+  end
+
+  assign event_word = {4'h2, 18'd0, event_channel, 5'd0, event_code};
+
+  assign event_flag_d = event_set | (event_flag_q & ~event_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_flag_q <= '0;
+      event_any_q <= 1'b0;
+    end else begin
+      event_flag_q <= event_flag_d;
+      event_any_q <= |event_flag_d;
+    end
+  end
+
+  // QUEUE WRITE
+  // A pending event goes ahead of the response queued at the same edge. The
+  // response takes its two slots when the READ executes, and a partition
+  // read fills its data slot three cycles later.
+  assign slot_enable[0] = event_go | rsp_valid;
+  assign slot_enable[1] = rsp_valid;
+  assign slot_enable[2] = event_go & rsp_valid;
+  assign slot_word[0] = event_go ? event_word : rsp_head;
+  assign slot_word[1] = event_go ? rsp_head : rsp_data;
+  assign slot_word[2] = rsp_data;
+  assign write_count = {1'b0, event_go} + {rsp_valid, 1'b0};
+  assign head_index = write_ptr_q + {3'd0, event_go};
+  assign data_index = head_index + 4'd1;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_load[i] = 1'b0;
+      entry_word[i] = part_data;
+      for (int k = 2; k >= 0; k--) begin
+        if (slot_enable[k] && write_hot_q[(i + DEPTH - k) % DEPTH]) begin
+          entry_load[i] = 1'b1;
+          entry_word[i] = slot_word[k];
+        end
+      end
+      if (fill_valid_q[2] && (fill_slot_q[2] == 4'(i))) begin
+        entry_load[i] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    bsf_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_load[i]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    logic [31:0] entry_q;
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry_q <= entry_word[i];
+    end
+
+    assign entry_out[i] = entry_q;
+  end
+
+  // PARTITION READ DATA
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid_q <= 3'd0;
+    end else begin
+      fill_valid_q <= {fill_valid_q[1:0], rsp_valid & !rsp_local};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_slot_q <= {fill_slot_q[1:0], data_index};
+  end
+
+  // The header may leave once its data is written by the end of the same
+  // cycle, so the two words still leave back to back.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      hold_d[i] = hold_q[i];
+      if (rsp_valid && !rsp_local && (head_index == 4'(i))) begin
+        hold_d[i] = 1'b1;
+      end else if (fill_valid_q[1] && ((fill_slot_q[1] - 4'd1) == 4'(i))) begin
+        hold_d[i] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= '0;
+    end else begin
+      hold_q <= hold_d;
+    end
+  end
+
+  // QUEUE READ
+  // The port is driven from registers. The word that will be at the read
+  // pointer after the edge is prepared for both outcomes of the handshake,
+  // and the pop only selects between them.
+  assign read_next = read_ptr_q + 4'd1;
+  assign read_hot_next = {read_hot_q[DEPTH-2:0], read_hot_q[DEPTH-1]};
+  assign fill_stay = fill_q + {3'd0, write_count};
+
+  always_comb begin
+    entry_head = 32'd0;
+    entry_after = 32'd0;
+    hold_head = 1'b0;
+    hold_after = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_head = entry_head | (entry_out[i] & {32{read_hot_q[i]}});
+      entry_after = entry_after | (entry_out[i] & {32{read_hot_next[i]}});
+      hold_head = hold_head | (hold_d[i] & read_hot_q[i]);
+      hold_after = hold_after | (hold_d[i] & read_hot_next[i]);
+    end
+  end
+
+  assign entry_next = (fill_valid_q[2] && (fill_slot_q[2] == read_next)) ? part_data : entry_after;
+  assign head_stay = (fill_q != 5'd0) ? entry_head : slot_word[0];
+  assign head_next = (fill_q > 5'd1) ? entry_next : slot_word[0];
+  assign valid_stay = (fill_stay != 5'd0) & !hold_head;
+  assign valid_next = (fill_stay > 5'd1) & !hold_after;
+  assign pop = sts_valid & sts_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= pop ? valid_next : valid_stay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_q <= pop ? head_next : head_stay;
+  end
+
+  assign sts_valid = valid_q & rst_n;
+  assign sts_data = head_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr_q <= 4'd0;
+      write_hot_q <= DEPTH'(1);
+      read_ptr_q <= 4'd0;
+      read_hot_q <= DEPTH'(1);
+      fill_q <= 5'd0;
+    end else begin
+      write_ptr_q <= write_ptr_q + {2'd0, write_count};
+      case (write_count)
+        2'd1: write_hot_q <= {write_hot_q[DEPTH-2:0], write_hot_q[DEPTH-1]};
+        2'd2: write_hot_q <= {write_hot_q[DEPTH-3:0], write_hot_q[DEPTH-1:DEPTH-2]};
+        2'd3: write_hot_q <= {write_hot_q[DEPTH-4:0], write_hot_q[DEPTH-1:DEPTH-3]};
+        default: write_hot_q <= write_hot_q;
+      endcase
+      read_ptr_q <= read_ptr_q + {3'd0, pop};
+      if (pop) begin
+        read_hot_q <= read_hot_next;
+      end
+      fill_q <= fill_q + {3'd0, write_count} - {4'd0, pop};
+    end
+  end
+
+  // ROOM
+  // Words are counted after the edge that ends this cycle, with every
+  // response of a READ accepted so far. A READ accepted at the same edge
+  // adds two more, which the ingest accounts for.
+  assign load_base = fill_stay;
+  assign sts_room = pop ? (load_base <= 5'd11) : (load_base <= 5'd10);
+  assign sts_room_read = pop ? (load_base <= 5'd9) : (load_base <= 5'd8);
+
+endmodule
