@@ -712,9 +712,13 @@ def run_stripe(columns):
     sim.cmd(m.OP_START, 0)
     sim.pixels(beats_per_frame + 90)
 
-    # STOP in the middle of a frame of channel 1, then a new start
+    # STOP in the middle of a frame of channel 1. Channel 0 goes on for more
+    # than both banks' worth of beats, which channel 1 must discard without
+    # holding ing_ready, and channel 1 then takes a new map and a new start
     sim.cmd(m.OP_STOP, 1)
-    sim.pixels(30)
+    sim.pixels(1100)
+    sim.run_idle()
+    sim.map_load(1, case.random_map(), gap=8)
     sim.run_idle()
     first_beat = sim.tick + 2 + 1 + 6
     sim.write(m.REG_OFFSET, case.lead_offset(11, 1, 6, first_beat), 1, gap=5)
