@@ -320,6 +320,13 @@ register about 80 ps of hold margin, with about 500 ps of setup slack. The
 offset is buffer delay, so it is about half as large at FF, and the offset
 table plans each corner.
 
+Every input port is specified as driven by a ``BUFx4_ASAP7_75t_R`` and
+every output as loaded with 4 fF, at both levels. The partition's own port
+budgets follow its floorplan: read data 400 ps (it leaves the SRAMs at the
+top unregistered), read control 300 ps, configuration in and out 500 ps (the
+decoder sits in the top's west strip), link outputs 650 ps (50 ps more than
+the top's pins, for the top's wire), scan 2 ns.
+
 The ingest, status and link port budgets count from the mean clock arrival at
 the port registers, as the limits state. An input that may change 0 ps after
 the clock therefore needs hold only against the skew of its registers
@@ -374,8 +381,67 @@ Sizes and budgets
    * - SLVT
      - at most 35% of cells
 
-Every figure that depends on the fakeram view, which is typical only, is an
-estimate.
+Period. A core path between two registers at the mean arrival has 888.9 ps,
+less 27 ps of setup uncertainty, less the 5% derate on the launch and capture
+clock paths beyond their common part (about 5% of 330 ps on each, 33 ps in
+all), less 5% of its own delay. That leaves about 790 ps of logic and wire at
+SS, or about 715 ps once clock-to-output and setup are taken off, which is
+the 20 gate levels that the RTL is pipelined for. An input with a 400 ps
+budget leaves about 390 ps for its buffer, the wire from the west edge and
+five or six gates.
+
+Clock arrivals. The partition pin at 190 ps plus an internal tree of 110 to
+170 ps gives partition flops at 300 to 360 ps, so the window is 330 +/- 30 ps,
+inside the 350 ps insertion limit of the partition's own tree and the 600 ps
+limit from the core_clk pin. Top flops at 310 +/- 20 ps keep every top
+register within 20 ps of the median and the core_clk skew across the
+hierarchy (top flop at 290 ps against partition flop at 360 ps) at 70 ps,
+under the 100 ps limit. The SRAM clock pins run 100 ps ahead of the median at
+SS. At FF the buffer delay that makes that offset is about half, so the plan
+for FF is about 50 ps ahead, and the offset table states both.
+
+IR drop. At the SS supply of 0.63 V the 3% per rail is 18.9 mV: 15.75 mV for
+the top grid and 3.15 mV for the partition's own grid. The SRAM bands carry
+about 2 W/mm2 from the SRAMs alone, so the top's share is met only with M9
+sources at a bump pitch of 40 um or less.
+
+Hold. The partition's cell area after routing is expected near 3,800 um2, so
+its 8% allows about 300 um2 of hold buffers, some 5,000 of the smallest
+delay buffers. The top's 10% of about 2,400 um2 allows 240 um2, of which one
+buffer on each of the 1,480 SRAM inputs (86 um2) is reserved for the SRAM
+clock offset at FF.
+
+SLVT. Synthesis offers LVT, RVT and SLVT, with LVT first for flops and clock
+buffers. The partition's first synthesis came out at 27.5% SLVT and the top's
+at 15%, both under 35%, and repair is held to the same limit.
+
+Measured sizes (first synthesis and first placement, records 001, 003 and 006
+in runs/):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - placed cells
+     - cell area at placement
+     - outline
+   * - ``bsf_channel`` (COLUMNS 16)
+     - 22,220
+     - 21,804
+     - 3,414 um2
+     - 62.64 x 125.28 um (46.4%)
+   * - ``bsf_top`` (without partitions)
+     - 17,135 (24 of them macros)
+     - see runs/
+     - see runs/
+     - see runs/
+
+At 12 columns the partition is larger (about 21,800 cells against 21,240 at
+16 in the same quick mapping), because the gearbox adds registers while the
+later units stay 16 wide, so 16 columns comes nearest the 20,000-cell plan.
+The partition is about 9% over that plan with the parameter set, and we add
+and remove no function to change it.
 
 Test
 ----

@@ -36,3 +36,50 @@ reason = "link FIFO pointers cross in Gray code through two-flop synchronizers"
 scheme = "qualified"
 from = ["*u_link_fifo*storage*"]
 reason = "FIFO words are read only once the synchronized write pointer shows them written"
+
+# Port budgets of the partition, from the specification's floorplan: read
+# data leaves the SRAMs beside the west edge, read control leaves registers
+# beside them, configuration comes from the top's west strip, and the link
+# budget keeps 50 ps for the top's wire to its own pins.
+[[timing.port]]
+name = "rd_tile*"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rd_map*"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rd_*"
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "evt_*"
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "lnk_data*"
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "lnk_valid"
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "lnk_sof"
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

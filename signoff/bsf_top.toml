@@ -45,3 +45,15 @@ reason = "the sample toggle crosses from pos_clk through a two-flop synchronizer
 scheme = "qualified"
 from = ["pos_sample", "*u_position*hold*"]
 reason = "the held sample is read only after the synchronized toggle shows it stable"
+
+# Drivers and loads that the specification states for every port, and the
+# scan ports' budget (chains shift at 10 ns).
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
