@@ -190,7 +190,16 @@ module bsf_tb;
     end
   end
 
-  // A case may stop one link clock for a while to fill that link's FIFO.
+  // A case may stop link clocks for a while to fill their FIFOs.
+  function automatic bit link_paused(input int c, input longint rise);
+    for (int i = 0; i < 4; i++) begin
+      if (settings[40 + 3 * i] == 64'(c + 1) && rise >= longint'(settings[41 + 3 * i])
+          && rise < longint'(settings[42 + 3 * i]))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   for (genvar c = 0; c < 4; c++) begin : link_clocks
     initial begin
       longint rise;
@@ -198,7 +207,7 @@ module bsf_tb;
       rise = longint'(settings[5 + c]);
       forever begin
         #(rise - $time);
-        if (!(settings[30] == 64'(c + 1) && rise >= longint'(settings[31]) && rise < longint'(settings[32]))) begin
+        if (!link_paused(c, rise)) begin
           lnk_clk[c] = 1'b1;
           #(settings[4] / 2);
           lnk_clk[c] = 1'b0;

@@ -38,7 +38,7 @@ class Case:
         self.resets = []            # (kind, channel, assert ps, release ps)
         self.measure = {}
         self.velocity = columns * 128
-        self.pause = (0, 0, 0)
+        self.pauses = []            # (channel, stop ps, restart ps)
 
     def safe(self, time_ps):
         """True when a reset pin may change at this time: the bench samples
@@ -118,14 +118,14 @@ class Case:
         self.sim.pos_reset(assert_ps, release_ps)
         self.resets.append((RESET_POS, 0, assert_ps, release_ps))
 
-    def lead_offset(self, words, shift=0, fraction=0, at_tick=None):
+    def lead_offset(self, words, shift=0, fraction=0, at_tick=None, fine=0):
         """OFFSET that puts the channel position the given number of words
         behind ring word 0 in the tick given (default: now), with the
-        velocity in force."""
+        velocity in force. fine sets the position bits below the fraction."""
         sim = self.sim
         tick = sim.tick if at_tick is None else at_tick
         acc = (sim.block.acc_value + self.velocity * (tick - sim.tick)) & m.MASK40
-        target = (-words * 4096 + shift * 256 + fraction * 32) & m.MASK21
+        target = (-words * 4096 + shift * 256 + fraction * 32 + fine) & m.MASK21
         return (target - acc) & m.MASK21
 
     def continuity_sample(self, load_tick, delta, velocity=None):
@@ -242,9 +242,10 @@ class Case:
         values[20] = self.measure.get("velocity", 0)
         values[21] = self.measure.get("first_frame", 2)
         values[23] = self.measure.get("until", 0)
-        values[30] = self.pause[0] + 1 if self.pause[2] else 0
-        values[31] = self.pause[1]
-        values[32] = self.pause[2]
+        for i, (channel, stop_ps, restart_ps) in enumerate(self.pauses[:4]):
+            values[40 + 3 * i] = channel + 1
+            values[41 + 3 * i] = stop_ps
+            values[42 + 3 * i] = restart_ps
         samples = self.measure.get("samples", [])
         values[22] = len(samples)
         for i, (track, load_cycle) in enumerate(samples[:8]):
@@ -293,11 +294,13 @@ def run_workload(columns):
     sim.run_idle()
 
     # Channel 0 reads each word in the first cycle in which the interface
-    # note makes it available, so one more cycle of delay underruns.
+    # note makes it available, so one more cycle of delay underruns. Every
+    # channel position sits 1/256 pixel below the next fraction step, so a
+    # carry lost or added below bit 5 changes the fraction.
     first_beat = sim.tick + 8
     leads = [(3, 0, 0), (4, 4, 1), (7, 9, 5), (9, 15, 7)]
     for channel, (words, shift, fraction) in enumerate(leads):
-        sim.write(m.REG_OFFSET, case.lead_offset(words, shift, fraction, first_beat), channel)
+        sim.write(m.REG_OFFSET, case.lead_offset(words, shift, fraction, first_beat, fine=31), channel)
     for channel in range(4):
         sim.cmd(m.OP_START, channel)
     sim.run_idle()
@@ -547,15 +550,16 @@ def stream_setup(case, channels, leads, doses=True):
 
 
 def run_resets_core(columns):
-    """Core resets at random phases in mid-traffic, with status words queued,
-    a beat held through the reset and a transfer in the first cycle after it."""
+    """Core resets at random phases in mid-traffic on every channel, with
+    status words queued, a beat held through the reset and a transfer in the
+    first cycle after it."""
     case = Case("resets_core", columns, 15)
     sim = case.sim
     case.boot()
-    case.load_maps([0, 1])
-    leads = {0: (12, 5, 3), 1: (16, 11, 6)}
+    case.load_maps(range(4))
+    leads = {0: (12, 5, 3), 1: (16, 11, 6), 2: (14, 8, 2), 3: (18, 2, 5)}
     for round_index in range(3):
-        stream_setup(case, (0, 1), leads, doses=(round_index != 1))
+        stream_setup(case, range(4), leads, doses=(round_index != 1))
         sim.pixels(500 + 97 * round_index)
         if round_index == 2:
             break
@@ -588,14 +592,15 @@ def run_resets_link(columns):
     stream_setup(case, range(4), leads)
     sim.pixels(2100 * columns // 16)
 
-    # link clock 3 stopped long enough to overflow its FIFO across a frame
-    # boundary, away from the frame boundaries at both ends
+    # link clocks 3 and 1 stopped long enough to overflow their FIFOs across
+    # a frame boundary, away from the frame boundaries at both ends
     frame_ticks = 4096 // columns
-    pause_start = sim.tick + 120
-    pause_stop = pause_start + frame_ticks + 100
-    sim.link_pause(3, pause_start, pause_stop)
-    case.pause = (3, case.safe_after(sim.tick_time(pause_start) + 300),
-                  case.safe_after(sim.tick_time(pause_stop) + 300))
+    for channel, delay in ((3, 120), (1, 150)):
+        pause_start = sim.tick + delay
+        pause_stop = pause_start + frame_ticks + 100
+        sim.link_pause(channel, pause_start, pause_stop)
+        case.pauses.append((channel, case.safe_after(sim.tick_time(pause_start) + 300),
+                            case.safe_after(sim.tick_time(pause_stop) + 300)))
 
     # link resets, one channel at a time
     start = sim.tick + 500
@@ -679,18 +684,21 @@ def run_status(columns):
 
 
 def run_stripe(columns):
-    """STRIPE_END with draining, edge words and the stripe-done event, a
-    second stripe, and STOP and START in the middle of a frame."""
+    """STRIPE_END on two channels with draining, edge words and the
+    stripe-done event, a second stripe, and STOP and START in the middle
+    of a frame."""
     case = Case("stripe", columns, 18)
     sim = case.sim
     case.boot()
-    case.load_maps([0, 1])
-    leads = {0: (12, 2, 1), 1: (14, 13, 5)}
-    stream_setup(case, (0, 1), leads)
+    case.load_maps([0, 1, 3])
+    leads = {0: (12, 2, 1), 1: (14, 13, 5), 3: (16, 7, 3)}
+    stream_setup(case, (0, 1, 3), leads)
     beats_per_frame = 4096 // columns
     sim.pixels(2 * beats_per_frame + 77)
     sim.cmd(m.OP_STRIPE_END, 0)
-    sim.pixels(60)
+    sim.pixels(30)
+    sim.cmd(m.OP_STRIPE_END, 3)
+    sim.pixels(30)
     sim.run_idle()
     sim.cmd(m.OP_STRIPE_END, 0, gap=20)
     sim.pixels(20)
@@ -699,7 +707,7 @@ def run_stripe(columns):
     sim.read(m.REG_STATE, 0, gap=20)
     sim.pixels(40)
     sim.run_idle()
-    sim.run_until(lambda s: s.block.stripe_ends)
+    sim.run_until(lambda s: len(s.block.stripe_ends) == 2)
     sim.pixels(64)
     sim.run_idle()
     sim.read(m.REG_FRAME_COUNT, 0, gap=10)
@@ -725,8 +733,8 @@ def run_stripe(columns):
     sim.cmd(m.OP_START, 1)
     sim.pixels(beats_per_frame + 150)
     case.finish(300)
-    if len(sim.block.stripe_ends) != 1:
-        raise AssertionError("stripe end not reached")
+    if sorted(channel for channel, _ in sim.block.stripe_ends) != [0, 3]:
+        raise AssertionError("stripe ends: %s" % sim.block.stripe_ends)
     return case
 
 
