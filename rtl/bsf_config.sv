@@ -8,7 +8,7 @@ module bsf_config
 
   // Executed command
   input  logic                       cmd_write,
-  input  logic                       cmd_offset,
+  input  logic [CHANNELS-1:0]        cmd_offset,
   input  logic                       cmd_read,
   input  logic [1:0]                 cmd_channel,
   input  logic [7:0]                 cmd_addr,
@@ -25,9 +25,8 @@ module bsf_config
   // Position settings
   output logic [31:0]                velocity,
   output logic [31:0]                correction,
-  output logic [CHANNELS-1:0][20:0]  offset_force,  // OFFSET in force
+  output logic [CHANNELS-1:0][20:0]  offset_force,  // OFFSET in force, without a commit issued now
   output logic [CHANNELS-1:0][20:0]  offset_pend,
-  output logic [CHANNELS-1:0]        offset_write,  // OFFSET written now
 
   // Partition registers
   output logic [CHANNELS-1:0]        cfg_valid,
@@ -64,6 +63,9 @@ module bsf_config
   logic [CHANNELS-1:0][20:0]  offset_force_q;
   logic [CHANNELS-1:0][20:0]  offset_pend_q;
   logic [CHANNELS-1:0][20:0]  offset_next;
+  logic [CHANNELS-1:0][20:0]  offset_now;     // in force in this cycle
+  logic [CHANNELS-1:0]        offset_write;
+  logic [CHANNELS-1:0]        offset_load;
 
   logic                       part_write;
   logic                       part_read;
@@ -131,12 +133,15 @@ module bsf_config
   // The pending copy equals the copy in force whenever nothing is pending,
   // so a commit can always copy it. The commit arrives registered from the
   // reader in the cycle in which the committing read is issued, and in that
-  // cycle the copy in force is taken from the pending copy.
+  // cycle the copy in force is taken from the pending copy. Both copies are
+  // equal while a channel is stopped, so the copy in force is loaded at every
+  // STOP without looking at the channel state, which lives across the die.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      offset_write[c] = cmd_offset & channel_hot[c];
-      offset_next[c] = offset_write[c] ? cmd_wdata[20:0] : offset_pend_q[c];
-      offset_force[c] = commit_issued[c] ? offset_pend_q[c] : offset_force_q[c];
+      offset_write[c] = cmd_offset[c];
+      offset_next[c] = (offset_write[c] & stopped[c]) ? cmd_wdata[20:0] : offset_pend_q[c];
+      offset_load[c] = (offset_write[c] & stopped[c]) | cmd_stop[c] | drain_stop[c] | commit_issued[c];
+      offset_now[c] = commit_issued[c] ? offset_pend_q[c] : offset_force_q[c];
     end
   end
 
@@ -149,10 +154,8 @@ module bsf_config
         if (offset_write[c]) begin
           offset_pend_q[c] <= cmd_wdata[20:0];
         end
-        if ((offset_write[c] & stopped[c]) | stopping[c]) begin
+        if (offset_load[c]) begin
           offset_force_q[c] <= offset_next[c];
-        end else if (commit_issued[c]) begin
-          offset_force_q[c] <= offset_pend_q[c];
         end
       end
     end
@@ -296,7 +299,7 @@ module bsf_config
       ADDR_ID: local_data = BLOCK_ID;
       ADDR_VELOCITY: local_data = velocity_q;
       ADDR_CORRECTION: local_data = correction_q;
-      ADDR_OFFSET: local_data = {11'd0, offset_force[cmd_channel]};
+      ADDR_OFFSET: local_data = {11'd0, offset_now[cmd_channel]};
       ADDR_STATE: local_data = {28'd0, chan_pending[cmd_channel], chan_first_running[cmd_channel], chan_state[cmd_channel]};
       default: local_data = bypass_word;
     endcase
@@ -315,6 +318,7 @@ module bsf_config
   assign rsp_data = local_data;
 
   // OUTPUTS
+  assign offset_force = offset_force_q;
   assign offset_pend = offset_pend_q;
   assign velocity = velocity_q;
   assign correction = correction_q;

@@ -17,15 +17,16 @@ module bsf_ingest
   input  logic [CHANNELS-1:0] block_none,
   input  logic [CHANNELS-1:0] block_one,
   input  logic [CHANNELS-1:0] block_two,
-  input  logic                sts_room,       // status queue has room for events
-  input  logic                sts_room_read,  // and for one more read response
+  input  logic                sts_ready,
+  input  logic [1:0]          sts_room,       // status queue has room for events, by sts_ready
+  input  logic [1:0]          sts_room_read,  // and for one more read response
   input  logic [CHANNELS-1:0] chan_stopped,
 
   // Executed beat
   output logic [255:0]        beat_data,
   output logic                beat_pixel,
   output logic                cmd_write,      // WRITE to a writable address
-  output logic                cmd_offset,     // WRITE to OFFSET
+  output logic [CHANNELS-1:0] cmd_offset,     // WRITE to OFFSET
   output logic                cmd_read,       // READ of a readable address
   output logic [1:0]          cmd_channel,
   output logic [7:0]          cmd_addr,
@@ -55,46 +56,60 @@ module bsf_ingest
 
   logic                ready_q;
   logic                accept;
-  logic                port_map;
-  logic                port_read;
-  logic                port_cmd;
   logic [3:0]          port_opcode;
   logic [7:0]          port_addr;
-  logic                port_known;
-  logic                port_write;
-  logic                port_shadowed;
-  logic                port_bad;
-  logic                ready_none;
-  logic                ready_pixel;
-  logic                ready_read;
-  logic                ready_d;
-  logic                map_quiet;
+
+  // Port classes, kept as nets (see PORT DECODE)
+  (* keep *) logic                 cmd_open;       // a command beat would be taken
+  (* keep *) logic                 data_open;      // a map data beat would be taken
+  (* keep *) logic                 take_cmd;
+  (* keep *) logic                 take_map;
+  (* keep *) logic                 take_pixel;
+  (* keep *) logic [CHANNELS-1:0]  port_hot;
+  (* keep *) logic                 port_write;
+  (* keep *) logic                 port_map_load;
+  (* keep *) logic                 port_start;
+  (* keep *) logic                 port_stop;
+  (* keep *) logic                 port_stripe_end;
+  (* keep *) logic                 port_offset;
+  (* keep *) logic                 port_shadowed;
+  (* keep *) logic                 port_writable;
+  (* keep *) logic                 port_read_class;
+  (* keep *) logic [3:0]           port_kind;      // idle, pixel, read, other; one-hot
+  (* keep *) logic [3:0]           choice;         // outcome for each port kind
+
   logic                map_packet_q;   // accepted beats belong to a map load
   logic                map_history_q;  // map data beat accepted two edges ago
+  logic                map_quiet;
+  logic [CHANNELS-1:0] block_mask;
   logic [CHANNELS-1:0] block_now;
   logic [CHANNELS-1:0] block_next;
-  logic [CHANNELS-1:0] block_mask;
+  logic [1:0]          ready_none;
+  logic [1:0]          ready_pixel;
+  logic [1:0]          ready_read;
+  (* keep *)
+  logic [1:0][3:0]     outcome;        // next ready for each port kind, by sts_ready
+  logic                ready_d;
 
   logic                beat_clk;
-  logic                beat_valid_q;
-  logic                beat_cfg_q;
   logic                beat_last_q;
-  logic                beat_map_q;
-  logic                beat_read_q;
-  logic                beat_write_q;
-  logic                beat_offset_q;
-  logic                beat_shadow_q;
-  logic                beat_start_q;
-  logic                beat_stop_q;
-  logic                beat_stripe_end_q;
-  logic                beat_map_load_q;
-  logic                beat_bad_q;
   logic [255:0]        beat_data_q;
+  logic                pixel_q;
+  logic                command_q;
+  logic                read_q;
+  logic                write_q;
+  logic                map_load_q;
+  logic                map_data_q;
+  logic [CHANNELS-1:0] offset_q;
+  logic [CHANNELS-1:0] shadow_q;
+  logic [CHANNELS-1:0] start_q;
+  logic [CHANNELS-1:0] stop_q;
+  logic [CHANNELS-1:0] stripe_end_q;
 
+  logic [3:0]          beat_opcode;
+  logic                beat_bad;
   logic [CHANNELS-1:0] channel_hot;
-  logic                op_map_load;
 
-  logic                map_beat;
   logic                map_take;
   logic                map_go;
   logic                map_length;
@@ -115,69 +130,120 @@ module bsf_ingest
     writable = (addr == 8'h01) | (addr == 8'h02) | (addr == 8'h10) | ((addr[7:2] == 6'h08) & (addr[1:0] != 2'd3));
   endfunction
 
-  // READY
-  // The conditions are evaluated for the next cycle. Every branch that
-  // depends on the beat on the port is precomputed, so the port only drives
-  // the final select.
+  function automatic logic shadowed(input logic [7:0] addr);
+    shadowed = (addr == 8'h10) | ((addr[7:2] == 6'h08) & (addr[1:0] != 2'd3));
+  endfunction
+
+  // PORT DECODE
+  // Opcode, channel and address classes are decoded side by side, so each
+  // flag taken from the port is one short AND of them. Synthesis does not
+  // see the input delay and would share the decode with deeper logic, so
+  // the classes are kept nets.
   assign ing_ready = ready_q & rst_n;
   assign accept = ing_valid & ing_ready;
-  assign port_map = ing_cfg & map_packet_q;
-  assign port_cmd = ing_cfg & !map_packet_q;
+  assign cmd_open = ing_ready & !map_packet_q;
+  assign data_open = ing_ready & map_packet_q;
+  assign take_cmd = ing_valid & ing_cfg & cmd_open;
+  assign take_map = ing_valid & ing_cfg & data_open;
+  assign take_pixel = ing_valid & !ing_cfg & ing_ready;
+
   assign port_opcode = ing_data[3:0];
   assign port_addr = ing_data[15:8];
-  assign port_read = port_cmd & (port_opcode == OP_READ) & readable(port_addr);
-  assign port_known = (port_opcode >= OP_WRITE) & (port_opcode <= OP_STRIPE_END);
+  assign port_hot = 4'b0001 << ing_data[5:4];
   assign port_write = (port_opcode == OP_WRITE);
-  assign port_shadowed = (port_addr == 8'h10) | ((port_addr[7:2] == 6'h08) & (port_addr[1:0] != 2'd3));
-  assign port_bad = !port_known | (port_write & !writable(port_addr)) | ((port_opcode == OP_READ) & !readable(port_addr));
+  assign port_map_load = (port_opcode == OP_MAP_LOAD);
+  assign port_start = (port_opcode == OP_START);
+  assign port_stop = (port_opcode == OP_STOP);
+  assign port_stripe_end = (port_opcode == OP_STRIPE_END);
+  assign port_offset = (port_addr == 8'h10);
+  assign port_shadowed = shadowed(port_addr);
+  assign port_writable = writable(port_addr);
+  assign port_read_class = (port_opcode == OP_READ) & readable(port_addr);
 
-  // A channel stopped or drained by the beat in the register takes no more
-  // pixels, so it cannot hold the ingest.
-  assign block_mask = ~(cmd_stop | cmd_stripe_end);
-  assign block_now = (beat_pixel ? block_one : block_none) & block_mask;
-  assign block_next = (beat_pixel ? block_two : block_one) & block_mask;
-  assign map_quiet = !(beat_valid_q & beat_map_q) & !map_history_q;
-  assign ready_none = map_quiet & sts_room & !(|block_now);
-  assign ready_pixel = map_quiet & sts_room & !(|block_next);
-  assign ready_read = map_quiet & sts_room_read & !(|block_now);
+  // READY
+  // Every outcome for the next cycle is formed from registers, one for each
+  // kind of beat on the port and each level of sts_ready. The port only
+  // drives the final one-hot select. The outcomes are kept nets, because
+  // synthesis does not see the input delay and would otherwise fold the
+  // port bits back into the logic ahead of them. A channel stopped or
+  // drained by the beat in the register takes no more pixels, so it cannot
+  // hold the ingest.
+  assign block_mask = ~(stop_q | stripe_end_q);
+  assign block_now = (pixel_q ? block_one : block_none) & block_mask;
+  assign block_next = (pixel_q ? block_two : block_one) & block_mask;
+  assign map_quiet = !map_data_q & !map_history_q;
 
-  always_comb begin
-    ready_d = ready_none;
-    if (accept && !ing_cfg) begin
-      ready_d = ready_pixel;
-    end
-    if (accept && port_map) begin
-      ready_d = 1'b0;
-    end
-    if (accept && port_read) begin
-      ready_d = ready_read;
-    end
+  for (genvar s = 0; s < 2; s++) begin : g_outcome
+    assign ready_none[s] = map_quiet & sts_room[s] & !(|block_now);
+    assign ready_pixel[s] = map_quiet & sts_room[s] & !(|block_next);
+    assign ready_read[s] = map_quiet & sts_room_read[s] & !(|block_now);
+    assign outcome[s] = {
+      ready_none[s] & !(ready_q & map_packet_q),
+      ready_q ? (ready_read[s] & !map_packet_q) : ready_none[s],
+      ready_q ? ready_pixel[s] : ready_none[s],
+      ready_none[s]
+    };
   end
+
+  assign port_kind = {
+    ing_valid & ing_cfg & !port_read_class,
+    ing_valid & ing_cfg & port_read_class,
+    ing_valid & !ing_cfg,
+    !ing_valid
+  };
+  assign choice = sts_ready ? outcome[1] : outcome[0];
+  assign ready_d = |(port_kind & choice);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-      beat_valid_q <= 1'b0;
       map_history_q <= 1'b0;
       map_packet_q <= 1'b0;
     end else begin
       ready_q <= ready_d;
-      beat_valid_q <= accept;
-      map_history_q <= beat_valid_q & beat_map_q;
-      if (accept && ing_cfg) begin
-        if (map_packet_q) begin
-          map_packet_q <= !ing_last;
-        end else begin
-          map_packet_q <= (ing_data[3:0] == OP_MAP_LOAD) & !ing_last;
-        end
+      map_history_q <= map_data_q;
+      if (take_map) begin
+        map_packet_q <= !ing_last;
+      end else if (take_cmd) begin
+        map_packet_q <= port_map_load & !ing_last;
       end
+    end
+  end
+
+  // COMMAND FLAGS
+  // Each executed command is a flag of its own, per channel where a window
+  // takes it, so that the runs across the die leave registers directly.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pixel_q <= 1'b0;
+      command_q <= 1'b0;
+      read_q <= 1'b0;
+      write_q <= 1'b0;
+      map_load_q <= 1'b0;
+      map_data_q <= 1'b0;
+      offset_q <= '0;
+      shadow_q <= '0;
+      start_q <= '0;
+      stop_q <= '0;
+      stripe_end_q <= '0;
+    end else begin
+      pixel_q <= take_pixel;
+      command_q <= take_cmd;
+      read_q <= take_cmd & port_read_class;
+      write_q <= take_cmd & port_write & port_writable;
+      map_load_q <= take_cmd & port_map_load;
+      map_data_q <= take_map;
+      offset_q <= {CHANNELS{take_cmd & port_write & port_offset}} & port_hot;
+      shadow_q <= {CHANNELS{take_cmd & port_write & port_shadowed}} & port_hot;
+      start_q <= {CHANNELS{take_cmd & port_start}} & port_hot;
+      stop_q <= {CHANNELS{take_cmd & port_stop}} & port_hot;
+      stripe_end_q <= {CHANNELS{take_cmd & port_stripe_end}} & port_hot;
     end
   end
 
   // BEAT REGISTER
   // It holds a map data beat through its four write cycles, because the
-  // ready rule keeps the port closed for three cycles after it. Commands are
-  // decoded on the way in, so execution starts from flags.
+  // ready rule keeps the port closed for three cycles after it.
   bsf_clock_gate u_beat_gate (
     .clk(clk),
     .enable(accept),
@@ -186,18 +252,7 @@ module bsf_ingest
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_cfg_q <= ing_cfg;
     beat_last_q <= ing_last;
-    beat_map_q <= port_map;
-    beat_read_q <= port_read;
-    beat_write_q <= port_cmd & port_write & writable(port_addr);
-    beat_offset_q <= port_cmd & port_write & (port_addr == 8'h10);
-    beat_shadow_q <= port_cmd & port_write & port_shadowed;
-    beat_start_q <= port_cmd & (port_opcode == OP_START);
-    beat_stop_q <= port_cmd & (port_opcode == OP_STOP);
-    beat_stripe_end_q <= port_cmd & (port_opcode == OP_STRIPE_END);
-    beat_map_load_q <= port_cmd & (port_opcode == OP_MAP_LOAD);
-    beat_bad_q <= port_cmd & port_bad;
     beat_data_q <= ing_data;
   end
 
@@ -206,25 +261,27 @@ module bsf_ingest
   assign cmd_addr = beat_data_q[15:8];
   assign cmd_wdata = beat_data_q[63:32];
   assign channel_hot = 4'b0001 << cmd_channel;
-  assign op_map_load = beat_valid_q & beat_map_load_q;
+  assign beat_opcode = beat_data_q[3:0];
+  assign beat_bad = (beat_opcode < OP_WRITE) | (beat_opcode > OP_STRIPE_END)
+                  | ((beat_opcode == OP_WRITE) & !writable(cmd_addr))
+                  | ((beat_opcode == OP_READ) & !readable(cmd_addr));
 
   assign beat_data = beat_data_q;
-  assign beat_pixel = beat_valid_q & !beat_cfg_q;
-  assign cmd_write = beat_valid_q & beat_write_q;
-  assign cmd_offset = beat_valid_q & beat_offset_q;
-  assign cmd_read = beat_valid_q & beat_read_q;
-  assign cmd_start = (beat_valid_q && beat_start_q) ? channel_hot : '0;
-  assign cmd_stop = (beat_valid_q && beat_stop_q) ? channel_hot : '0;
-  assign cmd_stripe_end = (beat_valid_q && beat_stripe_end_q) ? channel_hot : '0;
-  assign cmd_shadow = (beat_valid_q && beat_shadow_q) ? channel_hot : '0;
-  assign evt_bad_command = (beat_valid_q && beat_bad_q) ? channel_hot : '0;
+  assign beat_pixel = pixel_q;
+  assign cmd_write = write_q;
+  assign cmd_offset = offset_q;
+  assign cmd_read = read_q;
+  assign cmd_start = start_q;
+  assign cmd_stop = stop_q;
+  assign cmd_stripe_end = stripe_end_q;
+  assign cmd_shadow = shadow_q;
+  assign evt_bad_command = (command_q && beat_bad) ? channel_hot : '0;
 
   // MAP LOAD
   // A map data beat writes its lane 0 word when it executes and lanes 1 to 3
   // in the three cycles after.
   assign load_stopped = |(channel_hot & chan_stopped);
-  assign map_beat = beat_valid_q & beat_map_q;
-  assign map_take = map_beat & map_open_q & !map_word_q[8];
+  assign map_take = map_data_q & map_open_q & !map_word_q[8];
   assign map_length = map_take & (beat_last_q != (map_word_q[7:2] == 6'h3F));
   assign map_go = map_take | map_run_q;
   assign map_lane = map_run_q ? map_lane_q : 2'd0;
@@ -235,9 +292,9 @@ module bsf_ingest
       map_open_q <= 1'b0;
       map_run_q <= 1'b0;
     end else begin
-      if (op_map_load) begin
+      if (map_load_q) begin
         map_open_q <= load_stopped & !beat_last_q;
-      end else if (map_beat && beat_last_q) begin
+      end else if (map_data_q && beat_last_q) begin
         map_open_q <= 1'b0;
       end
       if (map_take) begin
@@ -249,7 +306,7 @@ module bsf_ingest
   end
 
   always_ff @(posedge clk) begin
-    if (op_map_load) begin
+    if (map_load_q) begin
       map_channel_q <= cmd_channel;
       map_word_q <= 9'd0;
     end else if (map_go) begin
@@ -262,7 +319,7 @@ module bsf_ingest
   assign map_addr = map_word_q[7:0];
   assign map_wdata = beat_data_q[{map_lane, 6'd0} +: 64];
 
-  assign evt_map_refused = (op_map_load && !beat_last_q && !load_stopped) ? channel_hot : '0;
-  assign evt_map_length = ((op_map_load && beat_last_q) ? channel_hot : '0) | (map_length ? map_hot : '0);
+  assign evt_map_refused = (map_load_q && !beat_last_q && !load_stopped) ? channel_hot : '0;
+  assign evt_map_length = ((map_load_q && beat_last_q) ? channel_hot : '0) | (map_length ? map_hot : '0);
 
 endmodule

@@ -19,12 +19,13 @@ module bsf_position
   input  logic [CHANNELS-1:0][20:0]  offset_force,
   input  logic [CHANNELS-1:0][20:0]  offset_pend,
   input  logic [20:0]                offset_wdata,  // OFFSET carried by the command executed now
+  input  logic [CHANNELS-1:0]        commit_issued, // the pending OFFSET is in force from now on
 
   // Channel positions with the OFFSET in force, with the pending OFFSET and
   // with the OFFSET of the command executed in the previous cycle
   output logic [CHANNELS-1:0][20:5]  chpos,
   output logic [CHANNELS-1:0][20:5]  chpos_next,
-  output logic [20:5]                chpos_write
+  output logic [CHANNELS-1:0][20:5]  chpos_write
 );
 
   logic                       pos_reset_n;
@@ -52,7 +53,7 @@ module bsf_position
   logic [CHANNELS-1:0][20:5]  chpos_next_q;
   logic [15:0]                write_sum;
   logic [4:0]                 unused_write_low;
-  logic [20:5]                chpos_write_q;
+  logic [CHANNELS-1:0][20:5]  chpos_write_q;
 
   // POSITION CLOCK DOMAIN
   bsf_reset_sync u_pos_reset (
@@ -155,7 +156,9 @@ module bsf_position
   // Both sums are registered, and the reader picks one in the cycle after a
   // commit. A select in front of the registers would be merged into the
   // adder inputs by resource sharing and put the commit decision ahead of
-  // the carry chain.
+  // the carry chain. For the same reason the commit issued now selects
+  // between finished sums. Every register is kept per channel, so that it
+  // can sit in its channel's band beside the reader.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       {force_sum[c], unused_force_low[c]} = acc_q[20:0] + offset_force[c];
@@ -166,9 +169,11 @@ module bsf_position
   assign {write_sum, unused_write_low} = acc_q[20:0] + offset_wdata;
 
   always_ff @(posedge core_clk) begin
-    chpos_q <= force_sum;
-    chpos_next_q <= next_sum;
-    chpos_write_q <= write_sum;
+    for (int c = 0; c < CHANNELS; c++) begin
+      chpos_q[c] <= commit_issued[c] ? next_sum[c] : force_sum[c];
+      chpos_next_q[c] <= next_sum[c];
+      chpos_write_q[c] <= write_sum;
+    end
   end
 
   assign chpos = chpos_q;

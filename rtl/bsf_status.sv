@@ -21,9 +21,9 @@ module bsf_status
   input  logic                     sts_ready,
   output logic [31:0]              sts_data,
 
-  // Ready conditions for the next cycle
-  output logic                     sts_room,
-  output logic                     sts_room_read
+  // Ready conditions for the next cycle, indexed by sts_ready
+  output logic [1:0]               sts_room,
+  output logic [1:0]               sts_room_read
 );
 
   localparam int DEPTH = 16;
@@ -56,31 +56,54 @@ module bsf_status
   logic                        hold_head;
   logic                        hold_after;
   logic [4:0]                  fill_q;
+  logic [11:5]                 fill_le;        // fill_q is at most the index
   logic [2:0]                  slot_enable;
   logic [2:0][31:0]            slot_word;
   logic [1:0]                  write_count;
   logic [3:0]                  head_index;
   logic [3:0]                  data_index;
-  logic                        pop;
   logic [DEPTH-1:0]            hold_d;
+  (* keep *)
   logic [4:0]                  fill_stay;      // words after the edge without a pop
+  (* keep *)
+  logic [4:0]                  fill_pop;       // words after the edge if sts_ready is high
   logic [3:0]                  read_next;
   logic [31:0]                 entry_next;
+  (* keep *)
   logic [31:0]                 head_stay;
   logic [31:0]                 head_next;
+  (* keep *)
+  logic [31:0]                 head_pop;
+  (* keep *)
   logic                        valid_stay;
   logic                        valid_next;
+  (* keep *)
+  logic                        valid_pop;
   logic [31:0]                 head_q;         // word at the read pointer
   logic                        valid_q;
-  logic [4:0]                  load_base;
+  (* keep *)
+  logic                        room_stay;
+  (* keep *)
+  logic                        room_pop;
+  (* keep *)
+  logic                        read_stay;
+  (* keep *)
+  logic                        read_pop;
 
   logic [2:0]                  fill_valid_q;   // partition read data pending, by age
   logic [2:0][3:0]             fill_slot_q;
 
+  // FILL LEVELS
+  always_comb begin
+    for (int k = 5; k <= 11; k++) begin
+      fill_le[k] = (fill_q <= 5'(k));
+    end
+  end
+
   // EVENT FLAGS
   // An event takes any free word. The ready rule keeps a READ from being
   // taken above 10 words, so its response always finds its two words.
-  assign event_room = ({1'b0, fill_q} + {4'd0, rsp_valid, 1'b0} <= 6'd15);
+  assign event_room = rsp_valid ? (fill_q <= 5'd13) : (fill_q <= 5'd15);
   assign event_go = event_any_q & event_room;
   assign event_take = event_go ? event_first : '0;
 
@@ -195,8 +218,10 @@ module bsf_status
 
   // QUEUE READ
   // The port is driven from registers. The word that will be at the read
-  // pointer after the edge is prepared for both outcomes of the handshake,
-  // and the pop only selects between them.
+  // pointer after the edge is prepared for both levels of sts_ready, which
+  // only selects between them, because it arrives late from the port. The
+  // prepared values are kept nets, so that synthesis, which does not see
+  // the input delay, cannot merge sts_ready into the logic ahead of them.
   assign read_next = read_ptr_q + 4'd1;
   assign read_hot_next = {read_hot_q[DEPTH-2:0], read_hot_q[DEPTH-1]};
   assign fill_stay = fill_q + {3'd0, write_count};
@@ -219,18 +244,20 @@ module bsf_status
   assign head_next = (fill_q > 5'd1) ? entry_next : slot_word[0];
   assign valid_stay = (fill_stay != 5'd0) & !hold_head;
   assign valid_next = (fill_stay > 5'd1) & !hold_after;
-  assign pop = sts_valid & sts_ready;
+  assign valid_pop = valid_q ? valid_next : valid_stay;
+  assign head_pop = valid_q ? head_next : head_stay;
+  assign fill_pop = fill_stay - {4'd0, valid_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
     end else begin
-      valid_q <= pop ? valid_next : valid_stay;
+      valid_q <= sts_ready ? valid_pop : valid_stay;
     end
   end
 
   always_ff @(posedge clk) begin
-    head_q <= pop ? head_next : head_stay;
+    head_q <= sts_ready ? head_pop : head_stay;
   end
 
   assign sts_valid = valid_q & rst_n;
@@ -251,20 +278,30 @@ module bsf_status
         2'd3: write_hot_q <= {write_hot_q[DEPTH-4:0], write_hot_q[DEPTH-1:DEPTH-3]};
         default: write_hot_q <= write_hot_q;
       endcase
-      read_ptr_q <= read_ptr_q + {3'd0, pop};
-      if (pop) begin
+      if (sts_ready && valid_q) begin
+        read_ptr_q <= read_next;
         read_hot_q <= read_hot_next;
       end
-      fill_q <= fill_q + {3'd0, write_count} - {4'd0, pop};
+      fill_q <= sts_ready ? fill_pop : fill_stay;
     end
   end
 
   // ROOM
   // Words are counted after the edge that ends this cycle, with every
   // response of a READ accepted so far. A READ accepted at the same edge
-  // adds two more, which the ingest accounts for.
-  assign load_base = fill_stay;
-  assign sts_room = pop ? (load_base <= 5'd11) : (load_base <= 5'd10);
-  assign sts_room_read = pop ? (load_base <= 5'd9) : (load_base <= 5'd8);
+  // adds two more, which the ingest accounts for. The words queued at the
+  // edge are folded into the limit. A pending event is queued only where it
+  // fits, and where it does not, the limit fails either way.
+  always_comb begin
+    case ({rsp_valid, event_any_q})
+      2'b00: {room_stay, room_pop, read_stay, read_pop} = {fill_le[10], fill_le[11], fill_le[8], fill_le[9]};
+      2'b01: {room_stay, room_pop, read_stay, read_pop} = {fill_le[9], fill_le[10], fill_le[7], fill_le[8]};
+      2'b10: {room_stay, room_pop, read_stay, read_pop} = {fill_le[8], fill_le[9], fill_le[6], fill_le[7]};
+      default: {room_stay, room_pop, read_stay, read_pop} = {fill_le[7], fill_le[8], fill_le[5], fill_le[6]};
+    endcase
+  end
+
+  assign sts_room = {valid_q ? room_pop : room_stay, room_stay};
+  assign sts_room_read = {valid_q ? read_pop : read_stay, read_stay};
 
 endmodule

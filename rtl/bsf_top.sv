@@ -60,7 +60,7 @@ module bsf_top
   logic [255:0]                       beat_data;
   logic                               beat_pixel;
   logic                               cmd_write;
-  logic                               cmd_offset;
+  logic [CHANNELS-1:0]                cmd_offset;
   logic                               cmd_read;
   logic [1:0]                         cmd_channel;
   logic [7:0]                         cmd_addr;
@@ -81,7 +81,6 @@ module bsf_top
   logic [31:0]                        correction;
   logic [CHANNELS-1:0][20:0]          offset_force;
   logic [CHANNELS-1:0][20:0]          offset_pend;
-  logic [CHANNELS-1:0]                offset_write;
   logic [CHANNELS-1:0]                cfg_valid;
   logic [CHANNELS-1:0]                cfg_write;
   logic [CHANNELS-1:0][7:0]           cfg_addr;
@@ -96,13 +95,13 @@ module bsf_top
 
   // Status
   logic [CHANNELS-1:0][5:0]           event_set;
-  logic                               sts_room;
-  logic                               sts_room_read;
+  logic [1:0]                         sts_room;
+  logic [1:0]                         sts_room_read;
 
   // Windows
   logic [CHANNELS-1:0][20:5]          chpos;
   logic [CHANNELS-1:0][20:5]          chpos_next;
-  logic [20:5]                        chpos_write;
+  logic [CHANNELS-1:0][20:5]          chpos_write;
   logic [CHANNELS-1:0]                commit_issued;
   logic [CHANNELS-1:0][1:0]           chan_state;
   logic [CHANNELS-1:0]                chan_stopped;
@@ -150,6 +149,7 @@ module bsf_top
     .block_none(block_none),
     .block_one(block_one),
     .block_two(block_two),
+    .sts_ready(sts_ready),
     .sts_room(sts_room),
     .sts_room_read(sts_room_read),
     .chan_stopped(chan_stopped),
@@ -194,7 +194,6 @@ module bsf_top
     .correction(correction),
     .offset_force(offset_force),
     .offset_pend(offset_pend),
-    .offset_write(offset_write),
     .cfg_valid(cfg_valid),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
@@ -254,6 +253,7 @@ module bsf_top
     .offset_force(offset_force),
     .offset_pend(offset_pend),
     .offset_wdata(cmd_wdata[20:0]),
+    .commit_issued(commit_issued),
     .chpos(chpos),
     .chpos_next(chpos_next),
     .chpos_write(chpos_write)
@@ -278,8 +278,8 @@ module bsf_top
       .map_wdata(map_wdata),
       .chpos(chpos[c]),
       .chpos_next(chpos_next[c]),
-      .chpos_write(chpos_write),
-      .offset_write(offset_write[c]),
+      .chpos_write(chpos_write[c]),
+      .offset_write(cmd_offset[c]),
       .commit_issued(commit_issued[c]),
       .state(chan_state[c]),
       .first_done(chan_first[c]),

@@ -87,12 +87,15 @@ module bsf_window
   logic                    avail_bank;
   logic [9:0]              avail_beat_next;
   logic [8:0]              avail_less2_q; // avail_count - 2, floored at 0
-  logic [8:0]              avail_less4_q; // avail_count - 4, floored at 0
+  logic [7:0]              ready_slots_q; // avail_count / 2 - 2, floored at 0
   logic [1:0]              full_q;
   logic [1:0]              full_set;
-  logic [1:0]              released_q;    // released at the last edge, not yet free for the writer
   logic [1:0]              release_now;
-  logic [1:0]              not_free;
+  logic [1:0]              not_free_next; // banks not free after the edge
+  logic                    still_running;
+  logic                    block_none_q;
+  logic                    block_one_q;
+  logic                    block_two_q;
 
   logic                    commit_q;      // the read issued now committed the settings
   logic                    use_force_q;   // position selects, one-hot
@@ -102,16 +105,20 @@ module bsf_window
   logic [$clog2(RING_WORDS)-1:0] word;  // ring word w
   logic [7:0]              slot;
   logic                    slot_last;
-  logic                    slot_second_last;
   logic                    this_full;
   logic                    next_full;
   logic                    this_filling;
   logic                    next_filling;
-  logic                    low_word0;
-  logic                    low_word1;
   logic                    high_word0;
   logic                    high_word1;
-  logic                    high_word2;
+  logic [8:0]              low_word;      // ring word w of a low-half read
+  logic [7:0]              low_slot;
+  logic                    low_slot_last;
+  logic                    low_this_full;
+  logic                    low_next_full;
+  logic                    low_this_filling;
+  logic                    low_word0;
+  logic                    low_word1;
   logic                    low_ready;
   logic                    decide_low;
   logic                    decide_high;
@@ -143,6 +150,7 @@ module bsf_window
   logic                    tag_eff;
   logic                    armed_eff;
   logic                    arm_now;
+  logic                    commit_ready;
   logic                    commit_now;
 
   logic                    underrun_q;
@@ -269,13 +277,13 @@ module bsf_window
       beat_done_q <= 1'b0;
       avail_beat_q <= 10'd0;
       avail_less2_q <= 9'd0;
-      avail_less4_q <= 9'd0;
+      ready_slots_q <= 8'd0;
     end else begin
       beat_done_q <= write_now;
       if (beat_done_q) begin
         avail_beat_q <= avail_beat_next;
         avail_less2_q <= (avail_beat_next[8:0] > 9'd2) ? avail_beat_next[8:0] - 9'd2 : 9'd0;
-        avail_less4_q <= (avail_beat_next[8:0] > 9'd4) ? avail_beat_next[8:0] - 9'd4 : 9'd0;
+        ready_slots_q <= (avail_beat_next[8:1] > 8'd2) ? avail_beat_next[8:1] - 8'd2 : 8'd0;
       end
     end
   end
@@ -284,26 +292,44 @@ module bsf_window
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       full_set[b] = beat_done_q & (avail_beat_q == {b[0], 9'h1FF});
-      release_now[b] = issue & full_q[b] & (word[8] != b[0]) & (last_begun_q != b[0]);
+      release_now[b] = ((issue_low & (low_word[8] != b[0])) | (issue_high & (word[8] != b[0])))
+                       & full_q[b] & (last_begun_q != b[0]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start_ok) begin
       full_q <= 2'b00;
-      released_q <= 2'b00;
     end else begin
       full_q <= (full_q & ~release_now) | full_set;
-      released_q <= release_now;
     end
   end
 
+  // BANK BLOCKING
   // A bank released by a read issued in cycle v is free for the writer from
-  // cycle v+1, one cycle after the reader stops seeing its words.
-  assign not_free = full_q | released_q;
-  assign block_none = running & (write_beat_q[8:0] == 9'h000) & not_free[write_beat_q[9]];
-  assign block_one = running & (write_beat_q[8:0] == 9'h1FF) & not_free[!write_beat_q[9]];
-  assign block_two = running & (write_beat_q[8:0] == 9'h1FE) & not_free[!write_beat_q[9]];
+  // cycle v+1, one cycle after the reader stops seeing its words. The flags
+  // cross the die to the ingest, so they are registered and formed from the
+  // state after the edge. A bank released at the edge leaves full_q but is
+  // not free in the cycle after it, so the banks that are not free after
+  // the edge are exactly full_q | full_set.
+  assign not_free_next = full_q | full_set;
+  assign still_running = running & !cmd_stop & !cmd_stripe_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_none_q <= 1'b0;
+      block_one_q <= 1'b0;
+      block_two_q <= 1'b0;
+    end else if (write_now) begin
+      block_none_q <= still_running & (write_beat_q[8:0] == 9'h1FF) & not_free_next[!write_beat_q[9]];
+      block_one_q <= still_running & (write_beat_q[8:0] == 9'h1FE) & not_free_next[!write_beat_q[9]];
+      block_two_q <= still_running & (write_beat_q[8:0] == 9'h1FD) & not_free_next[!write_beat_q[9]];
+    end else begin
+      block_none_q <= still_running & (write_beat_q[8:0] == 9'h000) & not_free_next[write_beat_q[9]];
+      block_one_q <= still_running & (write_beat_q[8:0] == 9'h1FF) & not_free_next[!write_beat_q[9]];
+      block_two_q <= still_running & (write_beat_q[8:0] == 9'h1FE) & not_free_next[!write_beat_q[9]];
+    end
+  end
 
   // WORD AVAILABILITY
   // Reads issued after a committing read use the pending OFFSET, which is
@@ -313,30 +339,41 @@ module bsf_window
   assign word = position[20:12];
   assign slot = word[7:0];
   assign slot_last = (slot == 8'hFF);
-  assign slot_second_last = (slot == 8'hFE);
   assign this_full = full_q[word[8]];
   assign next_full = full_q[!word[8]];
   assign this_filling = (avail_bank == word[8]);
   assign next_filling = (avail_bank != word[8]);
 
-  assign low_word0 = this_full | (this_filling & ({slot, 1'b0} < avail_count));
-  assign low_word1 = slot_last ? (next_full | (next_filling & (avail_count > 9'd0)))
-                               : (this_full | (this_filling & ({slot, 1'b0} < avail_less2_q)));
   assign high_word0 = this_full | (this_filling & ({slot, 1'b1} < avail_count));
   assign high_word1 = slot_last ? (next_full | (next_filling & (avail_count > 9'd1)))
                                 : (this_full | (this_filling & ({slot, 1'b1} < avail_less2_q)));
 
-  always_comb begin
-    if (slot_last) begin
-      high_word2 = next_full | (next_filling & (avail_count > 9'd3));
-    end else if (slot_second_last) begin
-      high_word2 = next_full | (next_filling & (avail_count > 9'd1));
-    end else begin
-      high_word2 = this_full | (this_filling & ({slot, 1'b1} < avail_less4_q));
-    end
-  end
+  // LOW-HALF WORDS
+  // A commit is decided only with a low-half read, in an odd cycle, so the
+  // select above is on chpos whenever a low-half read is decided. The
+  // low-half decision reads chpos directly to keep the select out of it.
+  assign low_word = chpos[20:12];
+  assign low_slot = low_word[7:0];
+  assign low_slot_last = (low_slot == 8'hFF);
+  assign low_this_full = full_q[low_word[8]];
+  assign low_next_full = full_q[!low_word[8]];
+  assign low_this_filling = (avail_bank == low_word[8]);
 
-  assign low_ready = low_word0 & low_word1 & high_word0 & high_word1 & high_word2;
+  assign low_word0 = low_this_full | (low_this_filling & ({low_slot, 1'b0} < avail_count));
+  assign low_word1 = low_slot_last ? (low_next_full | (!low_this_filling & (avail_count > 9'd0)))
+                                   : (low_this_full | (low_this_filling & ({low_slot, 1'b0} < avail_less2_q)));
+
+  // The read needs words w and w+1 of the low half and w to w+2 of the high
+  // half. In a bank being filled the high-half word w+2 is written last, so
+  // one compare covers all five. At the end of a bank the words that spill
+  // into the next bank need this bank full.
+  always_comb begin
+    case (low_slot)
+      8'hFE: low_ready = low_this_full & (low_next_full | (!low_this_filling & (avail_count > 9'd1)));
+      8'hFF: low_ready = low_this_full & (low_next_full | (!low_this_filling & (avail_count > 9'd3)));
+      default: low_ready = low_this_full | (low_this_filling & (low_slot < ready_slots_q));
+    endcase
+  end
 
   // READ DECISION
   // Reads are decided one cycle ahead: low-half reads in odd cycles for the
@@ -347,8 +384,8 @@ module bsf_window
   assign issue_high = decide_high & iss_valid_q & !iss_half_q;
   assign issue = issue_low | issue_high;
   assign read_half = !phase_q;
-  assign word_edge = issue_high ? !high_word0 : !low_word0;
-  assign next_edge = issue_high ? !high_word1 : !low_word1;
+  assign word_edge = phase_q ? !low_word0 : !high_word0;
+  assign next_edge = phase_q ? !low_word1 : !high_word1;
   assign low_blocked = decide_low & running & !low_ready;
 
   always_ff @(posedge clk) begin
@@ -416,8 +453,9 @@ module bsf_window
   assign pending_eff = pending_q | shadow_now;
   assign tag_eff = shadow_now ? write_beat_q[9] : tag_q;
   assign armed_eff = shadow_now ? (pending_q & armed_q & (tag_q == write_beat_q[9])) : armed_q;
-  assign arm_now = issue & (word[8] == tag_eff);
-  assign commit_now = issue_low & gear_sum[4] & (row_q == 7'd0) & pending_eff & (armed_eff | arm_now);
+  assign arm_now = (issue_low & (low_word[8] == tag_eff)) | (issue_high & (word[8] == tag_eff));
+  assign commit_ready = gear_sum[4] & (row_q == 7'd0) & pending_eff & (armed_eff | (low_word[8] == tag_eff));
+  assign commit_now = issue_low & commit_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start_ok || stopping || commit_now) begin
@@ -644,6 +682,9 @@ module bsf_window
   assign rd_frac = rd_frac_q;
   assign rd_commit = rd_commit_q;
   assign commit_issued = commit_q;
+  assign block_none = block_none_q;
+  assign block_one = block_one_q;
+  assign block_two = block_two_q;
   assign state = state_q;
   assign first_done = first_done_q;
   assign pending = pending_q;

@@ -57,3 +57,43 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# The limits give the port budgets in func. In shift the SDC keeps them for
+# the ingest, status and link ports, and gives the position sample half of
+# the 10 ns shift period.
+[[timing.port]]
+name = "ing_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "pos_valid"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "pos_sample*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "lnk_data*"
+modes = ["shift"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "lnk_valid*"
+modes = ["shift"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "lnk_sof*"
+modes = ["shift"]
+output_ns = [0.0, 0.6]
