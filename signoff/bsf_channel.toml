@@ -34,7 +34,7 @@ reason = "link FIFO pointers cross in Gray code through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_link_fifo*storage*"]
+from = ["*u_link_fifo*entry_q*"]
 reason = "FIFO words are read only once the synchronized write pointer shows them written"
 
 # Port budgets of the partition, from the specification's floorplan: read

@@ -1,0 +1,152 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(abspath build)
+CORES ?= 8
+
+# The platform sets its own list, so the flop without a scan twin is barred here.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)' TMPDIR=/tmp
+
+.PHONY: channel-synth
+channel-synth:
+	$(call orfs,bsf_channel) synth
+
+.PHONY: channel-place
+channel-place:
+	$(call orfs,bsf_channel) place
+
+# The partition's tree is built before its views are written, so the top
+# sees its real clock insertion.
+.PHONY: channel-cts
+channel-cts:
+	$(call orfs,bsf_channel) cts
+
+# Abstract of the channel for the top, one corner a session.
+CHANNEL_VIEWS := $(BUILD)/bsf_channel/abstract
+VIEW_SOURCE ?= 4_cts
+
+.PHONY: channel-views
+channel-views: channel-cts
+	$(MAKE) $(CHANNEL_VIEWS)/bsf_channel.lef
+
+$(CHANNEL_VIEWS)/bsf_channel.lef: $(call results,bsf_channel)/$(VIEW_SOURCE).odb
+	for corner in WC TC BC; do \
+	  $(call orfs,bsf_channel) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEWS_DIR=$(CHANNEL_VIEWS) \
+	    VIEW_SOURCE=$(VIEW_SOURCE) || exit 1; \
+	done
+
+.PHONY: top-synth
+top-synth: channel-views
+	$(call orfs,bsf_top) synth
+
+.PHONY: top-place
+top-place: channel-views
+	$(call orfs,bsf_top) place
+
+# TIMING REPORTS
+# make report-timing LEVEL=bsf_channel STAGE=3_place
+LEVEL ?= bsf_channel
+STAGE ?= 3_place
+
+.PHONY: report-timing
+report-timing:
+	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl \
+	  REPORT_DB=$(call results,$(LEVEL))/$(STAGE).odb RUN_LOG_NAME_STEM=timing_$(STAGE)
+
+# FLOORPLAN CHECKS
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+check = openroad -python -exit -no_splash scripts/check_floorplan.py
+CHECK_STAGE ?= 3_place
+
+.PHONY: check-floorplan
+check-floorplan:
+	$(check) bsf_channel $(call results,bsf_channel)/$(CHECK_STAGE).odb
+	$(check) bsf_top $(call results,bsf_top)/$(CHECK_STAGE).odb
+
+.PHONY: check-floorplan-channel
+check-floorplan-channel:
+	$(check) bsf_channel $(call results,bsf_channel)/$(CHECK_STAGE).odb
+
+# The check must fail on a placed channel with lnk_valid moved west.
+BAD := $(BUILD)/bsf_channel/check
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	mkdir -p $(BAD)
+	openroad -exit -no_init -no_splash \
+	  <(echo 'read_db $(call results,bsf_channel)/$(CHECK_STAGE).odb; write_def $(BAD)/placed.def')
+	python3 scripts/move_pin.py $(BAD)/placed.def $(BAD)/moved.def lnk_valid
+	! $(check) bsf_channel $(BAD)/moved.def $(CELL_LEFS) > $(BAD)/moved.log 2>&1
+	cat $(BAD)/moved.log
+	grep -q "^FAIL pin sides: lnk_valid on west" $(BAD)/moved.log
+
+# CI: the channel through global placement, held to its constraints,
+# macros and supplies.
+.PHONY: ci-flow
+ci-flow:
+	$(call orfs,bsf_channel) 3_3_place_gp
+	$(call orfs,bsf_channel) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl \
+	  CHECK_DB=$(call results,bsf_channel)/3_3_place_gp.odb RUN_LOG_NAME_STEM=check_flow
+	grep -q "^FLOW CHECK PASS" $(BUILD)/bsf_channel/logs/asap7/bsf_channel/base/check_flow.log
+
+# VERIFICATION
+.PHONY: bench bench-c12 fourstate fourstate-bad
+bench:
+	BUILD_DIR=$(BUILD)/bench tests/run_bench.sh
+
+bench-c12:
+	COLUMNS=12 BUILD_DIR=$(BUILD)/bench tests/run_bench.sh
+
+fourstate:
+	tests/fourstate/run.sh
+
+# The four-state check must fail on a top whose ing_ready has no reset.
+fourstate-bad:
+	! tests/fourstate/run.sh bad > $(BUILD)/fourstate-bad.log 2>&1
+	grep -q "^FOURSTATE FAIL" $(BUILD)/fourstate-bad.log
+
+# Cases are generated files; this remakes them from the reference model.
+.PHONY: cases
+cases:
+	python3 tests/gen_cases.py
+
+# SIGN-OFF
+SIGNOFF_CORES ?= 6
+.PHONY: signoff-function early-channel early-top
+signoff-function:
+	signoff run signoff/bsf_top.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+
+early-channel:
+	signoff run signoff/bsf_channel.toml -j 2 --out $(BUILD)/signoff/early-channel \
+	  --early $(call results,bsf_channel)/$(CHECK_STAGE).odb
+
+early-top:
+	signoff run signoff/bsf_top.toml -j 2 --out $(BUILD)/signoff/early-top \
+	  --early $(call results,bsf_top)/1_2_yosys.v
+
+# PICTURES
+define picture
+	openroad -exit -no_init -no_splash \
+	  <(echo 'read_db $(call results,$(1))/3_place.odb; write_def $(BUILD)/$(1)/placed.def')
+	klayout -zz -r scripts/layout_picture.py -rd design=$(BUILD)/$(1)/placed.def \
+	  -rd lefs="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(2)" -rd out=runs/$(1)_placed.png \
+	  -rd width=$(3) -rd height=$(4)
+endef
+
+.PHONY: pictures
+pictures:
+	$(call picture,bsf_channel,,300,600)
+	$(call picture,bsf_top,$(CHANNEL_VIEWS)/bsf_channel.lef,300,860)
+
+# CI
+# The sign-off function checks run beside the flow; every step must pass.
+.PHONY: test
+test:
+	scripts/ci.sh

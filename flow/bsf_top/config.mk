@@ -1,0 +1,34 @@
+export DESIGN_NAME = bsf_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# PARTITION AND SRAM VIEWS
+CHANNEL_VIEWS ?= $(PROJECT_DIR)/build/bsf_channel/abstract
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(CHANNEL_VIEWS)/bsf_channel.lef
+export MACRO_SLOW_LIBS = $(SRAM_LIB) $(CHANNEL_VIEWS)/bsf_channel_SS.lib
+export MACRO_FAST_LIBS = $(SRAM_LIB) $(CHANNEL_VIEWS)/bsf_channel_FF.lib
+
+# SYNTHESIS
+# The partition is a black box here, from its Liberty view.
+RTL = $(PROJECT_DIR)/rtl
+export VERILOG_FILES ?= $(addprefix $(RTL)/,bsf_pkg.sv bsf_sync.sv bsf_reset_sync.sv \
+  bsf_clock_gate.sv bsf_sram_256x64.sv bsf_ingest.sv bsf_config.sv bsf_status.sv \
+  bsf_position.sv bsf_window.sv bsf_top.sv)
+export SDC_FILE = $(PROJECT_DIR)/constraints/bsf_top.sdc
+
+# FLOORPLAN
+# Four partition bands of 125.28 um with 6.48 um gaps on the east edge,
+# and a west strip wide enough for the 50 um keep-out. Band offsets are
+# multiples of 2.16 um, which keeps rows and the partitions' M4 pins on
+# the top's grid.
+export DIE_AREA = 0 0 182.52 524.88
+export CORE_AREA = 2.16 2.16 180.36 522.72
+export CHANNEL_GAP = 6.48
+# The pin-side channels between SRAM columns hold the window registers and
+# every SRAM pin, and were congested at 8 um.
+export SRAM_GAP = 14
+export KEEPOUT = 0 0 50 50
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bsf_top_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.60

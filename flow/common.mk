@@ -1,0 +1,44 @@
+export PLATFORM = asap7
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS =
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 4
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/post_synth.tcl
+
+# FLOORPLAN
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/$(DESIGN_NAME)_pins.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/$(DESIGN_NAME)_pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+export MIN_ROUTING_LAYER = M2
+
+# TIMING CORNERS
+# Repair sees the slow and the fast corner. The SRAM has a typical view
+# only, which stands in both lists.
+export CORNERS = slow fast
+export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_LAST_GASP = 0
+
+# CLOCK TREE
+# The tree is built without timing repair. Port budgets follow the tree,
+# so repair waits until the SDC is read again after it.
+export SKIP_CTS_REPAIR_TIMING = 1

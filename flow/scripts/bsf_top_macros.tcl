@@ -1,0 +1,116 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_south [ord::dbu_to_microns [$core yMin]]
+set core_east [ord::dbu_to_microns [$core xMax]]
+set gap $::env(CHANNEL_GAP)
+set sram_gap $::env(SRAM_GAP)
+lassign $::env(KEEPOUT) keepout_west keepout_south keepout_east keepout_north
+
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    bsf_channel { lappend partitions $inst }
+    fakeram_256x64 { lappend srams $inst }
+  }
+}
+
+proc by_name {insts} {
+  set pairs [lmap inst $insts { list [$inst getName] $inst }]
+  return [lmap pair [lsort -dictionary -index 0 $pairs] { lindex $pair 1 }]
+}
+
+# The partition whose pins a net reaches within a few cells.
+proc channel_of {inst partitions} {
+  set nets [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}
+  }]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set index [lsearch -exact $partitions $load]
+        if {$index >= 0} { return $index }
+        if {[$iterm isInputSignal]} {
+          foreach out [$load getITerms] {
+            if {[$out isOutputSignal]} { lappend next [$out getNet] }
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  utl::error FLW 911 "macro placement: [$inst getName] reaches no partition"
+}
+
+# PARTITIONS
+# Stacked on the east edge, channel 0 to the south.
+set partitions [by_name $partitions]
+set master [[lindex $partitions 0] getMaster]
+set width [ord::dbu_to_microns [$master getWidth]]
+set height [ord::dbu_to_microns [$master getHeight]]
+set channel 0
+foreach partition $partitions {
+  set x [expr {$core_east - $width}]
+  set y [expr {$core_south + $channel * ($height + $gap)}]
+  place_macro -macro_name [$partition getName] -location [list $x $y] -orientation R0
+  $partition setPlacementStatus FIRM
+  incr channel
+}
+
+# SRAMS
+# Each channel's five sit west of its partition in two columns of two and
+# one of one, mirrored so that their pins face east. An SRAM belongs to the
+# partition that its read data reaches.
+set band {}
+foreach sram $srams {
+  dict lappend band [channel_of $sram $partitions] $sram
+}
+set sram_width [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getWidth]]
+set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
+set partition_west [expr {$core_east - $width}]
+dict for {channel members} $band {
+  set members [by_name $members]
+  set middle [expr {$core_south + $channel * ($height + $gap) + $height / 2}]
+  foreach sram $members index {0 1 2 3 4} {
+    set column [expr {$index / 2}]
+    set x [expr {$partition_west - $sram_gap - (3 - $column) * $sram_width - (2 - $column) * $sram_gap}]
+    set rows [expr {$column < 2 ? 2 : 1}]
+    set bottom [expr {$middle - $rows * $sram_height / 2}]
+    # Keep the band's SRAMs clear of the keep-out corner.
+    if {$x < $keepout_east + 2 && $bottom < $keepout_north + 2} {
+      set bottom [expr {$keepout_north + 2}]
+    }
+    set y [expr {$bottom + ($index % 2) * $sram_height}]
+    place_macro -macro_name [$sram getName] -location [list $x $y] -orientation MY
+    $sram setPlacementStatus FIRM
+  }
+}
+
+# KEEP-OUT
+# The corner keeps cells and wires out on every routing layer.
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $::env(KEEPOUT) {expr {round($value * $dbu)}}] x1 y1 x2 y2
+odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+foreach layer [[$block getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+  }
+}
+
+# Rows start east of the keep-out, so that no tap or end cap lands in it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $y2 || [$box xMin] >= $x2} continue
+  set site [$row getSite]
+  set step [$site getWidth]
+  lassign [$row getOrigin] x y
+  set start [expr {$x + (($x2 - $x + $step - 1) / $step) * $step}]
+  set count [expr {([$box xMax] - $start) / $step}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $start $y $orient HORIZONTAL $count $step
+}

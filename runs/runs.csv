@@ -1,0 +1,11 @@
+run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,cells
+001,7eed861-dirty,bsf_channel,1_synth,,,,,,3056,22220
+002,90130cb-dirty,bsf_channel,2_1_floorplan,,,,,,,
+003,90130cb-dirty,bsf_channel,3_place,4.9,0,-0.3,0.276,,3414,21804
+004,447eafb-dirty,bsf_channel,4_cts,,,,,,,
+005,9d2ac6b-dirty,bsf_channel,3_place,1.0,0,-0.3,0.044,,3413,21793
+006,150a18c-dirty,bsf_top,3_4_place_resized,-150.0,-1169.4,-13.3,96.5,,,
+007,9d2ac6b-dirty,bsf_top,3_place,-10.8,-17.8,-12.3,186.5,,2789,19153
+008,905f6bf-dirty,bsf_channel,3_3_place_gp,,,,0.044,,,
+009,905f6bf-dirty,bsf_top,3_place,47.2,0,-12.3,175.0,,2814,19263
+010,f4dbce5-dirty,bsf_top,3_place,,,,,,,
