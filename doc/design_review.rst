@@ -9,100 +9,136 @@ or run that covers it. A finding stays open until that test or run passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 8 30 16
+   :widths: 6 36 7 28 15 8
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - status
    * - R1
      - Offset 8,180 gives word 511, shift 4; pixels 8,192 to 8,196 lie in the next bank's word 0, which the writer may be writing that cycle, and an 8-bit address wraps back into the same bank.
      - high
      - Tile SRAMs are organised per half and word parity and shared by cycle parity (low half read in even cycles, high half in odd cycles, writes in the other cycles), so ``w+1`` is read from the next bank as soon as it is written and no seam copy is needed. A word not yet written gives an underrun.
      - bench run ``seams`` (every seam at all 16 shifts, ingest gaps, underrun case)
+     - passes
+
    * - R2
      - With halves alternating every cycle, one 1,024-bit corner-turn buffer is full at cycle 16 with no column complete, and a map word read with the tile data arrives about 34 cycles early.
      - high
      - Two corner-turn buffers, one per half; the map word is read with the read that completes input row ``q+16`` and travels with the data.
      - bench run ``workload`` (every link word against the model, non-identity maps)
+     - passes
+
    * - R3
      - A dose write after pixel beat N changes pixels ingested before it; a two-word write is seen half done; a map write in a running frame displaces a map read on the single-port SRAM.
      - high
      - Shadowed settings tagged with the bank of the next pixel beat, armed by the first read in that bank and committed at the next frame start; map loads only while stopped, refused otherwise with an event.
      - bench run ``settings``
+     - passes
+
    * - R4
      - Offset 53 is word 3 (odd SRAM) plus word 4 (even SRAM); with a fixed port order the funnel sees word 4 before word 3.
      - medium
      - The word select orders the two words by address.
      - bench run ``seams`` (even and odd start words at all shifts)
+     - passes
+
    * - R5
      - A core reset alone turns write pointer 13 (Gray 1011) to 0, a three-bit change seen by the link side, which then sends stale words; a link reset alone sends the previous lap without a header.
      - high
      - The FIFO resets as a unit from either reset, ``lnk_valid`` is low until both sides are out of reset, and the framer resumes at a header.
-     - bench run ``resets``
+     - bench runs ``resets_core`` and ``resets_link`` (first word after each link reset is a header)
+     - passes
+
    * - R6
      - ``core_rst_n`` falls 0.2 ns after an edge with ``ing_valid`` and ``ing_ready`` high; the source counts the beat, the parser does not.
      - high
      - Handshake outputs are ANDed with the synchronized reset, which falls with the assertion; timed as a reset-to-output path.
-     - bench run ``resets`` (assertion that no handshake completes in reset, resets at random phases)
+     - bench runs ``resets_core`` and ``resets_link`` (assertion in every run that no handshake completes in reset; resets at random phases)
+     - passes
+
    * - R7
      - ``pos_rst_n`` asserted while the toggle is 1 makes the core side see a change and load a false sample.
      - medium
      - Toggle changes are ignored during a position or core reset and three cycles after, and the edge reference is reloaded.
-     - bench run ``resets`` (position checked up to the next real sample)
+     - bench run ``resets_link`` (position reset with the toggle high; samples during it and at the first two edges after it ignored, the third loaded)
+     - passes
+
    * - R8
      - Partition pin at 190 ps plus a 170 ps tree is 360 ps; top flops at 320 +/- 30 ps end on the 350 ps limit; five SRAM clock pins on a branch net push flops below it past 350 ps.
      - high
      - Windows of 310 +/- 20 ps (top) and 330 +/- 30 ps (partition); one SRAM clock buffer per channel fed from a trunk tap.
      - clock script on the routed design at both corners (not built yet)
+     - open
+
    * - R9
      - The SRAM offset is buffer delay, so -100 ps at SS is about -50 ps at FF, and SRAM input hold at FF is about +13 ps.
      - medium
      - The offset table plans each corner; one hold buffer reserved for each SRAM input.
      - offset table script at SS and FF (not built yet)
+     - open
+
    * - R10
      - Four partitions of 104 um plus three 12 um channels exceed a 440 um die, and an outline sized for synthesized area routes at 56 to 64%.
      - medium
      - Outline sized from routed area at RTL freeze, gaps of about 6 um, die about 166 x 470 um.
-     - floorplan check in CI; utilization script on the routed design (not built yet)
+     - floorplan check in CI (passes at placement); utilization script on the routed design (not built yet)
+     - open
+
    * - R11
      - At 12 columns a frame takes 341.3 cycles while the corner-turn, map word, crossbar and link word stay 16 wide.
      - medium
      - Gearbox after the resampler; later units run on rows, and the map read follows row completion.
      - bench built and run at ``BSF_COLUMNS`` 12 and 16
+     - passes
+
    * - R12
      - The SRAM bands draw about 2.1 W/mm2; at a 50 um bump pitch the top's share of IR drop is missed.
      - medium
      - 2.5% top and 0.5% partition, bumps at 40 um or less with sources on the straps under each bump, M8 straps over the partitions' M6 stripes.
      - sign-off ir check at both levels (not built yet)
+     - open
+
    * - R13
      - The latency was stated as seven cycles in the text and six in the table.
      - low
      - Six cycles from the captured sample to the funnel register.
      - bench run ``latency`` (``sample_latency`` and ``accumulator_latency``)
+     - passes (6 and 1 cycles)
+
    * - R14
      - The halves of one frame lie 128 words apart in one stream, so the upper half reads the bank being written while the lower half still reads the other; waiting for the bank to fill costs about 20 ingest cycles in 512 (61.6 pixels a cycle).
      - high
      - Each half is its own stream, interleaved beat by beat, in its own SRAM pair; both halves change bank together, and reads and writes share the SRAMs by cycle parity.
      - bench runs ``workload`` (``pixels_per_cycle``) and ``seams``
+     - passes (64.0 pixels a cycle)
+
    * - R15
      - A stopped channel's banks fill after 1,024 beats, ``ing_ready`` falls for every channel, and the START command behind the pixel beats is never taken.
      - high
      - A stopped or draining channel takes and discards its lane; a started channel begins with the next pixel beat at word 0 of bank 0.
-     - bench run ``settings`` (map load to a stopped channel with traffic on the others)
+     - bench run ``stripe`` (channel 1 stopped through 1,100 beats taken by channel 0, then a new map and a start)
+     - passes
+
    * - R16
      - A map read issued at a fixed delay in cycles after the tile read drifts from the corner-turn after every stall, and continuously at 12 to 15 columns, so pixels go to wrong slots.
      - high
      - The map word is read with the read that completes the row it serves plus 16, and is carried through the same enables as the row; the delay is stated in rows.
      - bench runs ``seams`` (ingest gaps, non-identity map) and the 12-column build
+     - passes
+
    * - R17
      - A new dose table switches when the reader enters the bank, while up to 32 groups of the old bank are still in the corner-turn buffers.
      - high
      - The commit is flagged on the read (``rd_commit``) and applied at the next output frame boundary in the partition.
      - bench run ``settings``
+     - passes
+
    * - R18
      - The last frame of a stripe cannot finish until the next stripe's pixels arrive, since the reader waits for word ``w+1`` and the corner-turn for its last rows.
      - medium
      - STRIPE_END drains the channel: missing words read as edge words (0) until the frame that holds the first edge word is sent, then the channel stops with an event.
      - bench run ``stripe``
+     - passes

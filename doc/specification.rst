@@ -415,8 +415,7 @@ SLVT. Synthesis offers LVT, RVT and SLVT, with LVT first for flops and clock
 buffers. The partition's first synthesis came out at 27.5% SLVT and the top's
 at 15%, both under 35%, and repair is held to the same limit.
 
-Measured sizes (first synthesis and first placement, records 001, 003 and 006
-in runs/):
+Measured sizes (runs/ records 001, 005 and 009; the current RTL):
 
 .. list-table::
    :header-rows: 1
@@ -427,15 +426,21 @@ in runs/):
      - cell area at placement
      - outline
    * - ``bsf_channel`` (COLUMNS 16)
-     - 22,220
-     - 21,804
-     - 3,414 um2
+     - 22,497 (22,220 at the first synthesis)
+     - 21,793
+     - 3,413 um2
      - 62.64 x 125.28 um (46.4%)
    * - ``bsf_top`` (without partitions)
-     - 17,135 (24 of them macros)
-     - see runs/
-     - see runs/
-     - see runs/
+     - 18,251 and 24 macros (17,111 at the first synthesis)
+     - 19,263
+     - 2,814 um2
+     - 182.52 x 524.88 um (52.4%, SRAMs and partitions counted)
+
+Both outlines are larger than the estimates above, because the partition's
+synthesized area (about 3,300 um2) needed 62.64 x 125.28 um, and the top's
+die follows from four such bands with 6.48 um gaps and the west strip that
+holds the keep-out and the SRAM columns. Both are fixed at RTL freeze from the
+routed areas.
 
 At 12 columns the partition is larger (about 21,800 cells against 21,240 at
 16 in the same quick mapping), because the gearbox adds registers while the
