@@ -11,27 +11,28 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)' TMPDIR=/tmp
 
-.PHONY: channel-synth
+.PHONY: channel-synth channel-place channel-cts channel-final
 channel-synth:
 	$(call orfs,bsf_channel) synth
 
-.PHONY: channel-place
 channel-place:
 	$(call orfs,bsf_channel) place
 
-# The partition's tree is built before its views are written, so the top
-# sees its real clock insertion.
-.PHONY: channel-cts
 channel-cts:
 	$(call orfs,bsf_channel) cts
 
-# Abstract of the channel for the top, one corner a session.
+channel-final:
+	$(call orfs,bsf_channel) finish
+
+# Abstract of the channel for the top, one corner a session. The routed
+# channel gives the sign-off views; CI builds the top on the tree's views.
 CHANNEL_VIEWS := $(BUILD)/bsf_channel/abstract
-VIEW_SOURCE ?= 4_cts
+VIEW_SOURCE ?= 6_final
+view_stage = $(if $(filter 6_final,$(VIEW_SOURCE)),final,cts)
 
 .PHONY: channel-views
-channel-views: channel-cts
-	$(MAKE) $(CHANNEL_VIEWS)/bsf_channel.lef
+channel-views: channel-$(view_stage)
+	$(MAKE) $(CHANNEL_VIEWS)/bsf_channel.lef VIEW_SOURCE=$(VIEW_SOURCE)
 
 $(CHANNEL_VIEWS)/bsf_channel.lef: $(call results,bsf_channel)/$(VIEW_SOURCE).odb
 	for corner in WC TC BC; do \
@@ -40,13 +41,15 @@ $(CHANNEL_VIEWS)/bsf_channel.lef: $(call results,bsf_channel)/$(VIEW_SOURCE).odb
 	    VIEW_SOURCE=$(VIEW_SOURCE) || exit 1; \
 	done
 
-.PHONY: top-synth
+.PHONY: top-synth top-place top-final
 top-synth: channel-views
 	$(call orfs,bsf_top) synth
 
-.PHONY: top-place
 top-place: channel-views
 	$(call orfs,bsf_top) place
+
+top-final: channel-views
+	$(call orfs,bsf_top) finish
 
 # TIMING REPORTS
 # make report-timing LEVEL=bsf_channel STAGE=3_place
@@ -131,13 +134,31 @@ early-top:
 	signoff run signoff/bsf_top.toml -j 2 --out $(BUILD)/signoff/early-top \
 	  --early $(call results,bsf_top)/1_2_yosys.v
 
+# FULL SIGN-OFF
+# Both levels from the checkout to GDS, the sign-off command on each, and
+# the project's own checks. Every step runs, and the target fails if any
+# step failed.
+.PHONY: signoff signoff-channel signoff-top
+signoff:
+	$(MAKE) channel-final
+	$(MAKE) channel-views
+	$(MAKE) top-final
+	scripts/signoff_all.sh
+
+signoff-channel:
+	signoff run signoff/bsf_channel.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bsf_channel
+
+signoff-top:
+	signoff run signoff/bsf_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bsf_top
+
 # PICTURES
+PICTURE_STAGE ?= 6_final
 define picture
 	openroad -exit -no_init -no_splash \
-	  <(echo 'read_db $(call results,$(1))/3_place.odb; write_def $(BUILD)/$(1)/placed.def')
-	klayout -zz -r scripts/layout_picture.py -rd design=$(BUILD)/$(1)/placed.def \
-	  -rd lefs="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(2)" -rd out=runs/$(1)_placed.png \
-	  -rd width=$(3) -rd height=$(4)
+	  <(echo 'read_db $(call results,$(1))/$(PICTURE_STAGE).odb; write_def $(BUILD)/$(1)/picture.def')
+	klayout -zz -r scripts/layout_picture.py -rd design=$(BUILD)/$(1)/picture.def \
+	  -rd lefs="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(2)" \
+	  -rd out=runs/$(1)_$(PICTURE_STAGE).png -rd width=$(3) -rd height=$(4)
 endef
 
 .PHONY: pictures

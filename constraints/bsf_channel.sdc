@@ -83,12 +83,28 @@ set_output_delay {*}$link -max 650 $link_outputs
 set_output_delay {*}$link -min 0 $link_outputs
 
 # SCAN
-# Chains are stitched later, each in one clock domain. Until then every
-# chain is timed on core_clk at the shift budget.
-set_input_delay {*}$core -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Chains 0 to 10 shift on core_clk and chain 11 on lnk_clk, as the flow
+# stitches them.
+set core_chains [lmap chain {0 1 2 3 4 5 6 7 8 9 10} {string cat "scan_in\[$chain\]"}]
+set core_scan_in [get_ports $core_chains]
+set core_scan_out [get_ports [string map {scan_in scan_out} $core_chains]]
+set link_scan_in [get_ports {scan_in[11]}]
+set link_scan_out [get_ports {scan_out[11]}]
+set_input_delay {*}$core -max 2000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 2000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$link -max 2000 $link_scan_in
+set_input_delay {*}$link -min 0 $link_scan_in
+set_output_delay {*}$link -max 2000 $link_scan_out
+set_output_delay {*}$link -min 0 $link_scan_out
+
+# Scan ports carry data only in shift, and are held by scan_en low in
+# func, so outside shift only their hold is checked.
+if {$bsf_mode ne "shift"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # ASYNCHRONOUS INPUTS
 # Resets are asserted asynchronously and released through bsf_reset_sync,
@@ -102,7 +118,7 @@ set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n}]
 if {$bsf_mode eq "flow"} {
   # Scan enable is static around capture, so the flow bounds its spread
   # to every flop and clock gate instead of timing it on a clock.
-  set_input_delay {*}$core 0 [get_ports scan_en]
+  set_input_delay -clock core_clk 0 [get_ports scan_en]
   set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }

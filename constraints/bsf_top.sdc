@@ -85,12 +85,34 @@ foreach channel $channels {
 }
 
 # SCAN
-# Chains are stitched later, each in one clock domain. Until then every
-# chain is timed on core_clk at the shift budget.
-set_input_delay {*}$core -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Each partition shifts chains 0 to 10 on core_clk and chain 11 on its
+# link clock. The top's own chains are 48 to 62 on core_clk and 63 on
+# pos_clk.
+set chain_clocks {}
+foreach channel $channels {
+  for {set chain 0} {$chain < 12} {incr chain} {
+    lappend chain_clocks [expr {$chain == 11 ? "lnk_clk$channel" : "core_clk"}]
+  }
+}
+for {set chain 48} {$chain < 64} {incr chain} {
+  lappend chain_clocks [expr {$chain == 63 ? "pos_clk" : "core_clk"}]
+}
+set port 0
+foreach clock $chain_clocks {
+  set arrival [at_mean_arrival $clock]
+  set_input_delay {*}$arrival -max 2000 [get_ports "scan_in\[$port\]"]
+  set_input_delay {*}$arrival -min 0 [get_ports "scan_in\[$port\]"]
+  set_output_delay {*}$arrival -max 2000 [get_ports "scan_out\[$port\]"]
+  set_output_delay {*}$arrival -min 0 [get_ports "scan_out\[$port\]"]
+  incr port
+}
+
+# Scan ports carry data only in shift, and are held by scan_en low in
+# func, so outside shift only their hold is checked.
+if {$bsf_mode ne "shift"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # ASYNCHRONOUS INPUTS
 # Resets are asserted asynchronously and released through bsf_reset_sync,
@@ -109,7 +131,7 @@ set_false_path -hold -from $resets
 if {$bsf_mode eq "flow"} {
   # Scan enable is static around capture, so the flow bounds its spread
   # to every flop and clock gate instead of timing it on a clock.
-  set_input_delay {*}$core 0 [get_ports scan_en]
+  set_input_delay -clock core_clk 0 [get_ports scan_en]
   set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }

@@ -10,7 +10,7 @@ export SYNTH_SLANG_ARGS =
 export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
-export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS = 4
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
 export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/post_synth.tcl
@@ -42,3 +42,12 @@ export SKIP_LAST_GASP = 0
 # The tree is built without timing repair. Port budgets follow the tree,
 # so repair waits until the SDC is read again after it.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CTS_DIRECT_GATE_LOADS = 16
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export BSF_SDC = $(SDC_FILE)
+
+# ROUTING AND FINISHING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export SKIP_REPORT_METRICS = 1

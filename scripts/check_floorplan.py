@@ -145,9 +145,48 @@ def check_threshold(block):
     report("SLVT share", share < 35.0, f"{share:.1f}% of {len(cells)} cells, under 35% wanted")
 
 
+def clock_port(net):
+    """The port whose clock reaches a net through clock gates and buffers."""
+    while net is not None:
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif re.match(r"(BUF|HB|CLKBUF)", master):
+            net = inst.findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
+def check_chain_plan(block, level, scan):
+    """Chains as the flow will stitch them: one clock each, at most 500 flops, every scan port used."""
+    plan = (setting(level, "SCAN_CHAINS") or "").split()
+    first = int(setting(level, "SCAN_FIRST_PORT") or -1)
+    chains = dict(zip(plan[0::2], map(int, plan[1::2])))
+    by_clock = {}
+    for inst in scan:
+        clock = clock_port(inst.findITerm("CLK").getNet())
+        by_clock[clock] = by_clock.get(clock, 0) + 1
+    ports = len([bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_out[")])
+    longest = {clock: -(-count // chains[clock]) for clock, count in by_clock.items() if clock in chains}
+    unplanned = sorted(str(clock) for clock in by_clock if clock not in chains)
+    report("scan chain plan",
+           not unplanned and max(longest.values(), default=501) <= 500 and first + sum(chains.values()) == ports,
+           f"flops by clock {by_clock}, longest chain {longest}, chains {first} to {first + sum(chains.values()) - 1} "
+           f"of {ports} scan ports, unplanned clocks {unplanned}")
+
+
 def check_scan(block, level):
+    # Synchronizer first stages stay plain flops, out of every chain.
     plain = [inst.getName() for inst in block.getInsts()
-             if re.match(r"DFFH(QN|Q)x\d", inst.getMaster().getName())]
+             if re.match(r"DFFH(QN|Q)x\d", inst.getMaster().getName())
+             and not fnmatch.fnmatch(inst.getName(), "*_sync.meta_q*")]
     scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     report("scan flops", not plain and scan,
            f"{len(scan)} SDFH, {len(plain)} plain flops left {plain[:3]}")
@@ -162,6 +201,7 @@ def check_scan(block, level):
         if net is None or any(name.startswith("TIE") for name in drivers):
             tied.append(inst.getName())
     report("scan enables", not tied, f"{len(tied)} test enables tied off {tied[:3]}")
+    check_chain_plan(block, level, scan)
     corner = setting(level, "CORNER")
     report("synthesis corner", corner == "WC", f"CORNER is {corner}")
     dont_use = re.search(r"DONT_USE\s*:?=(.*)", (PROJECT / "Makefile").read_text()).group(1)

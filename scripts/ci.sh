@@ -38,7 +38,7 @@ step channel-floorplan make check-floorplan-channel CHECK_STAGE=3_3_place_gp
 step channel-floorplan-bad make check-floorplan-bad CHECK_STAGE=3_3_place_gp
 
 # TOP SYNTHESIS ON THE PARTITION'S VIEWS
-step top-synth make top-synth CORES=8
+step top-synth make top-synth CORES=8 VIEW_SOURCE=4_cts
 step top-early make early-top
 
 start=$SECONDS

@@ -14,7 +14,7 @@ RTL = $(PROJECT_DIR)/rtl
 export VERILOG_FILES ?= $(addprefix $(RTL)/,bsf_pkg.sv bsf_sync.sv bsf_reset_sync.sv \
   bsf_clock_gate.sv bsf_sram_256x64.sv bsf_ingest.sv bsf_config.sv bsf_status.sv \
   bsf_position.sv bsf_window.sv bsf_top.sv)
-export SDC_FILE = $(PROJECT_DIR)/constraints/bsf_top.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/bsf_top.flow.sdc
 
 # FLOORPLAN
 # Four partition bands of 125.28 um with 6.48 um gaps on the east edge,
@@ -32,3 +32,12 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bsf_top_macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
+
+# SCAN
+export SCAN_CHAINS = core_clk 15 pos_clk 1
+export SCAN_FIRST_PORT = 48
+
+# CLOCK TREE
+# The SRAM clock pins leave the tree and get one buffer a channel after it.
+export PRE_CTS_LEVEL_TCL = $(FLOW_SCRIPTS)/bsf_top_pre_cts.tcl
+export POST_CTS_CLOCK_TCL = $(FLOW_SCRIPTS)/bsf_top_sram_clock.tcl

@@ -1,7 +1,9 @@
 # SCAN FLOPS
 # Every DFFHQNx1 to x3 becomes the SDFH of the same drive and threshold,
 # with SE on scan_en. SDFH has only QN, like the flop it replaces. Until
-# the chains are stitched, each SI takes the flop's own QN.
+# the chains are stitched, each SI takes the flop's own QN. The first
+# stage of a synchronizer must see only its crossing, so it keeps the
+# plain flop and stays out of every chain.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
@@ -13,6 +15,7 @@ set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} continue
+  if {[string match *_sync.meta_q* [$inst getName]]} continue
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   set name [$inst getName]
   set nets {}

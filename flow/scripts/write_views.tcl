@@ -13,10 +13,15 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 # No input drivers, which the top supplies itself.
 set bsf_views 1
 set bsf_mode func
-set clock_tree_built [string match 4_* $::env(VIEW_SOURCE)]
+set clock_tree_built [regexp {^[456]_} $::env(VIEW_SOURCE)]
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+set extracted $::env(RESULTS_DIR)/6_final.spef
+if {$::env(VIEW_SOURCE) eq "6_final"} {
+  read_spef $extracted
+} else {
+  estimate_parasitics -placement
+}
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
