@@ -41,12 +41,15 @@ $(CHANNEL_VIEWS)/bsf_channel.lef: $(call results,bsf_channel)/$(VIEW_SOURCE).odb
 	    VIEW_SOURCE=$(VIEW_SOURCE) || exit 1; \
 	done
 
-.PHONY: top-synth top-place top-final
+.PHONY: top-synth top-place top-cts top-final
 top-synth: channel-views
 	$(call orfs,bsf_top) synth
 
 top-place: channel-views
 	$(call orfs,bsf_top) place
+
+top-cts: channel-views
+	$(call orfs,bsf_top) cts
 
 top-final: channel-views
 	$(call orfs,bsf_top) finish
@@ -146,10 +149,10 @@ signoff:
 	scripts/signoff_all.sh
 
 signoff-channel:
-	signoff run signoff/bsf_channel.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bsf_channel
+	signoff run signoff/bsf_channel.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/bsf_channel
 
 signoff-top:
-	signoff run signoff/bsf_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bsf_top
+	signoff run signoff/bsf_top.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/bsf_top
 
 # PICTURES
 PICTURE_STAGE ?= 6_final

@@ -300,8 +300,9 @@ def check_top(block, keepout):
         if inst.getMaster().getName() != "bsf_channel":
             continue
         box = rect(inst.getBBox())
-        if box.xMax() != core.xMax():
-            problems.append(f"{inst.getName()} off the east edge")
+        strip = round(float(setting("bsf_top", "LINK_STRIP") or 0) * block.getDbUnitsPerMicron())
+        if box.xMax() != core.xMax() - strip:
+            problems.append(f"{inst.getName()} not {strip / block.getDbUnitsPerMicron()} um from the east edge")
         if pin_facing(inst, "lnk_") != "east":
             problems.append(f"{inst.getName()} link pins not east")
         port = port_of(inst.findITerm("lnk_valid"))

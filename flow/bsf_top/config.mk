@@ -7,6 +7,7 @@ SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(CHANNEL_VIEWS)/bsf_channel.lef
 export MACRO_SLOW_LIBS = $(SRAM_LIB) $(CHANNEL_VIEWS)/bsf_channel_SS.lib
 export MACRO_FAST_LIBS = $(SRAM_LIB) $(CHANNEL_VIEWS)/bsf_channel_FF.lib
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/bsf_channel/results/asap7/bsf_channel/base/6_final.gds
 
 # SYNTHESIS
 # The partition is a black box here, from its Liberty view.
@@ -17,13 +18,15 @@ export VERILOG_FILES ?= $(addprefix $(RTL)/,bsf_pkg.sv bsf_sync.sv bsf_reset_syn
 export SDC_FILE = $(PROJECT_DIR)/constraints/bsf_top.flow.sdc
 
 # FLOORPLAN
-# Four partition bands of 125.28 um with 6.48 um gaps on the east edge,
+# Four partition bands of 125.28 um with 6.48 um gaps along the east edge,
+# 4.32 um in from it for the link ports' buffers,
 # and a west strip wide enough for the 50 um keep-out. Band offsets are
 # multiples of 2.16 um, which keeps rows and the partitions' M4 pins on
 # the top's grid.
 export DIE_AREA = 0 0 182.52 524.88
 export CORE_AREA = 2.16 2.16 180.36 522.72
 export CHANNEL_GAP = 6.48
+export LINK_STRIP = 4.32
 # The pin-side channels between SRAM columns hold the window registers and
 # every SRAM pin, and were congested at 8 um.
 export SRAM_GAP = 14

@@ -46,14 +46,17 @@ proc channel_of {inst partitions} {
 }
 
 # PARTITIONS
-# Stacked on the east edge, channel 0 to the south.
+# Stacked along the east edge, channel 0 to the south. A strip east of them
+# holds the link ports' buffers, which would otherwise be placed west of
+# the partition and cross it twice.
 set partitions [by_name $partitions]
 set master [[lindex $partitions 0] getMaster]
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 set channel 0
+set partition_west [expr {$core_east - $::env(LINK_STRIP) - $width}]
 foreach partition $partitions {
-  set x [expr {$core_east - $width}]
+  set x $partition_west
   set y [expr {$core_south + $channel * ($height + $gap)}]
   place_macro -macro_name [$partition getName] -location [list $x $y] -orientation R0
   $partition setPlacementStatus FIRM
@@ -70,7 +73,6 @@ foreach sram $srams {
 }
 set sram_width [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
-set partition_west [expr {$core_east - $width}]
 dict for {channel members} $band {
   set members [by_name $members]
   set middle [expr {$core_south + $channel * ($height + $gap) + $height / 2}]

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-  if {![regexp {g_window\[(\d+)\]} [$inst getName] -> channel]} {
+  if {![regexp {g_window\\?\[(\d+)} [$inst getName] -> channel]} {
     utl::error FLW 931 "SRAM clock: no channel in [$inst getName]"
   }
   set pin [$inst findITerm clk]

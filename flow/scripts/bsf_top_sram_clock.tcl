@@ -1,14 +1,17 @@
 # SRAM CLOCK BUFFERS
 # Each channel's five SRAM clock pins hang on one buffer beside them. Its
 # input taps the clock tree net that brings the pins closest to the
-# scheduled offset, 100 ps ahead of the median register arrival at SS.
-# Needs the constraints read with the tree built.
+# scheduled offset, 100 ps ahead of the registers that launch the SRAM
+# inputs, at SS. The five pins load about 150 fF with
+# their wire, which takes a BUFx24 to keep the slew low, and the buffer
+# and the net take about 80 ps. Needs the constraints read with the tree
+# built.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set planned_offset -100e-12
 set tap_reach 80.0
-set candidates_tried 4
+set buffer_delay 80e-12
 
 proc sram_clock_arrival {pin_name} {
   set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
@@ -19,22 +22,24 @@ proc sram_clock_arrival {pin_name} {
   return [dict get $arrivals core_clk slow]
 }
 
-# MEDIAN REGISTER ARRIVAL
-set arrivals {}
+# ARRIVAL AT THE REGISTERS THAT LAUNCH THE SRAM INPUTS
+# The window's enable, address and write data registers sit on gated
+# branches whose arrivals spread by about 100 ps, so each channel's offset
+# counts from the earliest of them.
+set launch_arrivals {}
 dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-  lappend arrivals [dict get $corners slow]
+  set name [[sta::sta_to_db_inst [$pin instance]] getName]
+  if {[regexp {^g_window\\?\[(\d+)\\?\]\.u_window\.sram_(ce|we|addr|wd)_q} $name -> channel]} {
+    dict lappend launch_arrivals $channel [dict get $corners slow]
+  }
 }
-set arrivals [lsort -real $arrivals]
-set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-set target [expr {$median + $planned_offset}]
-utl::info FLW 941 [format "SRAM clock: median core_clk register arrival %.1f ps at SS, target %.1f ps" \
-  [expr {$median * 1e12}] [expr {$target * 1e12}]]
 
 # CLOCK TREE NETS
-# Nets driven by a buffer of the tree, with the driver.
+# Nets driven by a buffer of the ungated core_clk tree, with the driver.
+# The tree builder names its buffers after the net they serve.
 set taps {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
+  if {![regexp {^(clkbuf|delaybuf)_.*_core_clk(_regs)?$} [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net ne "NULL"} {
     lappend taps [list $net $inst]
@@ -43,6 +48,11 @@ foreach inst [$block getInsts] {
 
 foreach channel [lsort -integer [dict keys $::sram_clock_pins]] {
   set pins [dict get $::sram_clock_pins $channel]
+  if {![dict exists $launch_arrivals $channel]} {
+    utl::error FLW 945 "SRAM clock: no SRAM input register in window $channel"
+  }
+  set earliest [tcl::mathfunc::min {*}[dict get $launch_arrivals $channel]]
+  set target [expr {$earliest + $planned_offset}]
   set x 0
   set y 0
   foreach pin $pins {
@@ -62,11 +72,10 @@ foreach channel [lsort -integer [dict keys $::sram_clock_pins]] {
   foreach pin $pins {
     $pin connect $sram_net
   }
-  set probe "[[[lindex $pins 0] getInst] getName]/clk"
 
-  # Candidate taps within reach, nearest in driver arrival to the target
-  # less one buffer.
-  set scored {}
+  # The tap within reach whose driver is nearest the target less the
+  # buffer and its net.
+  set best ""
   foreach tap $taps {
     lassign $tap net driver
     lassign [$driver getLocation] driver_x driver_y
@@ -74,32 +83,18 @@ foreach channel [lsort -integer [dict keys $::sram_clock_pins]] {
     if {$distance > $tap_reach} continue
     set arrival [sram_clock_arrival "[$driver getName]/Y"]
     if {$arrival eq ""} continue
-    lappend scored [list $net [expr {abs($arrival + 45e-12 - $target)}]]
-  }
-  if {[llength $scored] == 0} {
-    utl::error FLW 942 "SRAM clock: no clock tree net within $tap_reach um of channel $channel's SRAMs"
-  }
-
-  # The best few are tried with the buffer in place.
-  set best ""
-  foreach candidate [lrange [lsort -real -index 1 $scored] 0 [expr {$candidates_tried - 1}]] {
-    set net [lindex $candidate 0]
-    [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
-    set arrival [sram_clock_arrival $probe]
-    [$buffer findITerm A] disconnect
-    if {$arrival eq ""} continue
-    set miss [expr {abs($arrival - $target)}]
+    set miss [expr {abs($arrival + $buffer_delay - $target)}]
     if {$best eq "" || $miss < [lindex $best 1]} {
       set best [list $net $miss $arrival]
     }
   }
   if {$best eq ""} {
-    utl::error FLW 943 "SRAM clock: no tap of channel $channel reaches the SRAM clock pins"
+    utl::error FLW 942 "SRAM clock: no clock tree net within $tap_reach um of channel $channel's SRAMs"
   }
   lassign $best net miss arrival
   [$buffer findITerm A] connect $net
-  utl::info FLW 944 [format "SRAM clock: channel %d taps %s, SRAM clock at %.1f ps, offset %.1f ps" \
-    $channel [$net getName] [expr {$arrival * 1e12}] [expr {($arrival - $median) * 1e12}]]
+  utl::info FLW 944 [format "SRAM clock: channel %d earliest launch %.1f ps, taps %s at %.1f ps, planned SRAM clock %.1f ps" \
+    $channel [expr {$earliest * 1e12}] [$net getName] [expr {$arrival * 1e12}] \
+    [expr {($arrival + $buffer_delay) * 1e12}]]
 }
 estimate_parasitics -placement

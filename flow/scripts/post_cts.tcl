@@ -3,6 +3,7 @@
 # constraints are read again once the tree exists, and both corners are
 # repaired against them. The new reading replaces the old clocks and
 # delays.
+write_db $::env(RESULTS_DIR)/4_0_tree.odb
 set ::clock_tree_built 1
 read_sdc $::env(BSF_SDC)
 estimate_parasitics -placement
@@ -11,14 +12,13 @@ if {[info exists ::env(POST_CTS_CLOCK_TCL)]} {
 }
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 estimate_parasitics -placement
-write_db $::env(RESULTS_DIR)/4_0_tree.odb
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay min -digits 1 -fields {slew cap fanout} -format full_clock_expanded
 report_checks -path_delay max -digits 1 -format full_clock_expanded
 
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 source $::env(FLOW_SCRIPTS)/connect_supplies.tcl
 estimate_parasitics -placement

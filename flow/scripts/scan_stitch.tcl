@@ -154,8 +154,8 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       puts $chains_file "  [$inst getName]"
     }
 
-    # The port, or its output buffer, leaves its tie cell for the last
-    # flop's output.
+    # The port's output buffer leaves its tie cell for the last flop's
+    # output. A port that the tie drove directly gets a buffer of its own.
     set port_net [$scan_out getNet]
     set buffer NULL
     foreach iterm [$port_net getITerms] {
@@ -170,9 +170,20 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       $input disconnect
       $input connect $previous
     } else {
-      lappend dead $port_net
-      $scan_out disconnect
-      $scan_out connect $previous
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set tie [$iterm getInst]
+          $iterm disconnect
+          odb::dbInst_destroy $tie
+        }
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] \
+        "scan_out_buffer$port"]
+      set last [lindex [lindex $ordered end] 0]
+      $buffer setLocation {*}[$last getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $port_net
     }
     incr port
   }
