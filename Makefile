@@ -154,6 +154,86 @@ signoff-channel:
 signoff-top:
 	signoff run signoff/bsf_top.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/bsf_top
 
+# CLOCK AND AREA METRICS
+# Figures that the sign-off command does not measure, on both levels and at
+# SS and FF, one corner a session. CHANNEL_SPEF and TOP_SPEF name extracted
+# parasitics; without them the placement estimate is used.
+METRICS := $(BUILD)/metrics
+METRICS_STAGE ?= 6_final
+CHANNEL_STAGE ?= $(METRICS_STAGE)
+CHANNEL_SPEF ?= $(call results,bsf_channel)/6_final.spef
+TOP_SPEF ?= $(call results,bsf_top)/6_final.spef
+METRICS_CORNERS ?= SS FF
+CHANNEL_DB ?= $(call results,bsf_channel)/$(CHANNEL_STAGE).odb
+TOP_DB ?= $(call results,bsf_top)/$(METRICS_STAGE).odb
+
+metric = $(MAKE) -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(METRICS)/$(1) NUM_CORES=4 TMPDIR=/tmp run \
+  RUN_SCRIPT=$(CURDIR)/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(3) METRICS_DB=$(4)
+
+# Every report runs, and any one that fails sets status.
+area_channel = $(call metric,bsf_channel,area_report,area,$(CHANNEL_DB)) || status=1
+area_top = $(call metric,bsf_top,area_report,area,$(TOP_DB)) || status=1
+clock_channel = for corner in $(METRICS_CORNERS); do \
+  $(call metric,bsf_channel,clock_report,clock_$$corner,$(CHANNEL_DB)) \
+    METRICS_CORNER=$$corner METRICS_SPEF=$(CHANNEL_SPEF) \
+    METRICS_ARRIVALS=$(METRICS)/bsf_channel_$$corner.arrivals || status=1; \
+  done
+# The top adds the partition's own latencies, read at the same corner.
+clock_top = for corner in $(METRICS_CORNERS); do \
+  $(call metric,bsf_channel,clock_report,arrivals_$$corner,$(CHANNEL_DB)) \
+    METRICS_CORNER=$$corner METRICS_SPEF=$(CHANNEL_SPEF) METRICS_STEP=arrivals \
+    METRICS_ARRIVALS=$(METRICS)/bsf_channel_$$corner.arrivals || status=1; \
+  $(call metric,bsf_top,clock_report,clock_$$corner,$(TOP_DB)) \
+    METRICS_CORNER=$$corner METRICS_SPEF=$(TOP_SPEF) \
+    METRICS_CHANNEL_ARRIVALS=$(METRICS)/bsf_channel_$$corner.arrivals || status=1; \
+  done
+
+.PHONY: metrics metrics-channel metrics-top
+metrics:
+	status=0; $(area_channel); $(clock_channel); $(area_top); $(clock_top); exit $$status
+
+metrics-channel:
+	status=0; $(area_channel); $(clock_channel); exit $$status
+
+metrics-top:
+	status=0; $(area_top); $(clock_top); exit $$status
+
+# Every metric must fail on a copy of the database with one known defect.
+.PHONY: metrics-bad-channel metrics-bad-top
+metrics-bad-channel:
+	METRICS=$(METRICS) bash scripts/metrics/bad.sh channel $(CHANNEL_DB)
+
+metrics-bad-top:
+	METRICS=$(METRICS) bash scripts/metrics/bad.sh top $(TOP_DB) $(CHANNEL_DB)
+
+# FLAT TIMING
+# Both levels' final netlists as one design, one OpenSTA session a mode
+# and corner, with the partition's parasitics read into each copy.
+# make flat-timing FLAT_ARGS="--modes func --corners SS"
+FLAT := $(BUILD)/flat
+FLAT_ARGS ?=
+FLAT_TOP_NETLIST ?= $(call results,bsf_top)/6_final.v
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	scripts/flat_timing.sh --out $(FLAT) $(FLAT_ARGS)
+
+# The flat run must fail when one copy has no SPEF, and on a top netlist
+# that lacks one copy.
+flat-timing-bad:
+	mkdir -p $(FLAT)/bad
+	! scripts/flat_timing.sh --out $(FLAT)/bad --modes func --corners SS $(FLAT_ARGS) \
+	  --copy-spef u_channel2=$(FLAT)/bad/missing.spef > $(FLAT)/bad/spef.log 2>&1
+	cat $(FLAT)/bad/spef.log
+	grep -q "^FLAT ERROR missing file $(FLAT)/bad/missing.spef" $(FLAT)/bad/spef.log
+	awk '/^ *bsf_channel u_channel2 /{skip = 1} !skip; skip && /\);/{skip = 0}' \
+	  $(FLAT_TOP_NETLIST) > $(FLAT)/bad/no_copy.v
+	! scripts/flat_timing.sh --out $(FLAT)/bad --modes func --corners SS $(FLAT_ARGS) \
+	  --top-netlist $(FLAT)/bad/no_copy.v > $(FLAT)/bad/copy.log 2>&1
+	cat $(FLAT)/bad/copy.log
+	grep -q "^FLAT func SS ERROR partition copies in the netlist are" $(FLAT)/bad/copy.log
+
 # PICTURES
 PICTURE_STAGE ?= 6_final
 define picture

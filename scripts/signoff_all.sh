@@ -31,8 +31,8 @@ step signoff-top make signoff-top
 # OWN CHECKS
 step scan-flush-channel make scan-flush-channel
 step scan-flush-top make scan-flush-top
-step clock-report make clock-report
-step area-report make area-report
+step metrics-channel make metrics-channel
+step metrics-top make metrics-top
 step flat-timing make flat-timing
 
 echo "$passed passed, $failed failed"

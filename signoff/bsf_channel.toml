@@ -7,6 +7,10 @@ synth = "build/bsf_channel/results/asap7/bsf_channel/base/1_2_yosys.v"
 odb = "build/bsf_channel/results/asap7/bsf_channel/base/6_final.odb"
 gds = "build/bsf_channel/results/asap7/bsf_channel/base/6_final.gds"
 
+# The top's SRAMs, which the partition's bench runs with.
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bsf_channel.func.sdc"]

@@ -1,0 +1,193 @@
+set source $::env(DOCTOR_IN)
+set target $::env(DOCTOR_OUT)
+set defect $::env(DOCTOR_DEFECT)
+read_db $source
+set block [ord::get_db_block]
+
+proc master {name} {
+  set found [[ord::get_db] findMaster $name]
+  if {$found eq "NULL"} { error "no master $name" }
+  return $found
+}
+
+# Instances on the nets that the instance's output drives.
+proc loads {inst} {
+  set found {}
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    foreach other [[$term getNet] getITerms] {
+      if {![$other isInputSignal]} continue
+      lappend found [$other getInst]
+    }
+  }
+  return $found
+}
+
+proc is_register {inst} {
+  regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]
+}
+
+proc is_clock_cell {inst} {
+  regexp {^(BUF|HB|INV|CKINV|ICG)} [[$inst getMaster] getName]
+}
+
+# The weakest cell of the same function, which keeps the tree's polarity.
+proc weaken {inst} {
+  set name [[$inst getMaster] getName]
+  set weak [expr {[regexp {^(INV|CKINV)} $name] ? "INVxp33_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+  $inst swapMaster [master $weak]
+  return "$name -> $weak"
+}
+
+# Clock buffers, inverters and gates below an instance, itself first.
+proc subtree {inst} {
+  set found {}
+  set level [list $inst]
+  while {[llength $level]} {
+    set next {}
+    foreach member $level {
+      if {![is_clock_cell $member]} continue
+      lappend found $member
+      lappend next {*}[loads $member]
+    }
+    set level $next
+  }
+  return $found
+}
+
+proc registers_below {inst} {
+  set count 0
+  foreach member [subtree $inst] {
+    foreach load [loads $member] { incr count [is_register $load] }
+  }
+  return $count
+}
+
+# The cell on the port's net with the most registers below it.
+proc root_buffer {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} { error "no port $port" }
+  set best ""
+  set most 0
+  foreach term [[$bterm getNet] getITerms] {
+    set inst [$term getInst]
+    if {![is_clock_cell $inst]} continue
+    set count [registers_below $inst]
+    if {$count > $most} {
+      set most $count
+      set best $inst
+    }
+  }
+  if {$best eq ""} { error "no clock cell on $port reaches a register" }
+  return $best
+}
+
+switch $defect {
+  core {
+    # The core is cut to its lower half.
+    set core [$block getCoreArea]
+    set half [expr {([$core yMin] + [$core yMax]) / 2}]
+    $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] $half]
+    puts "DOCTOR core area halved to [$core xMin] [$core yMin] [$core xMax] $half"
+  }
+  slvt {
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
+      if {[string match {TAPCELL*} $name] || [string match {FILLER*} $name] || [string match {DECAP*} $name]} continue
+      $inst swapMaster [master ${stem}SL]
+      incr swapped
+    }
+    puts "DOCTOR $swapped cells swapped to SLVT masters"
+  }
+  hold {
+    # Cells of an eighth of the standard-cell area are renamed as ECO hold
+    # buffers, which leaves the area and the utilization alone.
+    set cells [lmap inst [$block getInsts] {
+      set cell [$inst getMaster]
+      expr {[$cell isBlock] || [$cell getType] in {CORE_SPACER CORE_WELLTAP} ? [continue] : $inst}
+    }]
+    set area 0
+    foreach inst $cells { incr area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}] }
+    set renamed 0
+    set count 0
+    foreach inst $cells {
+      if {$renamed >= $area / 8} break
+      incr renamed [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+      $inst rename eco_hold_$count
+      incr count
+    }
+    puts "DOCTOR $count cells renamed eco_hold_*"
+  }
+  root {
+    # The first three levels of cells after the clock port become the
+    # weakest of their kind, which delays every register.
+    set level [list [root_buffer $::env(DOCTOR_CLOCK)]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+      set next {}
+      foreach inst $level {
+        if {![is_clock_cell $inst] || [string match ICG* [[$inst getMaster] getName]]} continue
+        puts "DOCTOR root level $depth [$inst getName] [weaken $inst]"
+        lappend next {*}[loads $inst]
+      }
+      set level $next
+    }
+  }
+  leaf {
+    # The clock cell that drives most registers becomes the weakest of its kind.
+    set best ""
+    set most 0
+    foreach inst [subtree [root_buffer $::env(DOCTOR_CLOCK)]] {
+      if {[string match ICG* [[$inst getMaster] getName]]} continue
+      set registers 0
+      foreach load [loads $inst] { incr registers [is_register $load] }
+      if {$registers > $most} {
+        set most $registers
+        set best $inst
+      }
+    }
+    if {$best eq ""} { error "no clock cell on $::env(DOCTOR_CLOCK) drives a register" }
+    puts "DOCTOR leaf [$best getName] ($most registers) [weaken $best]"
+  }
+  partition {
+    # The buffer that drives the first partition's core_clk pin becomes the
+    # weakest delay cell, which delays that partition's flops.
+    set partition [$block findInst u_channel0]
+    if {$partition eq "NULL"} { error "no u_channel0" }
+    set driver ""
+    foreach term [[[$partition findITerm core_clk] getNet] getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq ""} { error "no driver of u_channel0/core_clk" }
+    puts "DOCTOR partition clock driver [$driver getName] [weaken $driver]"
+  }
+  sram {
+    # The driver of one SRAM's clock pin (DOCTOR_SRAM, else the first by
+    # name) becomes the weakest of its kind, which moves that channel's
+    # five offsets.
+    set srams [lmap inst [$block getInsts] {
+      expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? $inst : [continue]}
+    }]
+    set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+    if {![llength $srams]} { error "no SRAM" }
+    set chosen [lindex $srams 0]
+    if {[info exists ::env(DOCTOR_SRAM)] && $::env(DOCTOR_SRAM) ne ""} {
+      set chosen ""
+      foreach inst $srams {
+        if {[string map {\\ {}} [$inst getName]] eq $::env(DOCTOR_SRAM)} { set chosen $inst }
+      }
+      if {$chosen eq ""} { error "no SRAM $::env(DOCTOR_SRAM)" }
+    }
+    set driver ""
+    foreach term [[[$chosen findITerm clk] getNet] getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq ""} { error "no driver of [$chosen getName]/clk" }
+    puts "DOCTOR SRAM clock driver [$driver getName] of [$chosen getName] [weaken $driver]"
+  }
+  default {
+    error "unknown defect $defect"
+  }
+}
+write_db $target

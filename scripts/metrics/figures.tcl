@@ -1,0 +1,64 @@
+set ::metric_failures {}
+
+# One line a figure: FIGURE name value unit limit PASS|FAIL [remark]. A
+# figure that could not be measured is printed as n/a and fails.
+proc figure {name value unit limit passed {remark ""}} {
+  set verdict [expr {$passed ? "PASS" : "FAIL"}]
+  puts [string trimright "FIGURE $name $value $unit $limit $verdict $remark"]
+  if {!$passed} { lappend ::metric_failures $name }
+}
+
+proc unmeasured {name unit limit reason} {
+  figure $name n/a $unit $limit 0 "($reason)"
+}
+
+proc note {text} {
+  puts "NOTE $text"
+}
+
+proc at_most {name value unit limit {remark ""}} {
+  figure $name [format %.1f $value] $unit "<=$limit" [expr {$value <= $limit}] $remark
+}
+
+proc below {name value unit limit {remark ""}} {
+  figure $name [format %.1f $value] $unit "<$limit" [expr {$value < $limit}] $remark
+}
+
+proc environment {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  if {$default ne ""} { return $default }
+  error "$name is not set"
+}
+
+# The verdict line, and the exit status for make.
+proc finish {title} {
+  if {[llength $::metric_failures]} {
+    set names [lsort -unique $::metric_failures]
+    set shown [join [lrange $names 0 5] {, }]
+    if {[llength $names] > 6} { append shown ", ..." }
+    puts "$title FAIL ([llength $names]: $shown)"
+    exit 1
+  }
+  puts "$title PASS"
+  exit 0
+}
+
+# Runs the body, and turns any error into a failed verdict.
+proc guarded {title body} {
+  if {[catch {uplevel #0 $body} message]} {
+    puts "ERROR $message"
+    lappend ::metric_failures "not measured"
+  }
+  finish $title
+}
+
+# Planned windows are judged on their own line and leave the verdict alone.
+set ::plan_failures {}
+set ::plans 0
+
+proc plan {name value unit limit passed {remark ""}} {
+  set verdict [expr {$passed ? "PASS" : "FAIL"}]
+  puts [string trimright "PLAN $name $value $unit $limit $verdict $remark"]
+  incr ::plans
+  if {!$passed} { lappend ::plan_failures $name }
+}
