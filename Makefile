@@ -235,19 +235,13 @@ flat-timing-bad:
 	grep -q "^FLAT func SS ERROR partition copies in the netlist are" $(FLAT)/bad/copy.log
 
 # PICTURES
-PICTURE_STAGE ?= 6_final
-define picture
-	openroad -exit -no_init -no_splash \
-	  <(echo 'read_db $(call results,$(1))/$(PICTURE_STAGE).odb; write_def $(BUILD)/$(1)/picture.def')
-	klayout -zz -r scripts/layout_picture.py -rd design=$(BUILD)/$(1)/picture.def \
-	  -rd lefs="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(2)" \
-	  -rd out=runs/$(1)_$(PICTURE_STAGE).png -rd width=$(3) -rd height=$(4)
-endef
+# The flow's own picture of each routed level, made small for runs/.
+reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 
 .PHONY: pictures
 pictures:
-	$(call picture,bsf_channel,,300,600)
-	$(call picture,bsf_top,$(CHANNEL_VIEWS)/bsf_channel.lef,300,860)
+	convert $(call reports,bsf_channel)/final_all.webp.png -resize 240x -colors 64 runs/bsf_channel_routed.png
+	convert $(call reports,bsf_top)/final_all.webp.png -resize 240x -colors 64 runs/bsf_top_routed.png
 
 # CI
 # The sign-off function checks run beside the flow; every step must pass.

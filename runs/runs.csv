@@ -9,3 +9,7 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 008,905f6bf-dirty,bsf_channel,3_3_place_gp,,,,0.044,,,
 009,905f6bf-dirty,bsf_top,3_place,47.2,0,-12.3,175.0,,2814,19263
 010,f4dbce5-dirty,bsf_top,3_place,,,,,,,
+011,2225ec6-dirty,bsf_channel,4_cts,,,,,,,
+012,2225ec6-dirty,bsf_channel,6_final,17.5,0,3.2,0,0,3783,25053
+013,d2dc6f6-dirty,bsf_top,4_cts,-33.9,-41.2,7.4,,,,
+014,d2dc6f6-dirty,bsf_channel,6_final,16.7,0,4.1,0,0,3782,25058

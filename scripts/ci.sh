@@ -33,12 +33,14 @@ step fourstate-bad make fourstate-bad
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 step channel-flow make ci-flow CORES=8
-step channel-early make early-channel CHECK_STAGE=3_3_place_gp
 step channel-floorplan make check-floorplan-channel CHECK_STAGE=3_3_place_gp
 step channel-floorplan-bad make check-floorplan-bad CHECK_STAGE=3_3_place_gp
 
 # TOP SYNTHESIS ON THE PARTITION'S VIEWS
+# The partition's early check reads its database after the tree, where
+# the scan chains are stitched.
 step top-synth make top-synth CORES=8 VIEW_SOURCE=4_cts
+step channel-early make early-channel CHECK_STAGE=4_cts
 step top-early make early-top
 
 start=$SECONDS
