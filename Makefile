@@ -154,6 +154,19 @@ signoff-channel:
 signoff-top:
 	signoff run signoff/bsf_top.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/bsf_top
 
+# SCAN
+# Shift simulation of the final netlists. The faulty channel must fail on
+# its rewired chain alone.
+.PHONY: scan-flush-channel scan-flush-top scan-flush-bad
+scan-flush-channel:
+	tests/scan/run.sh channel
+
+scan-flush-top:
+	tests/scan/run.sh top
+
+scan-flush-bad:
+	tests/scan/run.sh channel-bad
+
 # CLOCK AND AREA METRICS
 # Figures that the sign-off command does not measure, on both levels and at
 # SS and FF, one corner a session. CHANNEL_SPEF and TOP_SPEF name extracted
@@ -235,13 +248,19 @@ flat-timing-bad:
 	grep -q "^FLAT func SS ERROR partition copies in the netlist are" $(FLAT)/bad/copy.log
 
 # PICTURES
-# The flow's own picture of each routed level, made small for runs/.
+# The flow's own picture of the routed channel, made small for runs/. The
+# flow draws none of the top, so the top's comes from its DEF, with the
+# partition as its abstract.
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 
 .PHONY: pictures
 pictures:
 	convert $(call reports,bsf_channel)/final_all.webp.png -resize 240x -colors 64 runs/bsf_channel_routed.png
-	convert $(call reports,bsf_top)/final_all.webp.png -resize 240x -colors 64 runs/bsf_top_routed.png
+	openroad -exit -no_init -no_splash \
+	  <(echo 'read_db $(call results,bsf_top)/6_final.odb; write_def $(BUILD)/bsf_top/picture.def')
+	klayout -zz -r scripts/layout_picture.py -rd design=$(BUILD)/bsf_top/picture.def \
+	  -rd lefs="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(CHANNEL_VIEWS)/bsf_channel.lef" \
+	  -rd out=runs/bsf_top_routed.png -rd width=240 -rd height=690
 
 # CI
 # The sign-off function checks run beside the flow; every step must pass.

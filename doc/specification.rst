@@ -451,8 +451,123 @@ and remove no function to change it.
 Test
 ----
 
-Scan uses the kit's SDFH flops, swapped and stitched by the project's own odb
-script. Each chain stays in one clock domain, holds at most 500 flops, and
-never ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
-their test enable. The partition has 12 chains and the top 16 of its own; the
-top's ``scan_in`` and ``scan_out`` also carry the partitions' chains.
+Scan uses the kit's SDFH flops, swapped at synthesis and stitched by the
+project's own odb script after the clock tree. Each chain stays in one clock
+domain and holds at most 500 flops. The first stages of the synchronizers
+keep the plain flop and lie in no chain, so no chain ends on one. Clock gates
+take ``scan_en`` on their test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``scan_in`` / ``scan_out``
+     - clock
+     - flops per chain
+   * - ``bsf_channel``
+     - 0 to 10
+     - ``core_clk``
+     - 415 (chain 10: 409)
+   * - ``bsf_channel``
+     - 11
+     - ``lnk_clk``
+     - 141
+   * - ``bsf_top``
+     - 12N to 12N + 11
+     - as partition N's chains 0 to 11 (``lnk_clkN`` for 12N + 11)
+     - as the partition
+   * - ``bsf_top``
+     - 48 to 62
+     - ``core_clk``
+     - 236
+   * - ``bsf_top``
+     - 63
+     - ``pos_clk``
+     - 22
+
+Each chain takes a horizontal slice of its clock's flops. Inside the slice
+the flops are ordered from the latest clock arrival to the earliest in steps
+of 5 ps, and by location within a step, so every shift path gains hold from
+the skew instead of losing it. SDFH has only an inverting output, so a bit
+comes out of a chain of N flops inverted N times. A ``scan_out`` that the
+tie cell drove directly gets a buffer of its own. The flush simulation
+(``tests/scan``) shifts a pattern through every chain of the final netlists
+in shift mode and checks each bit at ``scan_out``.
+
+Implementation
+--------------
+
+Both levels are built with the project's hooks in OpenROAD-flow-scripts:
+clock-gate inference and the scan swap at synthesis, pins and macros placed
+by query, the power grid, the clock tree, the scan stitch, the SRAM clock
+buffers and repair at both corners after the tree. The constraints are read
+again after the tree, since the port budgets count from the mean arrival
+at the registers.
+
+Clock tree. The inferred clock gates (4 to 16 registers each) drive their
+registers directly, without a tree of their own, and the tree uses SLVT
+buffers. This took the partition's tree from 367 to 424 ps at SS with 2,178
+buffers to 257 to 300 ps with 651 (record 011). The SRAM clock pins are held
+out of the top's tree, and each channel's five hang on a BUFx24 that taps
+the ungated core_clk tree where the pins come 100 ps ahead of the earliest
+register that launches the SRAM inputs (record 013). The trunk on M7 with a
+double-width rule is not built yet. The clock nets are routed on M5 and
+above.
+
+Power. The top's M9 straps are fed at points 40 um apart along every strap,
+with the straps of each supply 40 um apart, which stands for bumps at a
+pitch of 40 um. ``scripts/power_sources.py`` writes these points into the
+top's sign-off configuration from the top's database.
+
+Link ports. The partitions stand 4.32 um in from the top's east edge. The
+link ports' buffers sit in that strip, beside the partition pins they serve.
+Without it they were placed west of the partitions, and their nets crossed
+each partition twice, where M2 to M6 are blocked (a global-route overflow of
+28,890 on M2 and M3).
+
+RTL freeze
+----------
+
+The RTL is frozen at the first full pass, as of commit ``f4dbce5``, the last
+commit that changed rtl/. The pass called for no RTL change: its misses lie
+in the clock trees and the top's floorplan (records 014 to 016). Later RTL
+changes need a reason from a report, a review or a failing test, written in
+the commit message.
+
+The routed cell area (standard cells and taps, without fill) gives the
+outlines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - routed area
+     - utilization target
+     - area at the target
+     - outline
+   * - ``bsf_channel``
+     - 3,822 um2 (record 014)
+     - 52%
+     - 7,350 um2 of core, 60.6 x 121.2 um at one wide to two high
+     - 62.64 x 125.28 um die, core 60.48 x 123.12 um (51.3%)
+   * - ``bsf_top``
+     - 3,782 um2 of cells and taps, 45,435 um2 of macros (20 SRAMs of 702 um2, four partitions of 7,848 um2), 49,217 um2 in all (record 016)
+     - 53%
+     - 92,863 um2 of core
+     - 184.68 x 524.88 um die, core 180.36 x 520.56 um (52.4%)
+
+The partition's outline stays as it is. A core of 60.6 x 121.2 um with the
+1.08 um margin gives a die of 62.8 x 123.4 um, and the die height must be a
+multiple of 2.16 um so that the bands keep the top's rows and the
+partition's M4 pins on the top's grid. The next smaller height, 123.12 um,
+would put the partition at 52.2%, so 125.28 um is kept.
+
+The top's die height is set by the four partition bands and their gaps, so
+53% fixes its width. The routed top fills its present core of 178.20 x
+520.56 um to 53.1%, and 53% needs a core 178.39 um wide. Widths step by 2.16
+um, so 53% gives a die of 184.68 x 524.88 um. This pass's layouts were made
+on the present 182.52 um die. Both outlines are larger than the plan's
+estimates (56 x 112 um and 166 x 470 um), because the partition's cells are
+larger (0.15 um2 against 0.14 um2 each, and 25,058 against 20,000 of them),
+and the top's west strip holds the SRAM columns and the keep-out beside the
+partitions.

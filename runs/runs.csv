@@ -13,3 +13,5 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 012,2225ec6-dirty,bsf_channel,6_final,17.5,0,3.2,0,0,3783,25053
 013,d2dc6f6-dirty,bsf_top,4_cts,-33.9,-41.2,7.4,,,,
 014,d2dc6f6-dirty,bsf_channel,6_final,16.7,0,4.1,0,0,3782,25058
+015,cd7b524-dirty,bsf_top,6_final,-12.2,-41.9,-15.5,0,8,3782,24669
+016,cd7b524-dirty,both,6_final,,,,,,,

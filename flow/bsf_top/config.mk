@@ -44,3 +44,6 @@ export SCAN_FIRST_PORT = 48
 # The SRAM clock pins leave the tree and get one buffer a channel after it.
 export PRE_CTS_LEVEL_TCL = $(FLOW_SCRIPTS)/bsf_top_pre_cts.tcl
 export POST_CTS_CLOCK_TCL = $(FLOW_SCRIPTS)/bsf_top_sram_clock.tcl
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/bsf_top_final.tcl

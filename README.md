@@ -9,16 +9,25 @@ streams of 4,096 beamlets each. It is built in ASAP7 at a 1.125 GHz core clock
 as a top level (`bsf_top`, 20 SRAMs) and one channel partition
 (`bsf_channel`) placed four times.
 
-![bsf_top placed](runs/bsf_top_placed.png)
+![bsf_top routed](runs/bsf_top_routed.png)
 
-The placed top (record 009 in runs/): four partitions on the east edge, each
-channel's five SRAMs in its band, the keep-out at the south-west corner.
+The routed top (record 015 in runs/): four partitions along the east edge,
+each channel's five SRAMs in its band, the keep-out at the south-west
+corner. The routed partition is in runs/bsf_channel_routed.png (record 014).
 
 ## Status
 
-Figures below come from the RTL of commit `f4dbce5` and the flow files of commit `55f44a0`, in the runs named in each row.
-Nothing is signed off yet: the design is synthesized and placed at both
-levels, and the clock tree, routing, GDS and the full sign-off run are open.
+The RTL is frozen (doc/specification.rst, RTL freeze). Figures below come
+from the RTL of commit `f4dbce5` and the layouts of records 014 and 015,
+built with the flow files of commit `cd7b524` (the top's final-report hook
+was added while its run was on, and is committed after it), in the runs
+named in each row; runs/runs.csv lists every run.
+
+`bsf_channel` is signed off: `signoff run signoff/bsf_channel.toml` gives
+SIGNOFF PASS in `func` and `shift` at SS, TT and FF (record 014).
+`bsf_top` is routed and has been through the sign-off command once in both
+modes (record 015); it is not signed off, and its misses are listed below
+and in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,60 +35,81 @@ levels, and the clock tree, routing, GDS and the full sign-off run are open.
 | resampler columns | 12 to 16 | 16; the bench also passes at 12 (48.0 pixels per cycle) | bench, record 101 |
 | accumulator latency | 1 cycle | 1 | bench `latency`, record 101 |
 | sample to first resampler register | 10 cycles at most | 6 | bench `latency`, record 101 |
-| bench on RTL | every run passes | 8 of 8 at 16 and at 12 columns | record 101 |
-| line and branch coverage | 90% | 99.7% lines, 99.0% branches | record 101 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | record 101 |
-| partition cells | about 20,000 | 21,793 placed (22,497 synthesized) | record 005 |
-| top cells | about 17,000 | 19,263 placed, 18,251 synthesized (plus 24 macros) | record 009 |
-| partition setup at placement, SS, 5% OCV | WNS no worse than -45 ps | +1.0 ps, TNS 0 | record 005 |
-| top setup at placement, SS, 5% OCV | WNS no worse than -45 ps | +47.2 ps, TNS 0 | record 009 |
-| partition utilization | 52% routed | 46.4% at placement | record 005 |
-| top utilization | 53% routed | 52.4% at placement (SRAMs and partitions counted) | record 009 |
-| SLVT share | 35% at most | 6.8% partition, 10.9% top | records 005, 009 |
-| early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | both levels pass | record 010 |
+| line and branch coverage | 90% | 99.7% lines, 99.0% branches (in CI) | record 101 |
+| partition setup / hold, SS to FF, both modes | no violation | +16.7 ps / +4.1 ps | sign-off, record 014 |
+| partition DRC, LVS, routing | clean | clean (0 router violations) | sign-off, record 014 |
+| partition IR drop | 0.5% | 0.34% | sign-off, record 014 |
+| partition utilization (cells and taps) | 52% | 51.3% | `make metrics-channel`, record 014 |
+| partition skew, core_clk / lnk_clk | 80 ps | 64.3 / 13.7 ps SS, 51.1 / 10.5 ps FF | `make metrics-channel`, record 014 |
+| partition insertion | 350 ps | 290.5 ps SS, 188.4 ps FF | `make metrics-channel`, record 014 |
+| partition hold buffers | under 8% of cell area | 4.6% | `make metrics-channel`, record 014 |
+| SLVT share | 35% at most | 9.0% partition, 11.5% top | records 014, 015 |
+| scan flush, partition | every chain | 12 of 12 chains, 4,700 flops | `tests/scan/run.sh channel`, record 016 |
+| top setup / hold, SS to FF, both modes | no violation | -12.2 ps (7 endpoints) / -15.5 ps (19 endpoints) | sign-off, record 015 |
+| top IR drop | 2.5% | 7.45% VDD, 6.13% VSS | sign-off, record 015 |
+| top routing | clean | 8 M4 spacing violations at abutting SRAMs | sign-off, record 015 |
+| top utilization (cells, taps, SRAMs, partitions) | 53% | 53.1% | `make metrics-top`, record 016 |
+| top skew, core_clk | 80 ps in the level, 100 ps across the hierarchy | 174.3 ps SS, 130.1 ps FF (both) | `make metrics-top`, record 016 |
+| insertion | 350 ps in the level, 600 ps to any flop | top 625.3 ps SS, 430.5 ps FF | `make metrics-top`, record 016 |
+| SRAM clock offsets | within 20 ps of plan, 150 ps of the median | 9 of 20 at SS, 10 of 20 at FF | `make metrics-top`, record 016 |
+| top hold buffers | under 10% of cell area | 8.7% | `make metrics-top`, record 016 |
+| scan flush, top | every chain | 64 of 64 chains, 22,362 flops | `tests/scan/run.sh top`, record 016 |
+| flat timing, both levels | no violation | setup -100.2 ps SS (reset bound into u_channel3), hold -15.5 ps FF | `make flat-timing`, record 016 |
 | four-state reset | no unknown control output | pass | `make fourstate` |
-| hold, skew, insertion, offsets, IR drop, DRC, LVS | as specified | not built yet | |
 
 Open, and listed in signoff/pending with their figures:
 
-- clock trees: the partition's stock tree gives 328 to 419 ps of insertion
-  at SS against the 110 to 170 ps of the clock plan (record 004), and the
-  top's trunk, SRAM clock buffers and offsets are not built;
-- the top's global placement ends with a routing overflow of 175 (2.55% of
-  tiles) between the SRAM columns, and global routing has not been run;
-- scan chains are swapped but not stitched;
-- routing, GDS, the partition's routed views, the full sign-off run in
-  `func` and `shift`, flat timing, and the project's own scripts for skew,
-  insertion, offsets, hold-buffer share and routed utilization.
+- the clock trees: the partition's tree is 226 to 291 ps against the 110 to
+  170 ps of the clock plan, and the top's tree, built without the planned
+  trunk, balances its registers against it with delay-buffer chains. Skew
+  and insertion at the top, skew across the hierarchy and the SRAM clock
+  offsets miss their targets (record 016);
+- the top's setup and hold misses of up to 16 ps, the slew of the
+  unbuffered `test_mode` net, two clock pins at 108 ps of slew at TT, an IR
+  drop of 7.45% against 2.5%, 8 routing violations where the SRAMs of a
+  column abut, and utilization 53.1% against 53% (records 015, 016);
+- flat timing: the reset bound from `core_rst_n` into the far partitions
+  (-100.2 ps at SS) and the top's hold misses (record 016);
+- `make signoff` has run only step by step this pass, not in one piece from
+  a clean checkout;
+- three mutants survive; runs/101 gives the proofs that none of them can
+  change a port as the interface note defines it.
 
-Three mutants survive; runs/101 gives the proofs that none of them can change
-a port as the interface note defines it.
+The design review's R8, R9, R10 and R12 stay open on these figures.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off;
-only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its OpenROAD and
-Yosys (`$FLOW_HOME`, platform asap7), Verilator, Icarus Verilog, KLayout and
-Python 3. The ASAP7 kit and its fakeram are read where the flow installs
-them.
+only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its OpenROAD,
+OpenSTA and Yosys (`$FLOW_HOME`, platform asap7), Verilator, Icarus Verilog,
+KLayout, ImageMagick (pictures only) and Python 3. The ASAP7 kit and its
+fakeram are read where the flow installs them.
 
 ## Use
 
-    make test            # what CI runs: sign-off function checks, the bench at 12 columns,
-                         # the partition through global placement, early sign-off, floorplan check
-    make bench           # the eight bench runs outside the sign-off command
-    make channel-place   # bsf_channel through detailed placement
-    make top-place       # bsf_top with the partition's views
-    make check-floorplan # floorplan and scan targets on both placed levels
-    make pictures        # layout pictures of both placed levels into runs/
+    make test              # what CI runs: sign-off function checks (bench, coverage, mutants),
+                           # the bench at 12 columns, four-state reset, the partition through
+                           # global placement, early sign-off, floorplan checks, top synthesis
+    make signoff           # both levels from the checkout to GDS, the sign-off command on each,
+                           # the scan flush, the clock and area scripts and flat timing
+    make channel-final     # bsf_channel to GDS
+    make channel-views     # its LEF and Liberty (SS, TT, FF), one corner a session
+    make top-final         # bsf_top to GDS on the partition's views
+    make signoff-channel   # the sign-off command on one level (also signoff-top)
+    make metrics           # utilization, skew, insertion, offsets, hold-buffer and SLVT shares
+    make flat-timing       # both levels' netlists and parasitics as one design, both modes and corners
+    tests/scan/run.sh channel   # scan flush of every chain (also top)
+    make pictures          # the routed pictures in runs/
 
 Results go under build/, which may be a link to a cache folder.
 
 ## Documents
 
-- doc/specification.rst: structure, pipeline, clocks, floorplan and budgets.
+- doc/specification.rst: structure, pipeline, clocks, floorplan, budgets,
+  implementation and RTL freeze.
 - doc/interface.rst: ports, registers, commands, link frame and every
   case where requests meet.
 - doc/design_review.rst: the review findings with the test or run that
   covers each.
-- runs/: one record for each run that decided something, and runs/runs.csv.
+- runs/: one record for each run that decided something, runs/runs.csv and
+  the sign-off figures in runs/signoff.csv.
