@@ -511,8 +511,8 @@ buffers to 257 to 300 ps with 651 (record 011). The SRAM clock pins are held
 out of the top's tree, and each channel's five hang on a BUFx24 that taps
 the ungated core_clk tree where the pins come 100 ps ahead of the earliest
 register that launches the SRAM inputs (record 013). The trunk on M7 with a
-double-width rule is not built yet. The clock nets are routed on M5 and
-above.
+double-width rule is not built yet. Global routing takes the clock nets on
+M5 and above.
 
 Power. The top's M9 straps are fed at points 40 um apart along every strap,
 with the straps of each supply 40 um apart, which stands for bumps at a
