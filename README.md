@@ -99,6 +99,8 @@ fakeram are read where the flow installs them.
     make metrics           # utilization, skew, insertion, offsets, hold-buffer and SLVT shares
     make flat-timing       # both levels' netlists and parasitics as one design, both modes and corners
     tests/scan/run.sh channel   # scan flush of every chain (also top)
+    make scan-flush-bad metrics-bad-channel metrics-bad-top flat-timing-bad
+                           # the project's checks on bad inputs, each of which must fail
     make pictures          # the routed pictures in runs/
 
 Results go under build/, which may be a link to a cache folder.
