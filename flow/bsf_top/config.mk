@@ -23,17 +23,19 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/bsf_top.flow.sdc
 # and a west strip wide enough for the 50 um keep-out. Band offsets are
 # multiples of 2.16 um, which keeps rows and the partitions' M4 pins on
 # the top's grid.
-export DIE_AREA = 0 0 182.52 524.88
-export CORE_AREA = 2.16 2.16 180.36 522.72
+export DIE_AREA = 0 0 184.68 524.88
+export CORE_AREA = 2.16 2.16 182.52 522.72
 export CHANNEL_GAP = 6.48
 export LINK_STRIP = 4.32
 # The pin-side channels between SRAM columns hold the window registers and
 # every SRAM pin, and were congested at 8 um.
 export SRAM_GAP = 14
+export SRAM_ROW_GAP = 2.16
 export KEEPOUT = 0 0 50 50
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bsf_top_macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MAX_ROUTING_LAYER = M7
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/bsf_top_post_pdn.tcl
 export PLACE_DENSITY = 0.60
 
 # SCAN
@@ -44,6 +46,10 @@ export SCAN_FIRST_PORT = 48
 # The SRAM clock pins leave the tree and get one buffer a channel after it.
 export PRE_CTS_LEVEL_TCL = $(FLOW_SCRIPTS)/bsf_top_pre_cts.tcl
 export POST_CTS_CLOCK_TCL = $(FLOW_SCRIPTS)/bsf_top_sram_clock.tcl
+# Leaf sinks farther than this from their buffer move to a nearer leaf.
+export CLOCK_SINK_REACH = 50
+# The test mode net reaches every reset bypass and is held low in the flow.
+export CASE_REPAIR_PORTS = test_mode
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/bsf_top_final.tcl

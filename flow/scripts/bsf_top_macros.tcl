@@ -73,6 +73,11 @@ foreach sram $srams {
 }
 set sram_width [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
+# The two SRAMs of a column stand apart, since the lower one's top pin
+# is too close to the upper one's obstruction when they abut. The gap is
+# a multiple of 2.16 um, which keeps the upper SRAM on the rows and its
+# pins on the M4 tracks.
+set row_gap $::env(SRAM_ROW_GAP)
 dict for {channel members} $band {
   set members [by_name $members]
   set middle [expr {$core_south + $channel * ($height + $gap) + $height / 2}]
@@ -85,7 +90,7 @@ dict for {channel members} $band {
     if {$x < $keepout_east + 2 && $bottom < $keepout_north + 2} {
       set bottom [expr {$keepout_north + 2}]
     }
-    set y [expr {$bottom + ($index % 2) * $sram_height}]
+    set y [expr {$bottom + ($index % 2) * ($sram_height + $row_gap)}]
     place_macro -macro_name [$sram getName] -location [list $x $y] -orientation MY
     $sram setPlacementStatus FIRM
   }

@@ -6,6 +6,9 @@
 write_db $::env(RESULTS_DIR)/4_0_tree.odb
 set ::clock_tree_built 1
 read_sdc $::env(BSF_SDC)
+if {[info exists ::env(CLOCK_SINK_REACH)]} {
+  source $::env(FLOW_SCRIPTS)/clock_outliers.tcl
+}
 estimate_parasitics -placement
 if {[info exists ::env(POST_CTS_CLOCK_TCL)]} {
   source $::env(POST_CTS_CLOCK_TCL)
@@ -17,6 +20,15 @@ report_worst_slack -min -digits 1
 report_checks -path_delay min -digits 1 -fields {slew cap fanout} -format full_clock_expanded
 report_checks -path_delay max -digits 1 -format full_clock_expanded
 
+# Ports that case analysis holds in the flow are constants to the resizer,
+# which then leaves their nets unrepaired. One pass repairs them with the
+# case lifted.
+if {[info exists ::env(CASE_REPAIR_PORTS)]} {
+  set held [get_ports $::env(CASE_REPAIR_PORTS)]
+  unset_case_analysis $held
+  repair_design_helper
+  set_case_analysis 0 $held
+}
 repair_design_helper
 repair_timing_helper -max_buffer_percent 40
 detailed_placement

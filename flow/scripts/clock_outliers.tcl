@@ -1,0 +1,63 @@
+# FAR CLOCK SINKS
+# The tree builder can give a leaf buffer a few sinks far from the rest of
+# its cluster: at the top, window registers in the channels between SRAM
+# columns hung 140 um from their leaf buffer, and their clock pins missed
+# the slew limit once routed. Each sink farther than CLOCK_SINK_REACH from
+# its leaf buffer moves to the nearest leaf buffer of the same tree (same
+# net name after the leaf number), whose arrival is within the tree's skew.
+# Only registers move.
+set block [ord::get_db_block]
+set reach [expr {round($::env(CLOCK_SINK_REACH) * [$block getDbUnitsPerMicron])}]
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Leaf nets by tree, each with its driver's place.
+set trees {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} continue
+  dict lappend trees $tree [list $net [inst_center $driver]]
+}
+
+set moved 0
+dict for {tree leaves} $trees {
+  foreach leaf $leaves {
+    lassign $leaf net place
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      # Partitions and clock gates are the macro tree's sinks, balanced
+      # with what lies behind them: they stay.
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      set sink [inst_center [$iterm getInst]]
+      set here [distance $sink $place]
+      if {$here <= $reach} continue
+      set best ""
+      set best_distance $here
+      foreach other $leaves {
+        set there [distance $sink [lindex $other 1]]
+        if {$there < $best_distance} {
+          set best [lindex $other 0]
+          set best_distance $there
+        }
+      }
+      if {$best eq ""} continue
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      utl::info FLW 961 "clock sink [[$iterm getInst] getName] moved from [$net getName] ([expr {$here / 1000.0}] um) to [$best getName] ([expr {$best_distance / 1000.0}] um)"
+    }
+  }
+}
+utl::info FLW 962 "clock tree: $moved sinks moved to a nearer leaf buffer"
