@@ -118,13 +118,15 @@ if {$bsf_mode ne "shift"} {
 # Resets are asserted asynchronously and released through bsf_reset_sync,
 # so a pin needs only a bound on its spread, which also times its path to
 # the handshake outputs. In shift, test mode passes the pins to every
-# register.
+# register. The bound counts from the pin: the input delays name no
+# register, whose clock latency the bound would otherwise include at the
+# launch and ignore at the capture.
 set reset_bound [expr {$shift ? 5000 : 888.9}]
 set resets [get_ports {core_rst_n pos_rst_n lnk_rst_n*}]
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$position 0 [get_ports pos_rst_n]
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock pos_clk 0 [get_ports pos_rst_n]
 foreach channel $channels {
-  set_input_delay {*}[at_mean_arrival lnk_clk$channel] 0 [get_ports lnk_rst_n$channel]
+  set_input_delay -clock lnk_clk$channel 0 [get_ports lnk_rst_n$channel]
 }
 set_max_delay $reset_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
