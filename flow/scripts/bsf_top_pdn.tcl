@@ -7,12 +7,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Signals stop at M7, so the rails reach the M8 and M9 mesh through M5.
 # M8 and M9 carry only power, in straps as wide as the deck allows, since
-# the SRAM bands draw about 2 W/mm2. M5 stands every 5.4 um, which keeps
-# the rails' drop at a large clock buffer small.
+# the SRAM bands draw about 2 W/mm2. M5 stands every 2.7 um, since the
+# rails alone drop 20 mV over 4 um to a BUFx24 in the channels between the
+# SRAM columns.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.98 -offset 5.24
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 8 -offset 4
 add_pdn_connect -grid core -layers {M1 M2}
