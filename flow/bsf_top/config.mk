@@ -50,6 +50,10 @@ export POST_CTS_CLOCK_TCL = $(FLOW_SCRIPTS)/bsf_top_sram_clock.tcl
 export CLOCK_SINK_REACH = 50
 # The test mode net reaches every reset bypass and is held low in the flow.
 export CASE_REPAIR_PORTS = test_mode
+# With margins of 10 ps (hold) and none (setup), the first top's sign-off
+# missed hold by up to 16 ps and setup by up to 12 ps.
+export HOLD_SLACK_MARGIN = 30
+export SETUP_SLACK_MARGIN = 15
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/bsf_top_final.tcl
