@@ -70,22 +70,22 @@ or run that covers it. A finding stays open until that test or run passes.
      - Partition pin at 190 ps plus a 170 ps tree is 360 ps; top flops at 320 +/- 30 ps end on the 350 ps limit; five SRAM clock pins on a branch net push flops below it past 350 ps.
      - high
      - Windows of 310 +/- 20 ps (top) and 330 +/- 30 ps (partition); one SRAM clock buffer per channel fed from a trunk tap.
-     - clock script on the routed design at both corners (``make metrics``, records 014 and 016): partition registers 226 to 291 ps behind the partition pin at SS; top registers 451 to 625 ps and partition pins 242 to 252 ps behind the core_clk pin (record 016)
+     - clock script on the routed design at both corners (``make metrics``, records 014 and 018): partition registers 226 to 291 ps behind the partition pin at SS; top registers 473 to 598 ps and partition pins 239 to 252 ps behind the core_clk pin (record 018). A trial trunk reached the pins no sooner (record 017), and with this partition tree no pin arrival meets 350 ps and 100 ps at once.
      - open
 
    * - R9
      - The SRAM offset is buffer delay, so -100 ps at SS is about -50 ps at FF, and SRAM input hold at FF is about +13 ps.
      - medium
      - The offset table plans each corner; one hold buffer reserved for each SRAM input.
-     - offset table script at SS and FF (``make metrics-top``, record 016): 9 of 20 offsets within 20 ps of plan at SS, 10 of 20 at FF
+     - offset table script at SS and FF (``make metrics-top``, record 018): 12 of 20 offsets within 20 ps of plan at SS, 11 of 20 at FF
      - open
 
    * - R10
      - Four partitions of 104 um plus three 12 um channels exceed a 440 um die, and an outline sized for synthesized area routes at 56 to 64%.
      - medium
      - Outline sized from routed area at RTL freeze, gaps of about 6 um, die about 166 x 470 um.
-     - floorplan check in CI (passes at placement); utilization script on the routed design (record 014: partition 51.3%; top in record 016)
-     - open (top 53.1%, record 016)
+     - floorplan check in CI (passes at placement); utilization script on the routed design (partition 51.3%, record 014; top 52.4% on the 184.68 um die, record 018)
+     - passes
 
    * - R11
      - At 12 columns a frame takes 341.3 cycles while the corner-turn, map word, crossbar and link word stay 16 wide.
@@ -98,8 +98,8 @@ or run that covers it. A finding stays open until that test or run passes.
      - The SRAM bands draw about 2.1 W/mm2; at a 50 um bump pitch the top's share of IR drop is missed.
      - medium
      - 2.5% top and 0.5% partition, bumps at 40 um or less with sources on the straps under each bump, M8 straps over the partitions' M6 stripes.
-     - sign-off ir check at both levels (record 014: partition 0.34%; top in record 015)
-     - open (top 7.45%, record 015)
+     - sign-off ir check at both levels (partition 0.34%, record 018; top 1.77% VDD and 1.60% VSS with M8 and M9 straps of 2 um and M5 every 2.7 um, record 019)
+     - passes
 
    * - R13
      - The latency was stated as seven cycles in the text and six in the table.

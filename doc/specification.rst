@@ -510,14 +510,44 @@ buffers. This took the partition's tree from 367 to 424 ps at SS with 2,178
 buffers to 257 to 300 ps with 651 (record 011). The SRAM clock pins are held
 out of the top's tree, and each channel's five hang on a BUFx24 that taps
 the ungated core_clk tree where the pins come 100 ps ahead of the earliest
-register that launches the SRAM inputs (record 013). The trunk on M7 with a
-double-width rule is not built yet. Global routing takes the clock nets on
-M5 and above.
+register that launches the SRAM inputs (record 013). A register that the
+tree builder hangs more than 50 um from its leaf buffer moves to the nearest
+leaf of the same tree. Global routing takes the clock nets on M5 and above.
 
-Power. The top's M9 straps are fed at points 40 um apart along every strap,
-with the straps of each supply 40 um apart, which stands for bumps at a
-pitch of 40 um. ``scripts/power_sources.py`` writes these points into the
-top's sign-off configuration from the top's database.
+The planned trunk on M7 is not built. A trial trunk of BUFx24 every 100 um
+reached the partitions' clock pins at 329 ps at SS (placement parasitics),
+no sooner than the tree builder's own tree (record 017). With the
+partition's registers 226 to 291 ps behind its pin, the top's registers
+can stay within 350 ps of the core_clk pin and within 100 ps of every
+partition register only if the pins are reached within 24 to 119 ps and
+every top register lies between 310 and 350 ps. So the clock plan's
+targets at the top wait on a partition tree near the planned 110 to 170 ps,
+and the tree builder balances the top's registers against the partitions'
+registers meanwhile.
+
+Resets. A reset pin's input delay names only its clock, so that the reset
+bound of one core_clk period is the delay from the pin to every register and
+handshake output. Naming the register at the mean arrival would add its
+clock latency at the launch, which ``set_max_delay -ignore_clock_latency``
+leaves out at the capture.
+
+Test mode. The flow holds ``test_mode`` low, as in func, because a free
+``test_mode`` opens every reset synchronizer's bypass to timing. The
+resizer leaves a net under case analysis alone, so one repair pass after
+the tree lifts the case on ``test_mode`` and buffers its net.
+
+Power. The top's grid has M1 and M2 rails, M5 straps every 2.7 um in the
+core and over the SRAMs, M8 straps of 2 um every 10.98 um (a twelfth of the
+partitions' pitch, so that a pair lies in each gap between partitions) and
+M9 straps of 2 um every 8 um. M8 and M9 carry power only, and 2 um is the
+deck's widest. Via stacks from M5 to M8 have six rows of cuts, which keeps
+their M6 pads under the deck's 0.64 um. A post-grid step removes the narrow
+M8 strips that pdngen adds beside the straps in the gaps between
+partitions. Each supply has a bump every 40 um in both directions, VSS
+offset by 20 um in both from VDD, and every M9 strap of the bump's supply
+under its 16 um pad is fed along the pad's length.
+``scripts/power_sources.py`` writes these feed points into the top's
+sign-off configuration from the top's database.
 
 Link ports. The partitions stand 4.32 um in from the top's east edge. The
 link ports' buffers sit in that strip, beside the partition pins they serve.
@@ -563,10 +593,11 @@ partition's M4 pins on the top's grid. The next smaller height, 123.12 um,
 would put the partition at 52.2%, so 125.28 um is kept.
 
 The top's die height is set by the four partition bands and their gaps, so
-53% fixes its width. The routed top fills its present core of 178.20 x
+53% fixes its width. The first routed top filled its core of 178.20 x
 520.56 um to 53.1%, and 53% needs a core 178.39 um wide. Widths step by 2.16
-um, so 53% gives a die of 184.68 x 524.88 um. This pass's layouts were made
-on the present 182.52 um die. Both outlines are larger than the plan's
+um, so 53% gives a die of 184.68 x 524.88 um, on which the top is built
+from the second pass on (record 017). The first pass used 182.52 um. Both
+outlines are larger than the plan's
 estimates (56 x 112 um and 166 x 470 um), because the partition's cells are
 larger (0.15 um2 against 0.14 um2 each, and 25,058 against 20,000 of them),
 and the top's west strip holds the SRAM columns and the keep-out beside the

@@ -15,3 +15,6 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 014,d2dc6f6-dirty,bsf_channel,6_final,16.7,0,4.1,0,0,3782,25058
 015,cd7b524-dirty,bsf_top,6_final,-12.2,-41.9,-15.5,0,8,3782,24669
 016,cd7b524-dirty,both,6_final,,,,,,,
+018,04e1740,bsf_channel,6_final,16.7,0,4.1,0,0,3782,25058
+018,04e1740,bsf_top,6_final,2.4,0,-11.0,0,0,3334,24751
+019,88e3918,bsf_top,6_final,1.2,0,2.6,0,0,3664,29282

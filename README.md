@@ -11,23 +11,25 @@ as a top level (`bsf_top`, 20 SRAMs) and one channel partition
 
 ![bsf_top routed](runs/bsf_top_routed.png)
 
-The routed top (record 015 in runs/): four partitions along the east edge,
-each channel's five SRAMs in its band, the keep-out at the south-west
-corner. The routed partition is in runs/bsf_channel_routed.png (record 014).
+The routed top of `make signoff` (record 018 in runs/): four partitions
+along the east edge, each channel's five SRAMs in its band, the keep-out at
+the south-west corner, under the M8 and M9 power mesh. The routed partition
+is in runs/bsf_channel_routed.png (record 018, the same as record 014).
 
 ## Status
 
-The RTL is frozen (doc/specification.rst, RTL freeze). Figures below come
-from the RTL of commit `f4dbce5` and the layouts of records 014 and 015,
-built with the flow files of commit `cd7b524` (the top's final-report hook
-was added while its run was on, and is committed after it), in the runs
-named in each row; runs/runs.csv lists every run.
+The RTL is frozen (doc/specification.rst, RTL freeze) at commit `f4dbce5`.
+`make signoff` ran in one piece on a clean clone of commit `04e1740` in 152
+minutes (record 018). The top of commit `88e3918` (a denser M5 grid and
+wider repair margins) was then built stage by stage and signed off with the
+same command (record 019). Figures below come from those runs, as named in
+each row; runs/runs.csv lists every run.
 
-`bsf_channel` is signed off: `signoff run signoff/bsf_channel.toml` gives
-SIGNOFF PASS in `func` and `shift` at SS, TT and FF (record 014).
-`bsf_top` is routed and has been through the sign-off command once in both
-modes (record 015); it is not signed off, and its misses are listed below
-and in signoff/pending.
+`bsf_channel` is signed off: SIGNOFF PASS in `func` and `shift` at SS, TT and
+FF, the same in records 014 and 018. `bsf_top` is not signed off: on commit
+`88e3918` the command gives SIGNOFF OPEN, with its timing, clocks, routing,
+IR drop, LVS, DRC and every other check passed and five pins over the slew
+limit open (record 019).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,46 +38,50 @@ and in signoff/pending.
 | accumulator latency | 1 cycle | 1 | bench `latency`, record 101 |
 | sample to first resampler register | 10 cycles at most | 6 | bench `latency`, record 101 |
 | line and branch coverage | 90% | 99.7% lines, 99.0% branches (in CI) | record 101 |
-| partition setup / hold, SS to FF, both modes | no violation | +16.7 ps / +4.1 ps | sign-off, record 014 |
-| partition DRC, LVS, routing | clean | clean (0 router violations) | sign-off, record 014 |
-| partition IR drop | 0.5% | 0.34% | sign-off, record 014 |
-| partition utilization (cells and taps) | 52% | 51.3% | `make metrics-channel`, record 014 |
-| partition skew, core_clk / lnk_clk | 80 ps | 64.3 / 13.7 ps SS, 51.1 / 10.5 ps FF | `make metrics-channel`, record 014 |
-| partition insertion | 350 ps | 290.5 ps SS, 188.4 ps FF | `make metrics-channel`, record 014 |
-| partition hold buffers | under 8% of cell area | 4.6% | `make metrics-channel`, record 014 |
-| SLVT share | 35% at most | 9.0% partition, 11.5% top | records 014, 015 |
-| scan flush, partition | every chain | 12 of 12 chains, 4,700 flops | `tests/scan/run.sh channel`, record 016 |
-| top setup / hold, SS to FF, both modes | no violation | -12.2 ps (7 endpoints) / -15.5 ps (19 endpoints) | sign-off, record 015 |
-| top IR drop | 2.5% | 7.45% VDD, 6.13% VSS | sign-off, record 015 |
-| top routing | clean | 8 M4 spacing violations at abutting SRAMs | sign-off, record 015 |
-| top utilization (cells, taps, SRAMs, partitions) | 53% | 53.1% | `make metrics-top`, record 016 |
-| top skew, core_clk | 80 ps in the level, 100 ps across the hierarchy | 174.3 ps SS, 130.1 ps FF (both) | `make metrics-top`, record 016 |
-| insertion | 350 ps in the level, 600 ps to any flop | top 625.3 ps SS, 430.5 ps FF | `make metrics-top`, record 016 |
-| SRAM clock offsets | within 20 ps of plan, 150 ps of the median | 9 of 20 at SS, 10 of 20 at FF | `make metrics-top`, record 016 |
-| top hold buffers | under 10% of cell area | 8.7% | `make metrics-top`, record 016 |
-| scan flush, top | every chain | 64 of 64 chains, 22,362 flops | `tests/scan/run.sh top`, record 016 |
-| flat timing, both levels | no violation | setup -100.2 ps SS (reset bound into u_channel3), hold -15.5 ps FF | `make flat-timing`, record 016 |
+| partition setup / hold, SS to FF, both modes | no violation | +16.7 ps / +4.1 ps | sign-off, records 014 and 018 |
+| partition DRC, LVS, routing | clean | clean (0 router violations) | sign-off, records 014 and 018 |
+| partition IR drop | 0.5% | 0.34% | sign-off, record 018 |
+| partition utilization (cells and taps) | 52% | 51.3% | `make metrics-channel`, record 018 |
+| partition skew, core_clk / lnk_clk | 80 ps | 64.3 / 13.7 ps SS, 51.1 / 10.5 ps FF | `make metrics-channel`, record 018 |
+| partition insertion | 350 ps | 290.5 ps SS, 188.4 ps FF | `make metrics-channel`, record 018 |
+| partition hold buffers | under 8% of cell area | 4.6% | `make metrics-channel`, record 018 |
+| SLVT share | 35% at most | 9.0% partition, 9.7% top | records 018, 019 |
+| scan flush | every chain | 12 of 12 (partition), 64 of 64 (top, 22,362 flops) | `tests/scan/run.sh`, records 018, 019 |
+| top setup / hold, SS to FF, both modes | no violation | +1.2 ps / +2.6 ps | sign-off, record 019 |
+| top slew | 320 ps | 5 pins at up to 363 ps (`cfg_wdata` to the partitions) | sign-off, record 019 |
+| top IR drop | 2.5% | 1.77% VDD, 1.60% VSS | sign-off, record 019 |
+| top routing, DRC, LVS | clean | clean (DRC on 202 of 1,007 windows) | sign-off, record 019 |
+| top utilization (cells, taps, SRAMs, partitions) | 53% | 52.8% | `make metrics-top`, record 019 |
+| top skew, core_clk | 80 ps in the level, 100 ps across the hierarchy | 142.0 ps SS, 98.1 ps FF (level); 142.0 / 102.8 ps (hierarchy) | `make metrics-top`, record 019 |
+| insertion | 350 ps in the level, 600 ps to any flop | 614.8 ps SS, 413.4 ps FF | `make metrics-top`, record 019 |
+| SRAM clock offsets | within 20 ps of plan, 150 ps of the median | 4 of 20 at SS, 10 of 20 at FF | `make metrics-top`, record 019 |
+| top hold buffers | under 10% of cell area | 16.1% (8.9% with the 10 ps margin of record 018) | `make metrics-top`, records 018, 019 |
+| flat timing, both levels | no violation | setup -16.1 ps SS (one endpoint), hold met | `make flat-timing`, record 019 |
 | four-state reset | no unknown control output | pass | `make fourstate` |
 
 Open, and listed in signoff/pending with their figures:
 
-- the clock trees: the partition's tree is 226 to 291 ps against the 110 to
-  170 ps of the clock plan, and the top's tree, built without the planned
-  trunk, balances its registers against it with delay-buffer chains. Skew
-  and insertion at the top, skew across the hierarchy and the SRAM clock
-  offsets miss their targets (record 016);
-- the top's setup and hold misses of up to 16 ps, the slew of the
-  unbuffered `test_mode` net, two clock pins at 108 ps of slew at TT, an IR
-  drop of 7.45% against 2.5%, 8 routing violations where the SRAMs of a
-  column abut, and utilization 53.1% against 53% (records 015, 016);
-- flat timing: the reset bound from `core_rst_n` into the far partitions
-  (-100.2 ps at SS) and the top's hold misses (record 016);
-- `make signoff` has run only step by step this pass, not in one piece from
-  a clean checkout;
+- five top pins over the slew limit, on the `cfg_wdata` nets that run
+  400 um along the partitions' west edges (record 019);
+- the clock trees: the partition's tree is 226 to 291 ps against the 110
+  to 170 ps of the clock plan, and with it no arrival at the partitions'
+  pins meets the top's 350 ps within a level and 100 ps across the
+  hierarchy at once (record 017). The tree builder balances the top's
+  registers against the partitions with delay-buffer chains, so skew and
+  insertion at the top, skew across the hierarchy, the 600 ps to any flop
+  at SS and the SRAM clock offsets miss their targets (record 019);
+- the top's hold buffers at 16.1% of its cell area, from the 30 ps hold
+  margin that met hold at sign-off; the 10 ps margin gave 8.9% and missed
+  hold by 11 ps (records 018, 019);
+- one flat setup miss of 16 ps, from `u_channel0` to the top's status
+  logic, which the top's sign-off on the partition's timing model does not
+  see (record 019);
+- `make signoff` ran in one piece on commit `04e1740`; the two top changes
+  after it ran stage by stage;
 - three mutants survive; runs/101 gives the proofs that none of them can
   change a port as the interface note defines it.
 
-The design review's R8, R9, R10 and R12 stay open on these figures.
+The design review's R8 and R9 stay open on these figures; R10 and R12 pass.
 
 ## Tools
 
