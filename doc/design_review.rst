@@ -72,7 +72,7 @@ who had no part in it, while its first trees were being tried.
      - Partition pin at 190 ps plus a 170 ps tree is 360 ps; top flops at 320 +/- 30 ps end on the 350 ps limit; five SRAM clock pins on a branch net push flops below it past 350 ps.
      - high
      - Windows of 310 +/- 20 ps (top) and 330 +/- 30 ps (partition); one SRAM clock buffer per channel fed from a trunk tap.
-     - clock script on the routed design at both corners (``make metrics``): with the tree builder's trees, partition registers 226 to 291 ps behind the partition pin and top registers 473 to 598 ps at SS (record 018). With the trees by query, partition registers 125 to 185 ps behind the pin, pins at 232 to 236 ps, top registers 398 to 455 ps, hierarchy skew 101.7 ps at SS and 77.5 ps at FF (records 021, 022). With a buffer at each partition pin, pins at 256.4 to 260.6 ps, top registers 396.7 to 442.9 ps, hierarchy skew 72.2 ps at SS and 55.3 ps at FF, top insertion 442.9 ps at SS (record 023); see R19.
+     - clock script on the routed design at both corners (``make metrics``): with the tree builder's trees, partition registers 226 to 291 ps behind the partition pin and top registers 473 to 598 ps at SS (record 018). With the trees by query, partition registers 125 to 185 ps behind the pin, pins at 232 to 236 ps, top registers 398 to 455 ps, hierarchy skew 101.7 ps at SS and 77.5 ps at FF (records 021, 022). With a buffer at each partition pin, pins at 256.4 to 260.6 ps, top registers 396.7 to 442.9 ps, hierarchy skew 72.2 ps at SS and 55.3 ps at FF, top insertion 442.9 ps at SS (record 023, and the same in release 1.0's one-piece run, record 025); see R19.
      - open (top insertion)
 
    * - R9
@@ -149,7 +149,7 @@ who had no part in it, while its first trees were being tried.
      - Revised clock plan, SS: the trunk takes about 245 ps to its taps, partition flops sit 140 to 195 ps behind their pins, so top flops must lie within 100 ps of partition flops at up to 445 ps and within 350 ps of the core_clk pin at once, which leaves them 345 to 350 ps.
      - high
      - Top flops hang from the same taps as the partition pins with trees of the same depth, which keeps the hierarchy's window and leaves the level's 350 ps open at SS with its cause stated in the specification (Clocking). Closing it needs a trunk about 50 ps faster or a partition tree near 140 ps.
-     - ``make metrics-top`` (record 022: top registers 398 to 455 ps at SS, hierarchy skew 101.7 ps at SS, 77.5 ps at FF; record 023: 396.7 to 442.9 ps, hierarchy skew 72.2 ps at SS and 55.3 ps at FF, band trees fed from the trunk's half buffers 27 ps earlier)
+     - ``make metrics-top`` (record 022: top registers 398 to 455 ps at SS, hierarchy skew 101.7 ps at SS, 77.5 ps at FF; record 023: 396.7 to 442.9 ps, hierarchy skew 72.2 ps at SS and 55.3 ps at FF, band trees fed from the trunk's half buffers 27 ps earlier; record 025, release 1.0 built in one piece: the same figures)
      - open (top insertion)
    * - R20
      - The offset table judged the partition clock pins against the 150 ps median limit, which a pin a whole partition tree ahead of its registers always misses (about -160 ps), and the clock report and the table kept the old plan (190 ps pins, SRAM -50 ps at FF).

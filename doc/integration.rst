@@ -12,9 +12,10 @@ M2 to M6, with its supply pins on M6. The ports are defined in the interface
 note, and the structure, clocks and floorplan in the specification.
 
 Both levels are signed off: SIGNOFF PASS in ``func`` and ``shift`` at SS, TT
-and FF for ``bsf_channel`` and ``bsf_top``, from ``make signoff`` on release
-1.0 (commit ``103bb08``, record 023), and ``signoff run --release`` at both
-levels (record 024). The top's core_clk insertion (442.9 ps at SS against
+and FF for ``bsf_channel`` and ``bsf_top``, from ``make signoff`` in one
+piece from a clean clone of release 1.0 (commit ``17507da``, record 025),
+and ``signoff run --release`` at both levels in the same clone (records 024
+and 025). The top's core_clk insertion (442.9 ps at SS against
 350 ps within a level) is the one target not met, and stands in the
 sign-off's pending list with the partition tree's plan window. Every
 measured figure below names its record.
@@ -56,8 +57,8 @@ There is no Liberty model of ``bsf_top``. The chip times the block from its
 logic netlist and SPEF, with each partition copy either as its Liberty model
 (as the top's flow and sign-off do) or flat from the partition's netlist and
 SPEF (as ``make flat-timing`` does). Record 020 gives what the model leaves
-out. ``make views`` wrote them from release 1.0's databases (record
-024).
+out. ``make views`` wrote them from release 1.0's databases (records 024
+and 025).
 
 Pins
 ----
@@ -762,6 +763,10 @@ What was run and what was not
      - ``869808a``
      - SIGNOFF PASS at both levels (top setup +26.7 ps, hold +4.9 ps); release PASS at both (27 and 29 passed); flat timing met; offset table 24 of 24; abstract comparison without a hidden miss; views written
      - 024
+   * - ``make signoff`` in one piece and ``signoff run --release``, release 1.0
+     - clean clone of ``17507da``
+     - SIGNOFF PASS at both levels (top setup +26.7 ps, hold +4.9 ps); release PASS at both (27 and 29 passed); the figures of record 024 to the digit; ``make signoff`` fails only on the top's insertion (metrics-top); views written
+     - 025
    * - flat timing, both levels
      - record 019
      - setup -16.1 ps at SS on one endpoint (``u_channel0/evt_overflow`` to ``u_status.event_any_q``), hold met
@@ -785,9 +790,9 @@ What was run and what was not
 
 Not run or not covered:
 
-- Release 1.0's top was built from RTL at ``33a9b6b`` and taken through
-  the ECO stage at ``869808a`` in the same checkout (record 024); no run
-  built it from RTL at ``869808a`` in one piece.
+- No run built the design from a commit after ``17507da``; those commits
+  change documents, records and one bad-input test of the project's
+  scripts (record 025).
 - The DRC deck ran on 202 of the top's 1,007 windows (record 019) and 36 of
   the partition's 91 (record 014), as the sign-off draws them.
 - The antenna check is not applicable, since the kit has no antenna rules.

@@ -32,3 +32,5 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 023,103bb08,bsf_top,6_final after top-eco (make signoff in the same checkout),26.7,0,0.1,0,0,3514,24959
 024,869808a,bsf_channel,6_final (make signoff and signoff run --release),4.7,0,2.5,0,0,3646,24016
 024,869808a,bsf_top,6_final after top-eco with the hold pass (make signoff and signoff run --release),26.7,0,4.9,0,0,3514,24959
+025,17507da,bsf_channel,6_final (make signoff in one piece from a clean clone; signoff run --release),4.7,0,2.5,0,0,3646,24016
+025,17507da,bsf_top,6_final after top-eco (make signoff in one piece from a clean clone; signoff run --release),26.7,0,4.9,0,0,3514,24959

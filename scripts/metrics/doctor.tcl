@@ -171,16 +171,24 @@ switch $defect {
     puts "DOCTOR leaf [$best getName] ($most registers) [weaken $best]"
   }
   partition {
-    # The buffer that drives the first partition's core_clk pin becomes the
-    # weakest delay cell, which delays that partition's flops.
+    # The first partition's core_clk pin moves from its pin buffer to the
+    # net of the clock cell that drives most registers, which puts the pin
+    # where the top's registers are clocked, a whole partition tree late.
+    # (Weakening the pin buffer alone moved the pin about 30 ps since the
+    # buffer drives one short net, which the 100 ps limit can absorb.) A
+    # SPEF, where one is read, still places the pin on its old net, so the
+    # new branch then has no wire parasitics.
     set partition [$block findInst u_channel0]
     if {$partition eq "NULL"} { error "no u_channel0" }
-    set driver ""
-    foreach term [[[$partition findITerm core_clk] getNet] getITerms] {
-      if {[$term isOutputSignal]} { set driver [$term getInst] }
-    }
-    if {$driver eq ""} { error "no driver of u_channel0/core_clk" }
-    puts "DOCTOR partition clock driver [$driver getName] [weaken $driver]"
+    set pin [$partition findITerm core_clk]
+    set old_net [$pin getNet]
+    if {$old_net eq "NULL"} { error "u_channel0/core_clk is not connected" }
+    lassign [busiest_leaf $::env(DOCTOR_CLOCK)] leaf most
+    set net [[$leaf findITerm Y] getNet]
+    if {$net eq "NULL"} { error "[$leaf getName] drives no net" }
+    $pin disconnect
+    $pin connect $net
+    puts "DOCTOR partition clock pin u_channel0/core_clk moved from [$old_net getName] to [$net getName] of [$leaf getName] ($most registers)"
   }
   sram {
     # The driver of one SRAM's clock pin (DOCTOR_SRAM, else the first by

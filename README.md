@@ -11,30 +11,30 @@ as a top level (`bsf_top`, 20 SRAMs) and one channel partition
 
 ![bsf_top routed](runs/bsf_top_routed.png)
 
-The routed top of release 1.0 (commit `869808a`, record 024): four
+The routed top of release 1.0 (commit `17507da`, record 025): four
 partitions along the east edge, each channel's five SRAMs in its band, the
 keep-out at the south-west corner, under the M8 and M9 power mesh. The
 routed partition is in runs/bsf_channel_routed.png.
 
 ## Status
 
-Release 1.0 is commit `869808a`. Both levels are signed off: `make signoff`
-gave SIGNOFF PASS for `bsf_channel` (26 passed) and `bsf_top`
-(28 passed) in `func` and `shift` at SS, TT and FF, and
-`signoff run --release` gave SIGNOFF PASS for `bsf_channel` (27 passed) and
-`bsf_top` (29 passed) on the same layouts (record 024).
-The top was built from RTL in a clean clone of commit `33a9b6b` (record
-023), whose sign-off missed setup by 44.2 ps at SS; the same checkout was
-then pulled to `103bb08` (setup ECO) and `869808a` (hold pass of the ECO,
-flat timing that fails on a violation), which change no input of the
-stages before the ECO, and `make signoff` there found both builds up to
-date and ran the ECO and every check. No run has built the top from RTL at
-`869808a` in one piece. Every figure below comes from the run of `869808a`
-(record 024) unless a row names another record; runs/runs.csv lists every
-run.
+Release 1.0 is commit `17507da`; its design, constraints and flow are
+those of `869808a`, and the commits after it change documents, records
+and one bad-input test of the project's scripts (record 025). Both levels are signed off: `make signoff` from a clean clone of
+`17507da` with an empty HOME, in one piece from RTL to GDS at both levels
+with the timing ECO and every check (151 minutes, record 025), gave
+SIGNOFF PASS for `bsf_channel` (26 passed) and `bsf_top` (28 passed) in
+`func` and `shift` at SS, TT and FF, and `signoff run --release` in the
+same clone gave SIGNOFF PASS for `bsf_channel` (27 passed) and `bsf_top`
+(29 passed). The run repeated to the digit the figures of record 024,
+whose top was built at `33a9b6b` and taken through the ECO at `869808a`
+in the same checkout. Every figure below comes from record 025's run
+unless a row names another record; runs/runs.csv lists every run.
 
 One target is not met: the top's core_clk insertion, 442.9 ps at SS
-against 350 ps within a level (326.7 ps at FF meets it). It stands in
+against 350 ps within a level (326.7 ps at FF meets it); `make signoff`
+reports it as its one failed step (`metrics-top`, 8 of 9 steps pass) and
+exits non-zero. It stands in
 signoff/pending with the partition tree's plan window, which the
 specification's clock plan sets tighter than any target.
 
