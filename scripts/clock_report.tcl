@@ -69,8 +69,8 @@ guarded CLOCK {
   if {$level eq "bsf_channel" && $corner eq "SS"} {
     if {![dict exists $registers core_clk]} { error "core_clk reaches no register" }
     lassign [spread [dict get $registers core_clk]] earliest latest
-    plan window/internal_tree/core_clk/SS [format %.1f..%.1f $earliest $latest] ps 110..170 \
-      [expr {$earliest >= 110 && $latest <= 170}]
+    plan window/internal_tree/core_clk/SS [format %.1f..%.1f $earliest $latest] ps 120..190 \
+      [expr {$earliest >= 120 && $latest <= 190}]
   }
 
   if {$level eq "bsf_top"} {
@@ -101,12 +101,12 @@ guarded CLOCK {
       foreach entry [lsort -index 0 $channel_pins] {
         set pin [lindex $entry 0]
         lassign [spread [dict get $partition_flops $pin]] earliest latest
-        plan window/partition_flops/[file dirname $pin]/SS [format %.1f..%.1f $earliest $latest] ps 390..445 \
-          [expr {$earliest >= 390 && $latest <= 445}]
+        plan window/partition_flops/[file dirname $pin]/SS [format %.1f..%.1f $earliest $latest] ps 320..400 \
+          [expr {$earliest >= 320 && $latest <= 400}]
       }
       lassign [spread $top_flops] earliest latest
-      plan window/top_flops/SS [format %.1f..%.1f $earliest $latest] ps 375..435 \
-        [expr {$earliest >= 375 && $latest <= 435}]
+      plan window/top_flops/SS [format %.1f..%.1f $earliest $latest] ps 300..350 \
+        [expr {$earliest >= 300 && $latest <= 350}]
     } else {
       note "register windows are planned at SS only"
     }

@@ -45,18 +45,46 @@ export SCAN_FIRST_PORT = 48
 # CLOCK TREE
 # core_clk gets the trunk and band trees of bsf_top_clock_tree.tcl, which
 # also drive the partitions' and SRAMs' clock pins; the tree builder builds
-# the other clocks. Branches take at most eight leaves within 40 um, and a
-# gate with more than two branches drives them through buffers of ten.
+# the other clocks. The trunk's repeaters are BUFx12f every 200 um at most
+# on M7 and M6 at twice the width, the fastest stage per 100 um of
+# scripts/trunk_stage.py with an edge under 60 ps. The split and the half
+# buffers drive forks and are BUFx24. Each half buffer feeds the band trees
+# and the SRAM clock chains of its two bands and a tap for each partition
+# pin.
 export PRE_CTS_LEVEL_TCL = $(FLOW_SCRIPTS)/bsf_top_clock_tree.tcl
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_FORK_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_TRUNK_TAP_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_TRUNK_STEP = 200
+export CLOCK_BAND_FEED = half
+export CLOCK_SRAM_FEED = half
+# Clock nets that drive no register route on M6 and M7, and the band
+# trees' nets carry the trunk's rule. The estimate reads them on M7 at
+# twice the width.
+export CLOCK_MIN_LAYER = M6
+export CLOCK_WIRE_LAYER = M7
+export CLOCK_WIRE_WIDTH = 2
+export CLOCK_WIDE_NETS = ^clock_(band_root|rib|gate_buffer|branch|sram)_[0-9]+_net$$
+# The tree builder's clock net repair put BUFx6f repeaters into the 160 um
+# trunk stages (about 25 ps each), so it runs without it. It builds only
+# the small pos_clk tree and the link clocks' port nets.
+export CTS_ARGS = -sink_clustering_enable -buf_list {$(CTS_BUF_LIST)}
+# Band trees are sized to their loads: every register sees a root, a rib
+# or a module gate, a branch and a leaf below the half buffer, and a gate
+# with gate buffers hangs on the half buffer itself. Roots take at most
+# six loads. Branches take at most eight leaves within 40 um, and a gate
+# with more than six branches drives them through buffers of ten.
+export CLOCK_BAND_TREE = fit
+export CLOCK_TREE_ROOT_SIZE = 6
 export CLOCK_TREE_BRANCH_SPAN = 40
 export CLOCK_TREE_BRANCH_SIZE = 8
 export CLOCK_TREE_GATE_BUFFER_SIZE = 10
-# Early leaves get delay buffers up to the latest, so that the port
-# registers of one interface share one arrival.
+# Early leaves get delay buffers up to 5 ps after the latest, so that the
+# port registers of one interface share one arrival and the earliest top
+# registers stay within the hierarchy window of the partitions' latest.
 export CLOCK_TREE_BALANCE = 1
-# A buffer at each partition's clock pin places the partition's registers
-# in the window of the top's registers (hierarchy skew, record 023).
-export CLOCK_PARTITION_PIN_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_TREE_TOLERANCE = 5
+export CLOCK_TREE_BALANCE_OFFSET = 5
 # Each SRAM clock pin gets a buffer of its own, fed by one BUFx24 a band,
 # in place of one BUFx24 on all five pins (spread 46 ps in record 022).
 export CLOCK_SRAM_CELLS = BUFx24_ASAP7_75t_SL

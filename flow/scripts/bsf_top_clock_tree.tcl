@@ -9,10 +9,16 @@ set block [ord::get_db_block]
 set port [$block findBTerm core_clk]
 set root_net [$port getNet]
 set trunk_cell [clock_tree::setting CLOCK_TRUNK_CELL BUFx24_ASAP7_75t_SL]
+set fork_cell [clock_tree::setting CLOCK_TRUNK_FORK_CELL $trunk_cell]
+set tap_cell [clock_tree::setting CLOCK_TRUNK_TAP_CELL $trunk_cell]
 set trunk_step [clock_tree::setting CLOCK_TRUNK_STEP 110.0]
 set trunk_inset [clock_tree::setting CLOCK_TRUNK_INSET 8.0]
 set sram_cells [clock_tree::setting CLOCK_SRAM_CELLS {BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}]
 set sram_leaf_cell [clock_tree::setting CLOCK_SRAM_LEAF_CELL ""]
+set sram_feed [clock_tree::setting CLOCK_SRAM_FEED tap]
+set band_tree [clock_tree::setting CLOCK_BAND_TREE depth]
+set band_feed [clock_tree::setting CLOCK_BAND_FEED tap]
+set tap_at [clock_tree::setting CLOCK_TAP_AT pin]
 set pin_cell [clock_tree::setting CLOCK_PARTITION_PIN_CELL ""]
 
 # SINKS
@@ -96,31 +102,41 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
     set x [expr {$west + $along - $rise}]
     set y $split_y
   }
-  set repeater [clock_tree::buffer $trunk_cell trunk $x $y]
+  set cell [expr {$stage == $stages ? $fork_cell : $trunk_cell}]
+  set repeater [clock_tree::buffer $cell trunk $x $y]
   connect_to $driver [list [input_of $repeater]]
   set driver $repeater
 }
 set split $driver
 
 set taps {}
+set halves {}
 foreach pair {{0 1} {2 3}} {
   lassign $pair low high
   set y [expr {([lindex $tap_heights $low] + [lindex $tap_heights $high]) / 2.0}]
-  set half [clock_tree::buffer $trunk_cell trunk_half $spine_x $y]
+  set half [clock_tree::buffer $fork_cell trunk_half $spine_x $y]
   connect_to $split [list [input_of $half]]
   foreach index $pair {
-    set tap [clock_tree::buffer $trunk_cell trunk_tap $spine_x [lindex $tap_heights $index]]
-    connect_to $half [list [input_of $tap]]
+    if {$tap_cell eq ""} {
+      set tap $half
+    } else {
+      # A tap beside its half buffer takes the fork's edge before the
+      # band trees load it, and drives the partition pin on a net of its own.
+      set tap_y [expr {$tap_at eq "half" ? $y + ($index == $low ? -1.0 : 1.0) : [lindex $tap_heights $index]}]
+      set tap [clock_tree::buffer $tap_cell trunk_tap $spine_x $tap_y]
+      connect_to $half [list [input_of $tap]]
+    }
     lappend taps $tap
+    lappend halves $half
   }
 }
 # The taps' own nets reach the partitions' pin fields and keep the
-# default rule.
-set tap_nets [lmap tap $taps {[[$tap findITerm Y] getNet] getName}]
+# default rule. Without taps, the half buffers feed the bands.
+set tap_nets [expr {$tap_cell eq "" ? {} : [lmap tap $taps {[[$tap findITerm Y] getNet] getName}]}]
 set trunk_nets [lmap net $clock_tree::nets {expr {$net in $tap_nets ? [continue] : $net}}]
 
 # TAPS
-foreach tap $taps index {0 1 2 3} {
+foreach tap $taps half $halves index {0 1 2 3} {
   # A buffer at the partition's clock pin, where set, places the partition
   # in the window of the top's registers (the clock plan's pin arrival).
   set loads [list [lindex $partitions $index]]
@@ -130,8 +146,25 @@ foreach tap $taps index {0 1 2 3} {
   if {[dict exists $band_gates $index] || [dict exists $band_registers $index]} {
     set band_gate_list [expr {[dict exists $band_gates $index] ? [dict get $band_gates $index] : {}}]
     set band_register_list [expr {[dict exists $band_registers $index] ? [dict get $band_registers $index] : {}}]
-    lappend loads [clock_tree::drive [clock_tree::below_root $band_gate_list $band_register_list] \
-      $clock_tree::root_cell band_root]
+    if {$band_tree eq "fit"} {
+      # Roots on clusters of the band's root loads, and large gates on the
+      # tap itself.
+      set clock_tree::above_root {}
+      set from_root [clock_tree::below_root_fit $band_gate_list $band_register_list]
+      set band_loads {}
+      foreach cluster [clock_tree::clusters $from_root $clock_tree::root_size] {
+        lappend band_loads [clock_tree::drive $cluster $clock_tree::root_cell band_root]
+      }
+      lappend band_loads {*}$clock_tree::above_root
+      if {$band_feed eq "half"} {
+        clock_tree::take [[$half findITerm Y] getNet] $band_loads
+      } else {
+        lappend loads {*}$band_loads
+      }
+    } else {
+      lappend loads [clock_tree::drive [clock_tree::below_root $band_gate_list $band_register_list] \
+        $clock_tree::root_cell band_root]
+    }
   }
 
   # The SRAM clock runs ahead of the registers by the cells of its chain
@@ -144,7 +177,11 @@ foreach tap $taps index {0 1 2 3} {
   foreach cell [lreverse $sram_cells] {
     set points [list [clock_tree::drive $points $cell sram]]
   }
-  lappend loads {*}$points
+  if {$sram_feed eq "half"} {
+    clock_tree::take [[$half findITerm Y] getNet] $points
+  } else {
+    lappend loads {*}$points
+  }
   connect_to $tap $loads
 }
 
@@ -160,8 +197,11 @@ if {[llength $left]} {
 # M7 only: a double-width wire that turns on M5 leaves an L-shaped patch,
 # which M5's rectangle-only rule and the deck (M5.AUX.3, M5.W.3) reject.
 create_ndr -name clock_trunk -spacing *2 -width [clock_tree::setting CLOCK_TRUNK_WIDTH {M1:M5 *1 M6:M9 *2}]
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $net
+set wide_nets [clock_tree::setting CLOCK_WIDE_NETS ""]
+foreach net $clock_tree::nets {
+  if {$net in $trunk_nets || ($wide_nets ne "" && [regexp $wide_nets $net])} {
+    assign_ndr -ndr clock_trunk -net $net
+  }
 }
 utl::info FLW 965 "clock tree core_clk: [llength $trunk_nets] trunk nets, [llength $gates] gates, [llength $registers] ungated registers, [llength $clock_tree::cells] buffers"
 

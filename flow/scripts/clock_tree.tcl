@@ -202,6 +202,73 @@ namespace eval clock_tree {
     return $from_root
   }
 
+  # A tree sized to its loads: a level is added only where a cell would
+  # drive more than its cluster size. Every register then sees three or
+  # four cells below the root, a module gate among them, and each large
+  # gate drives its branches itself when it takes no more than
+  # gate_branches_fit of them. Returns the points the root must drive.
+  variable gate_fit_cell [setting CLOCK_TREE_GATE_FIT_CELL ICGx4_ASAP7_75t_SL]
+  variable gate_branches_fit [setting CLOCK_TREE_GATE_BRANCHES_FIT 6]
+  variable root_size [setting CLOCK_TREE_ROOT_SIZE 12]
+  variable above_root {}
+
+  proc below_root_fit {gates registers} {
+    variable nets
+    variable gate_cell
+    variable gate_fit_cell
+    variable gate_branches_fit
+    variable gate_buffer_cell
+    variable gate_buffer_size
+    variable branch_cell
+    variable branch_size
+    variable branch_span
+    variable rib_cell
+    variable rib_size
+    variable root_size
+    variable leaf_cell
+    variable leaf_size
+    variable leaf_span
+    variable leaves
+    set from_root {}
+    foreach gate $gates {
+      set gated [[$gate findITerm GCLK] getNet]
+      lappend nets [$gated getName]
+      set inputs [branches $gated]
+      set buffered [expr {[llength $inputs] > $gate_branches_fit}]
+      if {$buffered} {
+        $gate swapMaster [master $gate_cell]
+        set inputs [lmap cluster [clusters $inputs $gate_buffer_size] {
+          drive $cluster $gate_buffer_cell gate_buffer
+        }]
+      } elseif {[llength $inputs] > 2} {
+        $gate swapMaster [master $gate_fit_cell]
+      } else {
+        $gate swapMaster [master $gate_cell]
+      }
+      take $gated $inputs
+      lassign [centre $inputs] x y
+      $gate setLocation [dbu $x] [dbu $y]
+      # A gate with gate buffers has one cell more below it, so it hangs
+      # one level up, on the root's own driver.
+      if {$buffered} {
+        variable above_root
+        lappend above_root [point [$gate findITerm CLK]]
+      } else {
+        lappend from_root [point [$gate findITerm CLK]]
+      }
+      utl::info FLW 971 "clock tree: [$gate getName] [[$gate getMaster] getName] drives [llength $inputs] cells"
+    }
+    if {[llength $registers]} {
+      set ungated [lmap cluster [clusters $registers $leaf_size $leaf_span] { drive $cluster $leaf_cell leaf }]
+      lappend leaves {*}[lmap input $ungated {lindex $input 0}]
+      set inputs [lmap cluster [clusters $ungated $branch_size $branch_span] { drive $cluster $branch_cell branch }]
+      # A rib level stands in for the gate that gated registers see.
+      set inputs [lmap cluster [clusters $inputs $rib_size] { drive $cluster $rib_cell rib }]
+      lappend from_root {*}$inputs
+    }
+    return $from_root
+  }
+
   # Module gates and registers on a net, leaving out macro pins.
   proc sinks {net} {
     set gates {}
@@ -223,6 +290,10 @@ namespace eval clock_tree {
   variable delay_cell [setting CLOCK_TREE_DELAY_CELL BUFx12f_ASAP7_75t_SL]
   variable delay_step [setting CLOCK_TREE_DELAY_STEP 14.0]
   variable tolerance [setting CLOCK_TREE_TOLERANCE 10.0]
+  # Leaves are brought up to this quantile of the leaf arrivals; later
+  # leaves keep their own.
+  variable quantile [setting CLOCK_TREE_BALANCE_QUANTILE 1.0]
+  variable offset [setting CLOCK_TREE_BALANCE_OFFSET 0.0]
 
   proc leaf_arrival {input} {
     set inst [$input getInst]
@@ -236,8 +307,11 @@ namespace eval clock_tree {
     variable delay_cell
     variable delay_step
     variable tolerance
+    variable quantile
     set arrivals [lmap input $leaves { list $input [leaf_arrival $input] }]
-    set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+    set sorted [lsort -real [lmap entry $arrivals {lindex $entry 1}]]
+    variable offset
+    set latest [expr {[lindex $sorted [expr {int(ceil($quantile * [llength $sorted])) - 1}]] + $offset}]
     set added 0
     foreach entry $arrivals {
       lassign $entry input arrival
@@ -254,8 +328,8 @@ namespace eval clock_tree {
       $input disconnect
       $input connect $net
     }
-    utl::info FLW 969 [format "clock tree %s: leaves %d, latest %.1f ps, %d delay buffers" \
-      $clock [llength $leaves] $latest $added]
+    utl::info FLW 969 [format "clock tree %s: leaves %d, target %.1f ps, latest %.1f ps, %d delay buffers" \
+      $clock [llength $leaves] $latest [lindex $sorted end] $added]
   }
 }
 
