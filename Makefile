@@ -255,6 +255,19 @@ metrics-bad-channel:
 metrics-bad-top:
 	METRICS=$(METRICS) bash scripts/metrics/bad.sh top $(TOP_DB) $(CHANNEL_DB)
 
+# CLOCK STUDY
+# Arrivals of the designed tree's cells, the top's register spread and the
+# latest registers' clock paths, nominal, on any database of the top.
+# make clock-study STUDY_DB=build/bsf_top/results/asap7/bsf_top/base/4_0_tree.odb
+STUDY_DB ?= $(call results,bsf_top)/4_cts.odb
+STUDY_CORNER ?= SS
+STUDY_SPEF ?= -
+
+.PHONY: clock-study
+clock-study:
+	$(call metric,bsf_top,clock_study,study_$(STUDY_CORNER),$(abspath $(STUDY_DB))) \
+	  METRICS_CORNER=$(STUDY_CORNER) METRICS_SPEF=$(STUDY_SPEF)
+
 # OFFSET TABLE
 # Every scheduled core_clk offset of the top against constraints/clock_plan.csv,
 # at SS and FF, one corner a session.

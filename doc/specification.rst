@@ -296,40 +296,90 @@ core_clk enters at the south-west corner beside the keep-out. Both levels
 build its tree by query before the tree builder runs, and the tree builder
 then builds the other clocks (``lnk_clk``, ``pos_clk``) alone.
 
-- Trunk (top). A BUFx24 root beside the pin, repeaters about every 106 um
-  north along the west strip and east through the gap between the second and
-  third bands to a split at mid-height, then an H on a spine 8 um west of the
-  partitions' clock pins: one buffer at the middle of each pair of bands and
-  one tap level with each partition's clock pin. Trunk nets route at twice
-  the spacing, and at twice the width on M6 and M7 only: a double-width
-  wire that turns on M5 leaves an L-shaped patch that M5's rectangle-only
-  rule rejects (record 022). With extracted parasitics a BUFx24 stage of
-  106 um takes 39 to 41 ps at SS and 30 to 31 ps at FF, about 38 ps and
-  29 ps per 100 um, and the partition pins see an 18 ps edge at SS
-  (record 022).
-- Taps. Each tap drives a BUFx24 at its partition's clock pin (8 um away),
-  which puts the partition's registers about 15 ps later, inside the window
-  of the top's registers; the tree of the top's registers in that band; and
-  the band's SRAM clock chain: a BUFx24 at the centre of the five SRAM clock
-  pins, driving one BUFx12f beside each pin (25 fF each), so that the long
-  net carries five buffer inputs rather than 125 fF of SRAM pins (record
-  023).
-- Band and partition trees. Below a root every register sees four cells: a
-  spine buffer or a large module gate, then a module gate, a rib buffer or a
-  gate buffer, then a branch buffer, then a leaf buffer or an inferred clock
-  gate, which stands in place of a leaf buffer. Module gates are sized to
-  ICGx2 (SLVT), and a gate with more than two branches drives them through
-  gate buffers. The partition's root sits beside its clock pin.
+- Trunk (top). A BUFx24 root beside the pin, BUFx12f repeaters north along
+  the west strip and east through the gap between the second and third
+  bands, no more than 200 um apart, to a BUFx24 split at mid-height, then a
+  BUFx24 half buffer on a spine 8 um west of the partitions' clock pins at
+  the middle of each pair of bands. Clock nets that drive no register route
+  on M6 and M7 only, so the trunk runs on M7 up and down and on M6 across.
+  Trunk nets route at twice the width and spacing on M6 and M7; a jog on M5
+  keeps the default width, since a wide wire that turns on M5 leaves a patch
+  that M5's rectangle-only rule rejects (record 022).
+- Half buffers. Each drives the band trees and the SRAM clock chains of its
+  two bands, and a BUFx24 tap level with each partition's clock pin, which
+  drives that pin alone (8 um). An SRAM chain is a BUFx24 at the centre of
+  the band's five SRAM clock pins, driving one BUFx12f beside each pin
+  (25 fF each), so that the long net carries five buffer inputs rather than
+  125 fF of SRAM pins (record 023).
+- Band trees (top). Below a root every register sees three cells: a rib
+  buffer or a module gate, then a branch buffer, then a leaf buffer. Roots
+  take at most six loads and stand at the centre of them. Branches take at
+  most eight leaves within 40 um. A module gate is an ICGx2, or an ICGx4
+  where it drives three to six branches; a gate with more branches drives
+  them through gate buffers of ten and hangs on the half buffer itself, in
+  place of a root. The band trees' nets carry the trunk's rule.
+- Partition tree. Below its root, beside the clock pin, every register sees
+  four cells: a spine buffer or a large module gate, then a module gate, a
+  rib buffer or a gate buffer, then a branch buffer, then a leaf buffer or
+  an inferred clock gate, which stands in place of a leaf buffer (record
+  021).
 
-Every top register is five cells behind its tap, and every partition
-register six (the pin buffer and the partition's five), so the hierarchy is
-balanced by construction; delay buffers only bring a band's early leaves up
-to its latest. Planned arrivals from the core_clk pin (SS, placement
-parasitics). At FF the cells take about two thirds of their SS delay, but
-the trunk's wire does not shrink. The routed top of record 023 measured the
-partition pins at 256.4 to 260.6 ps at SS and 190.4 to 193.9 ps at FF, the
-partitions' registers at 377 to 449 ps and the top's at 396.7 to 442.9 ps
-at SS, against the windows below:
+After the trees are built, every leaf of the top whose output comes more
+than 5 ps before the latest gets BUFx12f delay buffers up to 5 ps after it,
+so that the port registers of one interface share one arrival.
+
+Trunk stage. With a repeater every L um and the wire as a distributed RC
+line, a stage takes the buffer's delay at the load of the wire and the next
+input, read from the Liberty tables at the slew that the stage itself
+passes on, plus 0.38 RC of the wire and 0.69 R times the next input's
+capacitance. The platform's layer figures give M5 19.3 ohm/um and M7
+12.5 ohm/um at their default widths, with 0.17 and 0.15 fF/um, and a wire
+of twice the width halves the resistance. scripts/trunk_stage.py tabulates
+the stage for BUFx12f, BUFx16f and BUFx24 at SLVT and BUFx24 at LVT from 50
+to 300 um. It takes the whole wire capacitance as the buffer's load, which
+overstates the delay of a long stage, so it reads 46 ps per 100 um for the
+106 um M5 stages that measured 38 ps extracted (record 022). The
+candidates, in ps per 100 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS
+     - FF
+     - edge at SS
+   * - BUFx24, 100 um of M5 (release 1.0)
+     - 52.4
+     - 40.9
+     - 52 ps
+   * - BUFx12f, 100 um of M5
+     - 45.6
+     - 36.1
+     - 53 ps
+   * - BUFx24, 200 um of wide M7
+     - 28.0
+     - 21.5
+     - 56 ps
+   * - BUFx12f, 175 um of wide M7
+     - 25.3
+     - 19.0
+     - 49 ps
+   * - BUFx12f, 200 um of wide M7
+     - 25.3
+     - 19.4
+     - 59 ps
+
+On wide M7 the delay per 100 um is flat from 150 to 225 um, and the stage
+is mostly the buffer's own delay, so we take BUFx12f at up to 200 um, the
+longest stage whose edge stays under 60 ps. The trunk's 323 um from the pin
+to the split then takes two repeater stages where M5 took three. The
+placement estimate reads clock nets that drive no register on M7 with half
+its resistance (flow/scripts/set_rc.tcl), the layer and width on which they
+are routed.
+
+Planned arrivals from the core_clk pin, nominal, at the tree stage with
+the placement estimate (record 026). At FF the cells take about two thirds
+of their SS delay.
 
 .. list-table::
    :header-rows: 1
@@ -337,30 +387,32 @@ at SS, against the windows below:
    * - sink
      - SS
      - FF
-   * - trunk taps
-     - 245 ps
-     - 190 ps
+   * - split
+     - 117 ps
+     - 80 ps
+   * - half buffers
+     - 165 ps
+     - 114 ps
    * - partition clock pins, matched within 10 ps
-     - 250 ps
-     - 195 ps
-   * - partition flops (internal tree 140 to 195 ps)
-     - 390 to 445 ps
-     - 290 to 325 ps
-   * - top flops (tap + 130 to 190 ps)
-     - 375 to 435 ps
-     - 275 to 315 ps
-   * - SRAM clock pins (scheduled offset, tap + 65 ps)
-     - median - 100 ps
-     - median - 70 ps
+     - 205 ps
+     - 142 ps
+   * - partition flops (internal tree 120 to 190 ps)
+     - 325 to 395 ps
+     - 225 to 275 ps
+   * - top flops (half buffer + 135 to 180 ps)
+     - 300 to 345 ps
+     - 200 to 230 ps
+   * - SRAM clock pins (scheduled offset, half buffer + 65 to 85 ps)
+     - median - 110 ps
+     - median - 78 ps
 
-All core_clk registers of both levels then lie in one window of about
-70 ps at SS (72.2 ps measured in record 023). The top's flops miss the
-350 ps insertion limit of a level by up to about 95 ps: the trunk alone
-takes about 250 ps over the 516 um from the pin to every tap, and a top
-flop hung from an earlier trunk point would leave the window that the
-partition flops set (band trees fed from the trunk's half buffers gained
-27 ps, record 023). The partition's tree misses its planned 110 to 170 ps
-by up to about 15 ps. Both stand open in the sign-off's pending list.
+All core_clk registers of both levels then lie in one window of under
+100 ps at SS, which the partition's latest registers (pin + 185 ps) and
+the top's earliest set, and the top's registers within 350 ps of the pin.
+The partition's internal window of 120 to 190 ps is what the hierarchy
+leaves it: with the top's registers over about 30 ps below 350 ps and the
+partition pins at 205 ps, a partition register between 120 and 190 ps
+after its pin stays within 100 ps of every top register.
 
 The budget of a core path between two registers of one window is 888.9 -
 27 (uncertainty) - 5% OCV on both clock paths beyond their common trunk

@@ -34,3 +34,11 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 024,869808a,bsf_top,6_final after top-eco with the hold pass (make signoff and signoff run --release),26.7,0,4.9,0,0,3514,24959
 025,17507da,bsf_channel,6_final (make signoff in one piece from a clean clone; signoff run --release),4.7,0,2.5,0,0,3646,24016
 025,17507da,bsf_top,6_final after top-eco (make signoff in one piece from a clean clone; signoff run --release),26.7,0,4.9,0,0,3514,24959
+026,b657f49,bsf_top,4_cts trial s0 (release 1.0's tree rebuilt; placement estimate),,,,,,,
+026,b657f49-dirty,bsf_top,4_0_tree trial s1 (tree only),,,,,,,
+026,b657f49-dirty,bsf_top,4_0_tree trial s2 (tree only),,,,,,,
+026,b657f49-dirty,bsf_top,4_0_tree trial s3 (tree only),,,,,,,
+026,b657f49-dirty,bsf_top,4_0_tree trial s4 (tree and hold repair stopped at 5761 buffers),,,,,,,
+026,b657f49-dirty,bsf_top,4_0_tree trial s5 (tree only),,,,,,,
+026,b657f49-dirty,bsf_top,4_cts trial s6 (placement estimate),,,,,,,
+026,b657f49-dirty,bsf_top,4_0_tree trial s7 (tree only),,,,,,,
