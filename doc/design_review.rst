@@ -7,7 +7,10 @@ finding below gives the failing case, its severity, the fix now in the
 specification and the interface note (or the reason for none), and the test
 or run that covers it. A finding stays open until that test or run passes.
 The revised clock plan (R19 to R26) was reviewed the same way by a reader
-who had no part in it, while its first trees were being tried.
+who had no part in it, while its first trees were being tried. The clock
+plan of release 1.1 (R27 to R35), with its trunk on wide M7 and band trees
+on the half buffers, was reviewed again by a reader who had no part in it,
+on the tree-stage figures of record 026, before its first full run.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +196,58 @@ who had no part in it, while its first trees were being tried.
      - None: the partition's hold buffers stayed at 4.6% of its area with this constraint (record 018). A minimum delay from the SRAM's clock-to-output would need the SRAM's offset at every corner in the partition's constraints.
      - hold-buffer share in ``make metrics-channel``
      - passes (record 018)
+
+   * - R27
+     - Tree stage of release 1.1's tree at SS: the hierarchy skew reads 100.4 ps, the partitions' latest register (channel 3's pin late edge 213.4 ps plus 184.5 ps) against the top's earliest (297.5 ps); the partition pins are 10.6 ps apart.
+     - high
+     - The balance brings every top leaf within 5 ps of 5 ps after the latest (about +8 ps at the top's early end, +5 ps at its late end). The pins' match stays as built (the half buffers' loads differ); the specification states the window in the clock report's terms.
+     - ``make metrics-top`` on the one-piece run (record 027)
+     - see record 027
+   * - R28
+     - The partition's revised internal window of 120 to 190 ps is wider than the hierarchy allows: 100 ps plus the top's earliest register less the latest pin's late edge is 184.1 ps at SS on the tree-stage figures.
+     - medium
+     - The specification derives the bound and states that 190 ps holds only with the top's earliest register at 305 ps or later and the pins within 10 ps. The hierarchy skew itself is the limit that sign-off judges.
+     - ``make metrics-top`` (hierarchy skew, record 027)
+     - see record 027
+   * - R29
+     - Paths from a partition to the top's registers now end about 45 ps earlier in the window than they start: ``u_channel0/cfg_rvalid`` to the status entries reads +15.6 ps at SS on the partition's model at the tree stage, and the model reads partition outputs 4 to 24 ps optimistic.
+     - high
+     - None in the plan yet. The flow's repair, the timing ECO and flat timing judge it; a capture delay on the status leaves or a register stage is the fallback.
+     - sign-off setup at SS and ``make flat-timing`` (record 027)
+     - see record 027
+   * - R30
+     - The port budgets count from the mean arrival of the level's own registers (SRAMs and partitions left out), not of the port registers, and the 5% derate on both clock paths adds about 30 ps at SS and 20 ps at FF to the hold that every ingest input needs.
+     - medium
+     - Specification corrected (Clocking): most ingest inputs get two hold buffers at FF.
+     - hold-buffer share in ``make metrics-top`` (record 027)
+     - see record 027
+   * - R31
+     - The tree builder now runs without its clock net repair for every clock it builds, and ``pos_clk``'s 175 um from its pin to its first buffer is a clock net that drives no register, routed on M6 and M7 at the default width, with its slew unchecked at the tree stage.
+     - medium
+     - None before the run; sign-off's clock slew and electrical checks judge it.
+     - sign-off ``clocks`` and ``electrical`` (record 027)
+     - see record 027
+   * - R32
+     - The balance adds about 600 delay buffers, and every net between them drives no register, so each climbs to M6 and back inside the channels between SRAM columns.
+     - medium
+     - None before the run; global-route overflow and the router's and deck's markers judge it. Balancing at branches, or leaving delay chains on the signal layers, is the fallback.
+     - global routing, ``routing`` and ``drc`` at sign-off (record 027)
+     - see record 027
+   * - R33
+     - The wide-M7 estimate keeps the default-width capacitance for a wire of twice the width and reads the M6 runs as M7 (M6 has about 20% more capacitance); the 200 um stage's edge is 59.1 ps against the 60 ps taken as its bound.
+     - medium
+     - Specification states the assumptions; the extracted trunk decides.
+     - extracted trunk in record 027
+     - see record 027
+   * - R34
+     - The SRAM offsets were centred on the tree stage's own figures, and the median is 84% partition registers: against the window registers that drive them the SRAM clocks come only 40 to 90 ps early at SS and 20 to 65 ps at FF (about 107 ps in release 1.0), and the worst SRAM input held by +18.4 ps at FF with no hold buffer.
+     - medium
+     - Specification states the offset against the driving registers and that a change of the partition's tree moves every offset.
+     - ``make offset-table`` and sign-off hold at FF (record 027)
+     - see record 027
+   * - R35
+     - Stale text: the core-path budget kept release 1.0's 70 ps window, the SRAM read margin was given as the clock-to-output less the offset, the integration notes and the tree script's header still described release 1.0's taps.
+     - low
+     - Specification corrected (Clocking, budget and SRAM paragraphs); integration notes and the script's header follow release 1.1.
+     - none (text)
+     - fixed

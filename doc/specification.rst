@@ -406,23 +406,39 @@ of their SS delay.
      - median - 110 ps
      - median - 78 ps
 
-All core_clk registers of both levels then lie in one window of under
-100 ps at SS, which the partition's latest registers (pin + 185 ps) and
-the top's earliest set, and the top's registers within 350 ps of the pin.
-The partition's internal window of 120 to 190 ps is what the hierarchy
-leaves it: with the top's registers over about 30 ps below 350 ps and the
-partition pins at 205 ps, a partition register between 120 and 190 ps
-after its pin stays within 100 ps of every top register.
+The windows are judged as the clock report measures them, from the
+earliest early edge to the latest late edge. The hierarchy limit binds
+first: a partition register may come no later than 100 ps after the top's
+earliest register. With the top's earliest register at 300 ps and the
+latest partition pin's late edge at 215 ps, that is 185 ps after the pin.
+The partition's internal window of 120 to 190 ps therefore holds only with
+the top's earliest register at 305 ps or later and the pins matched within
+10 ps, which the balance sets (every leaf within 5 ps of 5 ps after the
+latest). The top's registers then have about 45 ps between that floor and
+the 350 ps limit, and a 10% error in the delay below the half buffers
+moves the hierarchy skew by about 9 ps and the top's latest register by
+about 15 ps. The tree stage's estimate carries the whole margin until an
+extracted run confirms it.
 
 The budget of a core path between two registers of one window is 888.9 -
 27 (uncertainty) - 5% OCV on both clock paths beyond their common trunk
-(about 20 ps) - the window's spread, about 770 ps, or about 640 ps of logic
-and wire once clock-to-output and setup are taken off. The SRAM offset
-gives the SRAM inputs their 50 ps of hold at SS, and the read path into the
-landing register a hold margin of the SRAM's clock-to-output (218 ps) less
-the offset, with about 400 ps of setup slack. At FF the offset shrinks while
-the SRAM's own hold does not, so the SRAM inputs need hold buffers there. The offset is buffer delay, so it shrinks with
-the buffers at FF, and the offset table plans each corner.
+(about 20 ps) - the window's spread of up to 100 ps, about 740 ps, or about
+610 ps of logic and wire once clock-to-output and setup are taken off.
+Paths from a partition to the top's registers start in the partition's
+window and end in the top's earlier one, so they lose up to about 45 ps of
+that budget against release 1.0 (``u_channel0/cfg_rvalid`` to the status
+entries read +15.6 ps at SS on the partition's model at the tree stage).
+
+The SRAM offset gives the SRAM inputs their 50 ps of hold. Against the
+window registers that drive them, the SRAM clock comes 40 to 90 ps early at
+SS and 20 to 65 ps early at FF. The SRAM's read data reaches the landing
+registers, which sit about 95 to 100 ps after the SRAM clock, with a hold
+margin of its clock-to-output (about 196 ps after the 10% derate of its
+typical view) less those 95 to 100 ps, and about 450 ps of setup slack at
+SS. The offset is buffer delay, so it shrinks with the buffers at FF, and
+the offset table plans each corner. The median that the offsets count
+from is over both levels' registers and is 84% partition registers, so any
+change to the partition's tree moves every offset.
 
 Every input port is specified as driven by a ``BUFx4_ASAP7_75t_R`` and
 every output as loaded with 4 fF, at both levels. The partition's own port
@@ -431,10 +447,13 @@ top unregistered), read control 300 ps, configuration in and out 500 ps (the
 decoder sits in the top's west strip), link outputs 650 ps (50 ps more than
 the top's pins, for the top's wire), scan 2 ns.
 
-The ingest, status and link port budgets count from the mean clock arrival at
-the port registers, as the limits state. An input that may change 0 ps after
-the clock therefore needs hold only against the skew of its registers
-around that mean, not against the insertion delay.
+The ingest, status and link port budgets count from the mean clock arrival
+of the level's own registers on that clock (SRAMs and partitions left out),
+which the sign-off's constraint helper takes as a reference register. An
+input that may change 0 ps after the clock needs hold against the skew of
+its registers around that mean and against the 5% derate on both clock
+paths, about 30 ps at SS and 20 ps at FF at the top's latency, so most
+ingest inputs get two hold buffers at FF.
 
 Floorplan
 ---------

@@ -1,8 +1,10 @@
 # CORE_CLK TREE
-# A trunk from the pin to one tap beside each partition's clock pin, built
-# by query before the tree builder runs, which then builds the other clocks
-# alone. Each tap drives its partition's pin, a tree of the top's registers
-# in that partition's band, and the band's SRAM clock buffer.
+# A trunk from the pin to a half buffer between each pair of bands, built by
+# query before the tree builder runs, which then builds the other clocks
+# alone. Where CLOCK_BAND_FEED and CLOCK_SRAM_FEED name the half buffers,
+# each drives the trees of the top's registers and the SRAM clock chains of
+# its two bands, and a tap for each partition pin; otherwise the taps drive
+# them.
 source $::env(FLOW_SCRIPTS)/clock_tree.tcl
 
 set block [ord::get_db_block]
