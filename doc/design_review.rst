@@ -152,7 +152,7 @@ on the tree-stage figures of record 026, before its first full run.
      - Revised clock plan, SS: the trunk takes about 245 ps to its taps, partition flops sit 140 to 195 ps behind their pins, so top flops must lie within 100 ps of partition flops at up to 445 ps and within 350 ps of the core_clk pin at once, which leaves them 345 to 350 ps.
      - high
      - Top flops hang from the same taps as the partition pins with trees of the same depth, which keeps the hierarchy's window and leaves the level's 350 ps open at SS with its cause stated in the specification (Clocking). Closing it needs a trunk about 50 ps faster or a partition tree near 140 ps.
-     - ``make metrics-top`` (record 022: top registers 398 to 455 ps at SS, hierarchy skew 101.7 ps at SS, 77.5 ps at FF; record 023: 396.7 to 442.9 ps, hierarchy skew 72.2 ps at SS and 55.3 ps at FF, band trees fed from the trunk's half buffers 27 ps earlier; record 025, release 1.0 built in one piece: the same figures)
+     - ``make metrics-top`` (record 022: top registers 398 to 455 ps at SS, hierarchy skew 101.7 ps at SS, 77.5 ps at FF; record 023: 396.7 to 442.9 ps, hierarchy skew 72.2 ps at SS and 55.3 ps at FF, band trees fed from the trunk's half buffers 27 ps earlier; record 025, release 1.0 built in one piece: the same figures; record 027, release 1.1's tree at the tree stage: 306.4 to 335.1 ps with the placement estimate)
      - open (top insertion)
    * - R20
      - The offset table judged the partition clock pins against the 150 ps median limit, which a pin a whole partition tree ahead of its registers always misses (about -160 ps), and the clock report and the table kept the old plan (190 ps pins, SRAM -50 ps at FF).
@@ -201,53 +201,53 @@ on the tree-stage figures of record 026, before its first full run.
      - Tree stage of release 1.1's tree at SS: the hierarchy skew reads 100.4 ps, the partitions' latest register (channel 3's pin late edge 213.4 ps plus 184.5 ps) against the top's earliest (297.5 ps); the partition pins are 10.6 ps apart.
      - high
      - The balance brings every top leaf within 5 ps of 5 ps after the latest (about +8 ps at the top's early end, +5 ps at its late end). The pins' match stays as built (the half buffers' loads differ); the specification states the window in the clock report's terms.
-     - ``make metrics-top`` on the one-piece run (record 027)
-     - see record 027
+     - ``make metrics-top`` (record 027, tree stage with the placement estimate: hierarchy skew 91.5 ps at SS and 68.6 ps at FF, pins 199.8 to 210.4 ps; no extracted run yet)
+     - open
    * - R28
      - The partition's revised internal window of 120 to 190 ps is wider than the hierarchy allows: 100 ps plus the top's earliest register less the latest pin's late edge is 184.1 ps at SS on the tree-stage figures.
      - medium
      - The specification derives the bound and states that 190 ps holds only with the top's earliest register at 305 ps or later and the pins within 10 ps. The hierarchy skew itself is the limit that sign-off judges.
      - ``make metrics-top`` (hierarchy skew, record 027)
-     - see record 027
+     - open (record 027 stopped in detailed routing)
    * - R29
      - Paths from a partition to the top's registers now end about 45 ps earlier in the window than they start: ``u_channel0/cfg_rvalid`` to the status entries reads +15.6 ps at SS on the partition's model at the tree stage, and the model reads partition outputs 4 to 24 ps optimistic.
      - high
      - None in the plan yet. The flow's repair, the timing ECO and flat timing judge it; a capture delay on the status leaves or a register stage is the fallback.
      - sign-off setup at SS and ``make flat-timing`` (record 027)
-     - see record 027
+     - open (record 027 stopped in detailed routing)
    * - R30
      - The port budgets count from the mean arrival of the level's own registers (SRAMs and partitions left out), not of the port registers, and the 5% derate on both clock paths adds about 30 ps at SS and 20 ps at FF to the hold that every ingest input needs.
      - medium
      - Specification corrected (Clocking): most ingest inputs get two hold buffers at FF.
      - hold-buffer share in ``make metrics-top`` (record 027)
-     - see record 027
+     - open (record 027 stopped in detailed routing)
    * - R31
      - The tree builder now runs without its clock net repair for every clock it builds, and ``pos_clk``'s 175 um from its pin to its first buffer is a clock net that drives no register, routed on M6 and M7 at the default width, with its slew unchecked at the tree stage.
      - medium
      - None before the run; sign-off's clock slew and electrical checks judge it.
      - sign-off ``clocks`` and ``electrical`` (record 027)
-     - see record 027
+     - open (record 027 stopped in detailed routing)
    * - R32
      - The balance adds about 600 delay buffers, and every net between them drives no register, so each climbs to M6 and back inside the channels between SRAM columns.
      - medium
      - None before the run; global-route overflow and the router's and deck's markers judge it. Balancing at branches, or leaving delay chains on the signal layers, is the fallback.
      - global routing, ``routing`` and ``drc`` at sign-off (record 027)
-     - see record 027
+     - open (record 027 stopped in detailed routing)
    * - R33
      - The wide-M7 estimate keeps the default-width capacitance for a wire of twice the width and reads the M6 runs as M7 (M6 has about 20% more capacitance); the 200 um stage's edge is 59.1 ps against the 60 ps taken as its bound.
      - medium
      - Specification states the assumptions; the extracted trunk decides.
      - extracted trunk in record 027
-     - see record 027
+     - open (record 027 stopped in detailed routing)
    * - R34
      - The SRAM offsets were centred on the tree stage's own figures, and the median is 84% partition registers: against the window registers that drive them the SRAM clocks come only 40 to 90 ps early at SS and 20 to 65 ps at FF (about 107 ps in release 1.0), and the worst SRAM input held by +18.4 ps at FF with no hold buffer.
      - medium
      - Specification states the offset against the driving registers and that a change of the partition's tree moves every offset.
      - ``make offset-table`` and sign-off hold at FF (record 027)
-     - see record 027
+     - open (record 027 stopped in detailed routing)
    * - R35
      - Stale text: the core-path budget kept release 1.0's 70 ps window, the SRAM read margin was given as the clock-to-output less the offset, the integration notes and the tree script's header still described release 1.0's taps.
      - low
-     - Specification corrected (Clocking, budget and SRAM paragraphs); integration notes and the script's header follow release 1.1.
+     - Specification corrected (Clocking, budget and SRAM paragraphs) and the script's header rewritten. The integration notes describe release 1.0, the delivered views, until release 1.1 is signed off.
      - none (text)
-     - fixed
+     - fixed in the specification and the script

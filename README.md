@@ -18,6 +18,22 @@ routed partition is in runs/bsf_channel_routed.png.
 
 ## Status
 
+Release 1.0 (commit `17507da`) is the signed-off release, and everything in
+this section up to the list of open items describes it. The checkout now
+carries the clock tree of release 1.1 (commit `9003dca`): a trunk of
+BUFx12f stages up to 200 um long on M7 and M6 at twice the width, and
+band trees sized to their loads and fed from the trunk's half buffers
+(specification, Clocking; record 026). At the tree stage, with the
+placement estimate, it puts the top's registers 306.4 to 335.1 ps after
+the core_clk pin at SS (release 1.0's tree on the same placement: 466.9 to
+504.3 ps) with a hierarchy skew of 91.5 ps. Its first build in one piece
+from a clean clone did not finish: the top was still in detailed routing,
+which runs more than half again as long as release 1.0's, when the
+session ended (record 027). No extracted figure or sign-off verdict exists
+for it yet, so release 1.1 is open and the figures below stay those of
+release 1.0. To rebuild release 1.0, check out `17507da` and run
+`make signoff`.
+
 Release 1.0 is commit `17507da`; its design, constraints and flow are
 those of `869808a`, and the commits after it change documents, records
 and one bad-input test of the project's scripts (record 025). Both levels are signed off: `make signoff` from a clean clone of
@@ -78,6 +94,9 @@ Open, and listed in signoff/pending with their figures:
   the hierarchy (records 022, 023);
 - the partition's tree at 125 to 185 ps against the clock plan's 110 to
   170 ps (record 021); the partition's own 350 ps and 80 ps are met.
+  Release 1.1's plan widens the window to 120 to 190 ps, which holds only
+  with the top's earliest register at 305 ps or later (design review,
+  R28), and the row stays until release 1.1's top is measured extracted.
 
 Also known: the top's timing rests on a timing ECO on the routed database
 (400 cells to SLVT for setup, one to a slower flavor for hold; record 023,
