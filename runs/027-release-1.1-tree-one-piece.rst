@@ -3,9 +3,9 @@ Release 1.1 tree in one piece, first run
 
 This record is the first run of the tree of record 026 (commit
 ``9003dca``) from RTL to layout: ``make signoff`` in one piece from a clean
-clone. It did not finish. The session ended while the top was in detailed
-routing, so no extracted figure, sign-off verdict or project check exists
-for the new tree yet.
+clone. It did not finish. It was stopped in the top's detailed routing, about two and a half
+hours after the top's first step, to end the session, so no extracted
+figure, sign-off verdict or project check exists for the new tree yet.
 
 How it was run
 --------------
@@ -22,9 +22,11 @@ set_rc.tcl, pre_global_route.tcl) build the partition as before. Its three
 Liberty views hold the same lines in another order.
 
 The top's steps, by their logs: synthesis 2 minutes, floorplan 2,
-placement 12, the tree stage 7, global routing 6, then detailed routing,
-whose first iteration took 26 minutes and left 9,385 violations, and whose
-second was at 60% with 5,720 after 19 more minutes. Release 1.0's top took 28 minutes for the whole of
+placement 12, the tree stage 7, global routing 6, then detailed routing
+from 18:31. Its violations after each iteration: 9,385 (26 minutes),
+2,103 (34 more), 1,663, 226, 112, 85, 24 and 22 after the eighth, at
+20:24, when the run was stopped to end the session. Release 1.0's top took
+28 minutes for the whole of detailed routing at 12 threads (record 023). Release 1.0's top took 28 minutes for the whole of
 detailed routing at 12 threads (record 023).
 
 Tree stage
@@ -108,8 +110,9 @@ leave the cores to this run.
 Open from this run
 ------------------
 
-- Detailed routing of the new top is slower than release 1.0's by more
-  than half. About 900 clock nets that drive no register, 730 of them
+- Detailed routing of the new top took more than four times as long as
+  release 1.0's and had not converged after eight iterations (22
+  violations). About 900 clock nets that drive no register, 730 of them
   between delay buffers, now route on M6 and M7 only, and each climbs from
   M1 to M6 and back (design review, R32). Keeping the delay chains on the
   signal layers, or balancing at branches with fewer buffers, is the first

@@ -43,4 +43,4 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 026,b657f49-dirty,bsf_top,4_cts trial s6 (placement estimate),,,,,,,
 026,b657f49-dirty,bsf_top,4_0_tree trial s7 (tree only),,,,,,,
 027,9003dca,bsf_channel,6_final (make signoff in one piece from a clean clone; stopped in the top's detailed routing),,,,,,,
-027,9003dca,bsf_top,4_cts and 5_1_grt (make signoff in one piece; detailed routing not finished at the end of the session),16.2,,,0,,,
+027,9003dca,bsf_top,4_cts and 5_1_grt (make signoff in one piece; detailed routing stopped after eight iterations with 22 violations),16.2,,,0,22,,

@@ -27,9 +27,10 @@ band trees sized to their loads and fed from the trunk's half buffers
 placement estimate, it puts the top's registers 306.4 to 335.1 ps after
 the core_clk pin at SS (release 1.0's tree on the same placement: 466.9 to
 504.3 ps) with a hierarchy skew of 91.5 ps. Its first build in one piece
-from a clean clone did not finish: the top was still in detailed routing,
-which runs more than half again as long as release 1.0's, when the
-session ended (record 027). No extracted figure or sign-off verdict exists
+from a clean clone did not finish: the top's detailed routing, which runs
+more than four times as long as release 1.0's, had 22 violations left
+after eight iterations when the run was stopped to end the session
+(record 027). No extracted figure or sign-off verdict exists
 for it yet, so release 1.1 is open and the figures below stay those of
 release 1.0. To rebuild release 1.0, check out `17507da` and run
 `make signoff`.
