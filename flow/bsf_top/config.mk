@@ -65,6 +65,9 @@ export CLOCK_MIN_LAYER = M6
 export CLOCK_WIRE_LAYER = M7
 export CLOCK_WIRE_WIDTH = 2
 export CLOCK_WIDE_NETS = ^clock_(band_root|rib|gate_buffer|branch|sram)_[0-9]+_net$$
+# Buffer-to-buffer clock nets within 20 um, the balance step's delay chains
+# and the clock gates' short outputs, route on the signal layers.
+export CLOCK_LAYER_MIN_SPAN = 20
 # The tree builder's clock net repair put BUFx6f repeaters into the 160 um
 # trunk stages (about 25 ps each), so it runs without it. It builds only
 # the small pos_clk tree and the link clocks' port nets.
