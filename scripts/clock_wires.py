@@ -7,6 +7,7 @@ import odb
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
 parser.add_argument("pattern", help="regular expression on net names")
+parser.add_argument("--loads", action="store_true", help="name each load as instance/pin")
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -40,11 +41,15 @@ for net in sorted(block.getNets(), key=lambda net: net.getName()):
                 key = layer.getName() + ("w" if short_side > layer.getWidth() else "")
                 lengths[key] = lengths.get(key, 0.0) + long_side / block.getDbUnitsPerMicron()
     drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
-    loads = sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+    load_pins = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+                 for iterm in net.getITerms() if iterm.isInputSignal()]
+    loads = len(load_pins)
     driver = f"{drivers[0].getName()} {drivers[0].getMaster().getName()}" if drivers else "-"
     layers = " ".join(f"{name} {length:.1f}" for name, length in sorted(lengths.items()))
     print(f"WIRE {net.getName()} driver {driver} loads {loads} rule {'yes' if net.getNonDefaultRule() else 'no'} "
           f"total {sum(lengths.values()):.1f} um: {layers or 'unrouted'}")
+    if args.loads:
+        print(f"LOADS {net.getName()} {' '.join(sorted(load_pins))}")
 
 if not found:
     print(f"ERROR no net matches {args.pattern}")

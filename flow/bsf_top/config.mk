@@ -59,12 +59,15 @@ export CLOCK_TRUNK_STEP = 200
 export CLOCK_BAND_FEED = half
 export CLOCK_SRAM_FEED = half
 # Clock nets that drive no register route on M6 and M7, and the band
-# trees' nets carry the trunk's rule. The estimate reads them on M7 at
-# twice the width.
+# trees' nets above the branches carry the trunk's rule. The estimate
+# reads them on M7 at twice the width. The branch nets (40 um spans down to
+# the leaf buffers) route at the default width: at twice the width their
+# drops to the leaf buffers broke M6's rectangle-only rule at each via
+# (70 of the 85 router markers left after five iterations, record 027).
 export CLOCK_MIN_LAYER = M6
 export CLOCK_WIRE_LAYER = M7
 export CLOCK_WIRE_WIDTH = 2
-export CLOCK_WIDE_NETS = ^clock_(band_root|rib|gate_buffer|branch|sram)_[0-9]+_net$$
+export CLOCK_WIDE_NETS = ^clock_(band_root|rib|gate_buffer|sram)_[0-9]+_net$$
 # Buffer-to-buffer clock nets within 20 um, the balance step's delay chains
 # and the clock gates' short outputs, route on the signal layers.
 export CLOCK_LAYER_MIN_SPAN = 20
