@@ -268,6 +268,27 @@ clock-study:
 	$(call metric,bsf_top,clock_study,study_$(STUDY_CORNER),$(abspath $(STUDY_DB))) \
 	  METRICS_CORNER=$(STUDY_CORNER) METRICS_SPEF=$(STUDY_SPEF)
 
+# TRUNK TABLE
+# The top's core_clk trunk net by net: routed length on each layer, and the
+# stage delays at SS and FF from the clock study on the same database and
+# SPEF. make trunk-table TRUNK_DB=... TRUNK_SPEF=...
+TRUNK_DB ?= $(call results,bsf_top)/6_final.odb
+TRUNK_SPEF ?= $(call results,bsf_top)/6_final.spef
+TRUNK := $(BUILD)/trunk
+
+.PHONY: trunk-table
+trunk-table:
+	mkdir -p $(TRUNK)
+	openroad -python -exit -no_splash scripts/clock_wires.py $(abspath $(TRUNK_DB)) \
+	  '^(core_clk|clock_trunk_.*)$$' --loads > $(TRUNK)/wires.txt
+	for corner in SS FF; do \
+	  $(MAKE) -s clock-study STUDY_DB=$(abspath $(TRUNK_DB)) STUDY_CORNER=$$corner \
+	    STUDY_SPEF=$(abspath $(TRUNK_SPEF)) > $(TRUNK)/study_$$corner.txt || exit 1; \
+	done
+	python3 scripts/trunk_table.py $(TRUNK)/wires.txt $(TRUNK)/study_SS.txt $(TRUNK)/study_FF.txt \
+	  > $(TRUNK)/trunk_table.md
+	cat $(TRUNK)/trunk_table.md
+
 # OFFSET TABLE
 # Every scheduled core_clk offset of the top against constraints/clock_plan.csv,
 # at SS and FF, one corner a session.

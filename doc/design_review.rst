@@ -201,50 +201,50 @@ on the tree-stage figures of record 026, before its first full run.
      - Tree stage of release 1.1's tree at SS: the hierarchy skew reads 100.4 ps, the partitions' latest register (channel 3's pin late edge 213.4 ps plus 184.5 ps) against the top's earliest (297.5 ps); the partition pins are 10.6 ps apart.
      - high
      - The balance brings every top leaf within 5 ps of 5 ps after the latest (about +8 ps at the top's early end, +5 ps at its late end). The pins' match stays as built (the half buffers' loads differ); the specification states the window in the clock report's terms.
-     - ``make metrics-top`` (record 027, tree stage with the placement estimate: hierarchy skew 91.5 ps at SS and 68.6 ps at FF, pins 199.8 to 210.4 ps; no extracted run yet)
-     - open
+     - ``make metrics-top`` (record 027, tree stage with the placement estimate: hierarchy skew 91.5 ps at SS and 68.6 ps at FF, pins 199.8 to 210.4 ps; record 028, extracted: 113.4 ps at SS and 90.0 ps at FF, pins 223.5 to 253.3 ps at SS, the half buffers' nets 44 to 103 ps where the estimate read 35 to 62)
+     - fails (record 028)
    * - R28
      - The partition's revised internal window of 120 to 190 ps is wider than the hierarchy allows: 100 ps plus the top's earliest register less the latest pin's late edge is 184.1 ps at SS on the tree-stage figures.
      - medium
      - The specification derives the bound and states that 190 ps holds only with the top's earliest register at 305 ps or later and the pins within 10 ps. The hierarchy skew itself is the limit that sign-off judges.
-     - ``make metrics-top`` (hierarchy skew, record 027)
-     - open (record 027 stopped in detailed routing)
+     - ``make metrics-top`` (hierarchy skew, records 027 and 028)
+     - fails: the extracted top's earliest register is 329.5 ps and the latest pin's late edge 253.3 ps at SS, so the bound is 176 ps and the partition's 184.5 ps exceeds it (record 028)
    * - R29
      - Paths from a partition to the top's registers now end about 45 ps earlier in the window than they start: ``u_channel0/cfg_rvalid`` to the status entries reads +15.6 ps at SS on the partition's model at the tree stage, and the model reads partition outputs 4 to 24 ps optimistic.
      - high
      - None in the plan yet. The flow's repair, the timing ECO and flat timing judge it; a capture delay on the status leaves or a register stage is the fallback.
-     - sign-off setup at SS and ``make flat-timing`` (record 027)
-     - open (record 027 stopped in detailed routing)
+     - sign-off setup at SS and ``make flat-timing`` (records 027 and 028)
+     - confirmed: the routed top read -46.6 ps at SS on these paths (157 endpoints under 10 ps) before the timing ECO, which swapped 503 cells to SLVT for +19.5 ps; sign-off setup passes at every corner (record 028)
    * - R30
      - The port budgets count from the mean arrival of the level's own registers (SRAMs and partitions left out), not of the port registers, and the 5% derate on both clock paths adds about 30 ps at SS and 20 ps at FF to the hold that every ingest input needs.
      - medium
      - Specification corrected (Clocking): most ingest inputs get two hold buffers at FF.
-     - hold-buffer share in ``make metrics-top`` (record 027)
-     - open (record 027 stopped in detailed routing)
+     - hold-buffer share in ``make metrics-top`` and sign-off hold at FF (records 027 and 028)
+     - fails: 17 hold misses at FF, down to -11.3 ps, 16 of them ingest data inputs behind the ingest's gate at the far end of a half buffer's net; hold buffers 7.3% of cell area (record 028)
    * - R31
      - The tree builder now runs without its clock net repair for every clock it builds, and ``pos_clk``'s 175 um from its pin to its first buffer is a clock net that drives no register, routed on M6 and M7 at the default width, with its slew unchecked at the tree stage.
      - medium
      - None before the run; sign-off's clock slew and electrical checks judge it.
-     - sign-off ``clocks`` and ``electrical`` (record 027)
-     - open (record 027 stopped in detailed routing)
+     - sign-off ``clocks`` and ``electrical`` (records 027 and 028)
+     - passes: sign-off ``clocks`` passed (16 of 16) on the release 1.1 top; ``electrical`` failed only on two data pins (record 028)
    * - R32
      - The balance adds about 600 delay buffers, and every net between them drives no register, so each climbs to M6 and back inside the channels between SRAM columns.
      - medium
      - None before the run; global-route overflow and the router's and deck's markers judge it. Balancing at branches, or leaving delay chains on the signal layers, is the fallback.
-     - global routing, ``routing`` and ``drc`` at sign-off (record 027)
-     - open (record 027 stopped in detailed routing)
+     - global routing, ``routing`` and ``drc`` at sign-off (records 027 and 028)
+     - fixed: the 834 clock nets between buffers within 20 um take the signal layers and the branch nets the default width (commits ``df4e3bf``, ``8e71b0a``); detailed routing clean in 76 minutes and sign-off ``routing`` passed (record 028)
    * - R33
      - The wide-M7 estimate keeps the default-width capacitance for a wire of twice the width and reads the M6 runs as M7 (M6 has about 20% more capacitance); the 200 um stage's edge is 59.1 ps against the 60 ps taken as its bound.
      - medium
      - Specification states the assumptions; the extracted trunk decides.
-     - extracted trunk in record 027
-     - open (record 027 stopped in detailed routing)
+     - extracted trunk in record 028
+     - the straight stage confirms the estimate (25.0 ps per 100 um at SS against 25.3); the half buffers' nets of 374 and 439 um read 1.3 to 1.7 times the estimate, and the router put 131 um of the split's net on M3 (record 028); open
    * - R34
      - The SRAM offsets were centred on the tree stage's own figures, and the median is 84% partition registers: against the window registers that drive them the SRAM clocks come only 40 to 90 ps early at SS and 20 to 65 ps at FF (about 107 ps in release 1.0), and the worst SRAM input held by +18.4 ps at FF with no hold buffer.
      - medium
      - Specification states the offset against the driving registers and that a change of the partition's tree moves every offset.
-     - ``make offset-table`` and sign-off hold at FF (record 027)
-     - open (record 027 stopped in detailed routing)
+     - ``make offset-table`` and sign-off hold at FF (records 027 and 028)
+     - fails: 10 of 20 SRAM offsets within 20 ps of plan at each corner; windows 1 and 2, fed from the far ends of the half buffers' nets, come 24 to 34 ps late at SS (record 028)
    * - R35
      - Stale text: the core-path budget kept release 1.0's 70 ps window, the SRAM read margin was given as the clock-to-output less the offset, the integration notes and the tree script's header still described release 1.0's taps.
      - low

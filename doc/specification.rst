@@ -301,7 +301,11 @@ then builds the other clocks (``lnk_clk``, ``pos_clk``) alone.
   bands, no more than 200 um apart, to a BUFx24 split at mid-height, then a
   BUFx24 half buffer on a spine 8 um west of the partitions' clock pins at
   the middle of each pair of bands. Clock nets that drive no register route
-  on M6 and M7 only, so the trunk runs on M7 up and down and on M6 across.
+  on M6 and M7 only, so the trunk runs on M7 up and down and on M6 across;
+  nets between buffers whose pins lie within 20 um (the delay chains and
+  the clock gates' outputs) take the signal layers, since a via stack up
+  to M6 and down again at both ends of a 2 um net gains nothing and
+  crowds the router (record 028).
   Trunk nets route at twice the width and spacing on M6 and M7; a jog on M5
   keeps the default width, since a wide wire that turns on M5 leaves a patch
   that M5's rectangle-only rule rejects (record 022).
@@ -317,7 +321,10 @@ then builds the other clocks (``lnk_clk``, ``pos_clk``) alone.
   most eight leaves within 40 um. A module gate is an ICGx2, or an ICGx4
   where it drives three to six branches; a gate with more branches drives
   them through gate buffers of ten and hangs on the half buffer itself, in
-  place of a root. The band trees' nets carry the trunk's rule.
+  place of a root. The band trees' nets above the branches carry the
+  trunk's rule; the branch nets route at the default width, since at twice
+  the width their drops to the leaf buffers broke M6's rectangle-only rule
+  at the vias (record 028).
 - Partition tree. Below its root, beside the clock pin, every register sees
   four cells: a spine buffer or a large module gate, then a module gate, a
   rib buffer or a gate buffer, then a branch buffer, then a leaf buffer or
@@ -419,6 +426,19 @@ the 350 ps limit, and a 10% error in the delay below the half buffers
 moves the hierarchy skew by about 9 ps and the top's latest register by
 about 15 ps. The tree stage's estimate carries the whole margin until an
 extracted run confirms it.
+
+The first extracted run (record 028) did not confirm it. The trunk's
+straight stage measured 25.0 ps per 100 um at SS and 19.6 at FF (160 um of
+wide M7 from the root to the first BUFx12f), as calculated above. But each
+half buffer drives its taps, band roots and SRAM feeds as one net of 374 or
+439 um, which takes 44 to 103 ps at SS to the load buffers' outputs where
+the placement estimate read 35 to 62 ps, and the router put the southern
+half of the split's net on M3 at the default width. Extracted, the
+partition pins came at 227.6 to 258.4 ps at SS and the top's registers at
+343.9 to 388.1 ps. The half buffers' nets break the 200 um stage that the
+calculation assumes; they are to be cut into stages of the trunk's length
+(the taps on a branch of their own, and a buffer for each band's feeds)
+before the windows above can hold.
 
 The budget of a core path between two registers of one window is 888.9 -
 27 (uncertainty) - 5% OCV on both clock paths beyond their common trunk

@@ -26,8 +26,7 @@ placement 12, the tree stage 7, global routing 6, then detailed routing
 from 18:31. Its violations after each iteration: 9,385 (26 minutes),
 2,103 (34 more), 1,663, 226, 112, 85, 24 and 22 after the eighth, at
 20:24, when the run was stopped to end the session. Release 1.0's top took
-28 minutes for the whole of detailed routing at 12 threads (record 023). Release 1.0's top took 28 minutes for the whole of
-detailed routing at 12 threads (record 023).
+28 minutes for the whole of detailed routing at 12 threads (record 023).
 
 Tree stage
 ----------

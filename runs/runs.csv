@@ -44,3 +44,7 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 026,b657f49-dirty,bsf_top,4_0_tree trial s7 (tree only),,,,,,,
 027,9003dca,bsf_channel,6_final (make signoff in one piece from a clean clone; stopped in the top's detailed routing),,,,,,,
 027,9003dca,bsf_top,4_cts and 5_1_grt (make signoff in one piece; detailed routing stopped after eight iterations with 22 violations),16.2,,,0,22,,
+028,df4e3bf,bsf_top,4_cts of record 027 to 5_2_route trial s8 (short clock nets on the signal layers; stopped in routing iteration 0),,,,0,,,
+028,8e71b0a,bsf_top,4_cts of record 027 to 5_2_route trial s9 (and branch nets at the default width; stopped after routing iteration 0 with 8713 violations),,,,0,8713,,
+028,b657f49,bsf_top,release 1.0 rebuild 5_1_grt to 5_2_route at 5 threads (stopped after routing iteration 0 with 8478 violations; memory),,,,0,8478,,
+028,8e71b0a,bsf_channel,6_final (make signoff in one piece from a clean clone; SIGNOFF PASS),4.7,0,2.5,0,0,3646,24016

@@ -1,13 +1,16 @@
 """Stage table of the top's core_clk trunk from a routed, extracted build.
 
 Joins the routed length of each trunk net by layer (scripts/clock_wires.py
-with --loads) with the clock arrivals of the designed tree cells at SS and
-FF (make clock-study on the same database with its SPEF). A stage is a
-trunk net and the buffer it drives: the arrival at that buffer's output
-less the arrival at the driver's output (from the core_clk port for the
-first net); a net into a partition pin is wire alone. The delay per 100 um
-counts the stages whose net has a single buffer load, so that a fork's
-second branch does not count its length twice.
+with --loads and the pattern '^(core_clk|clock_trunk_.*)$') with the clock
+arrivals of the designed tree cells at SS and FF (make clock-study on the
+same database with its SPEF). A stage is a trunk net and the buffer it
+drives: the arrival at that buffer's output less the arrival at the
+driver's output (from the core_clk port for the first net); a net into a
+partition pin is wire alone. A module gate on a trunk net has no arrival
+in the study and is listed without a stage. The delay per 100 um counts
+the stages from a buffer whose net has a single buffer load, so that a
+fork's second branch does not count its length twice and the root
+buffer's own delay from the port does not count as wire.
 
 usage: python3 scripts/trunk_table.py WIRES STUDY_SS STUDY_FF
 
@@ -17,8 +20,8 @@ line, a trunk net without its loads, or a load with no arrival.
 import re
 import sys
 
-TRUNK = re.compile(r"^clock_trunk_")
-WIRE = re.compile(r"^WIRE (\S+) driver (\S+) (\S+) loads (\d+) rule (yes|no) total ([0-9.]+) um: (.*)$")
+TRUNK = re.compile(r"^(core_clk|clock_trunk_.*)$")
+WIRE = re.compile(r"^WIRE (\S+) driver (\S+)(?: (\S+))? loads (\d+) rule (yes|no) total ([0-9.]+) um: (.*)$")
 CELL = re.compile(r"^CELL +(-?[0-9.]+) +(\S+) +(\S+) +(-?[0-9.]+) +(-?[0-9.]+) +(\d+)$")
 BLOCK = re.compile(r"^BLOCK (\S+) (\S+) (-?[0-9.]+)$")
 
@@ -44,7 +47,7 @@ def read_wires(path):
             if not match:
                 fail(f"unparsed line in {path}: {line}")
             name, driver, master, count, rule, total, layers = match.groups()
-            wires[name] = dict(driver=driver, master=master, count=int(count), rule=rule,
+            wires[name] = dict(driver=driver, master=master or "port", count=int(count), rule=rule,
                                total=float(total), layers=layers)
         elif line.startswith("LOADS "):
             fields = line.split()
@@ -81,6 +84,9 @@ def arrival(study, pin, path):
     inst = pin.rsplit("/", 1)[0]
     if inst in cells:
         return cells[inst], "cell"
+    if not inst.startswith("clock_"):
+        # A module gate on a trunk net: the study lists designed tree cells only.
+        return None, "other"
     fail(f"no arrival for {pin} in {path}")
 
 
@@ -107,13 +113,17 @@ def main():
                 start = 0.0 if wire["driver"] == "-" else study[0].get(wire["driver"])
                 if start is None:
                     fail(f"no arrival for driver {wire['driver']} in {path}")
+                if end is None:
+                    stages.append(None)
+                    continue
                 stages.append(end - start)
                 kinds.add(kind)
-                if kind == "cell" and wire["count"] == 1:
+                if kind == "cell" and wire["count"] == 1 and wire["driver"] != "-":
                     chain[corner][0] += end - start
                     chain[corner][1] += wire["total"]
+            text = ["not a tree cell" if stage is None else f"{stage:.1f}" for stage in stages]
             print(f"| {name} | {wire['driver']} {wire['master']} | {load} | {wire['rule']} | {wire['layers']} "
-                  f"| {wire['total']:.1f} | {stages[0]:.1f} | {stages[1]:.1f} |")
+                  f"| {wire['total']:.1f} | {text[0]} | {text[1]} |")
     for corner in ("SS", "FF"):
         delay, length = chain[corner]
         if length <= 0:

@@ -19,21 +19,28 @@ routed partition is in runs/bsf_channel_routed.png.
 ## Status
 
 Release 1.0 (commit `17507da`) is the signed-off release, and everything in
-this section up to the list of open items describes it. The checkout now
-carries the clock tree of release 1.1 (commit `9003dca`): a trunk of
-BUFx12f stages up to 200 um long on M7 and M6 at twice the width, and
-band trees sized to their loads and fed from the trunk's half buffers
-(specification, Clocking; record 026). At the tree stage, with the
-placement estimate, it puts the top's registers 306.4 to 335.1 ps after
-the core_clk pin at SS (release 1.0's tree on the same placement: 466.9 to
-504.3 ps) with a hierarchy skew of 91.5 ps. Its first build in one piece
-from a clean clone did not finish: the top's detailed routing, which runs
-more than four times as long as release 1.0's, had 22 violations left
-after eight iterations when the run was stopped to end the session
-(record 027). No extracted figure or sign-off verdict exists
-for it yet, so release 1.1 is open and the figures below stay those of
-release 1.0. To rebuild release 1.0, check out `17507da` and run
-`make signoff`.
+this section up to the list of open items describes it. To rebuild it,
+check out `17507da` and run `make signoff`.
+
+Release 1.1 is open. The checkout carries its clock tree: a trunk of
+BUFx12f stages up to 200 um long on M7 and M6 at twice the width, band
+trees sized to their loads and fed from the trunk's two half buffers
+(specification, Clocking; records 026 and 027), with the short clock nets
+on the signal layers and the branch nets at the default width (commits
+`df4e3bf`, `8e71b0a`, record 028). `make signoff` in one piece from a clean
+clone of `8e71b0a` built both levels to GDS (the top's detailed routing
+clean in 76 minutes) and gave SIGNOFF PASS for `bsf_channel`; the top got
+SIGNOFF FAIL on hold at FF (17 endpoints down to -11.3 ps, after the
+swap-only timing ECO) and on the slew of two data pins at SS (0.345 ns
+against 0.32). Extracted, the top's registers sit 329.5 to 388.1 ps after
+the core_clk pin at SS (release 1.0: 396.7 to 442.9) and 241.2 to 296.9 ps
+at FF, but the skew across the hierarchy is 113.4 ps at SS against 100, and
+10 of 20 SRAM offsets miss their plan at each corner. The trunk measures
+25.0 ps per 100 um at SS and 19.6 at FF on wide M7, as calculated; the
+limit is now the two half buffers, each driving its taps, band trees and
+SRAM feeds as one unbuffered net of 374 or 439 um (44 to 103 ps at SS).
+These misses stand in signoff/pending; release 1.1 is not released
+(record 028).
 
 Release 1.0 is commit `17507da`; its design, constraints and flow are
 those of `869808a`, and the commits after it change documents, records
@@ -88,7 +95,8 @@ specification's clock plan sets tighter than any target.
 Open, and listed in signoff/pending with their figures:
 
 - the top's insertion: its registers sit 396.7 to 442.9 ps after the
-  core_clk pin at SS against 350 ps within a level. The trunk reaches the
+  core_clk pin at SS against 350 ps within a level (release 1.1's build:
+  388.1 ps, with the hierarchy skew at 113.4 ps). The trunk reaches the
   taps at about 250 ps over 516 um and the band trees add about 150 to
   195 ps; feeding the band trees from earlier trunk points gains little
   while the partitions' registers, at 377 to 449 ps, set the window across
@@ -97,7 +105,10 @@ Open, and listed in signoff/pending with their figures:
   170 ps (record 021); the partition's own 350 ps and 80 ps are met.
   Release 1.1's plan widens the window to 120 to 190 ps, which holds only
   with the top's earliest register at 305 ps or later (design review,
-  R28), and the row stays until release 1.1's top is measured extracted.
+  R28); on release 1.1's extracted top the bound is 176 ps (record 028);
+- release 1.1's build only (record 028): the top's hold at FF (17
+  endpoints, down to -11.3 ps) and the slew of two data pins at SS
+  (0.345 ns against 0.32), which sign-off reports as failed.
 
 Also known: the top's timing rests on a timing ECO on the routed database
 (400 cells to SLVT for setup, one to a slower flavor for hold; record 023,
