@@ -227,9 +227,14 @@ Sign-off and the project's checks
 ``bsf_channel``: SIGNOFF PASS, 26 passed (17 minutes, beside the release
 1.0 routing run), the partition being release 1.0's to the byte.
 
-``bsf_top``, in the run's ``make signoff-top`` step: routing (6 of 6),
-LVS, IR drop, clocks (16 of 16), constrained, sdc, crossings, equivalence,
-bench, gate simulation and power passed; two checks failed:
+``bsf_top``, in the run's ``make signoff-top`` step (64 minutes beside
+the other runs)::
+
+   SIGNOFF FAIL bsf_top (not signed off): 25 passed; failed: drc, slack, electrical
+
+Routing (6 of 6), LVS, IR drop, clocks (16 of 16), constrained, sdc,
+crossings, equivalence, bench, gate simulation, mutants, power and goals
+passed. The three failures:
 
 - ``slack``: 40 of 42 items; hold at FF misses in func and shift by
   -11.285 ps at worst, ``ing_data[220]`` to ``u_ingest.beat_data[220]``,
@@ -238,6 +243,14 @@ bench, gate simulation and power passed; two checks failed:
 - ``electrical``: 11 of 13 items; slew at SS of 0.3446 and 0.3211 ns
   against 0.32 ns on the D pins of ``g_window[0].u_window.sram_wd_q[314]``
   and ``[311]``, in func and shift.
+- ``drc``: 3 of 5 items; M6.W.3 (158 markers, "M6 vertical width may not
+  be an even integer multiple of its minimum width") and M7.W.3 (20, the
+  same for M7 horizontal), at the wrong-way jogs of the double-width clock
+  nets, among the band trees (for example at 81.2, 368.5 and 73.7, 460.5
+  um). Release 1.0 put the rule on the trunk alone, whose runs are straight;
+  release 1.1 put it on about 60 band nets, which jog. A width of twice the
+  minimum is what the rule forbids in the wrong direction, so the next
+  tree needs another width or no jog in the wrong direction.
 
 ``make metrics-top`` on the run's databases (run beside the run's own
 sign-off steps, from the checkout with the clone's files named), extracted,
@@ -296,10 +309,16 @@ earlier at SS, and the top's skew is 12.4 ps wider; the hierarchy skew is
 41.2 ps wider, since channel 1's pin now comes 26 to 30 ps after the others and
 its registers set the late end (373.2 to 442.9 ps).
 
-The run's remaining steps (scan flushes, ``make metrics-channel``,
-``make offset-table``, ``make flat-timing``, ``make abstract-compare``)
-had not ended when this record was written; the run was stopped with the
-session.
+Of the run's own later steps, the scan flushes (12 of 12 partition
+chains, 64 of 64 top chains) and ``make metrics-channel`` passed;
+``metrics-top``, ``offset-table``, ``flat-timing`` and
+``abstract-compare`` had not ended when the run was stopped with the
+session. ``scripts/flat_timing.sh --jobs 4`` run in the clone beside it
+(8 minutes; both netlists, the sign-off's extraction) gave flat setup
++15.1 ps at SS and flat hold -11.3 ps at FF with 19 endpoints missing in
+func and shift, against 17 on the partition's model; the two extra are
+registers of channel 1's corner turn (``address_q`` and ``ct_valid``), the
+partition whose pin now comes latest. Their paths were not read.
 
 The routed top is in runs/bsf_top_1.1_routed.png, drawn from this run's
 6_final.odb by scripts/layout_picture.py with the command of ``make
@@ -320,6 +339,8 @@ What limits the tree
   ``clock_trunk_3_net`` shares the spine with half buffer 4's net.
 - Hold at FF on the ingest inputs (design review R30) needs a hold-buffer
   stage on the routed database; the timing ECO only swaps flavors.
+- The double-width rule on the band nets: their wrong-way jogs break
+  M6.W.3 and M7.W.3.
 
 Scripts
 -------

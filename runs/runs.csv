@@ -48,3 +48,4 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 028,8e71b0a,bsf_top,4_cts of record 027 to 5_2_route trial s9 (and branch nets at the default width; stopped after routing iteration 0 with 8713 violations),,,,0,8713,,
 028,b657f49,bsf_top,release 1.0 rebuild 5_1_grt to 5_2_route at 5 threads (stopped after routing iteration 0 with 8478 violations; memory),,,,0,8478,,
 028,8e71b0a,bsf_channel,6_final (make signoff in one piece from a clean clone; SIGNOFF PASS),4.7,0,2.5,0,0,3646,24016
+028,8e71b0a,bsf_top,6_final after top-eco (make signoff in one piece from a clean clone; SIGNOFF FAIL: hold FF 17 endpoints; slew 2 pins; DRC M6.W.3/M7.W.3 178),19.5,0,-11.3,0,0,3464,24543

@@ -31,8 +31,9 @@ on the signal layers and the branch nets at the default width (commits
 clone of `8e71b0a` built both levels to GDS (the top's detailed routing
 clean in 76 minutes) and gave SIGNOFF PASS for `bsf_channel`; the top got
 SIGNOFF FAIL on hold at FF (17 endpoints down to -11.3 ps, after the
-swap-only timing ECO) and on the slew of two data pins at SS (0.345 ns
-against 0.32). Extracted, the top's registers sit 329.5 to 388.1 ps after
+swap-only timing ECO), on the slew of two data pins at SS (0.345 ns
+against 0.32) and on DRC (178 width markers at the wrong-way jogs of the
+double-width band-tree clock nets). Extracted, the top's registers sit 329.5 to 388.1 ps after
 the core_clk pin at SS (release 1.0: 396.7 to 442.9) and 241.2 to 296.9 ps
 at FF, but the skew across the hierarchy is 113.4 ps at SS against 100, and
 10 of 20 SRAM offsets miss their plan at each corner. The trunk measures
@@ -107,8 +108,9 @@ Open, and listed in signoff/pending with their figures:
   with the top's earliest register at 305 ps or later (design review,
   R28); on release 1.1's extracted top the bound is 176 ps (record 028);
 - release 1.1's build only (record 028): the top's hold at FF (17
-  endpoints, down to -11.3 ps) and the slew of two data pins at SS
-  (0.345 ns against 0.32), which sign-off reports as failed.
+  endpoints, down to -11.3 ps; 19 in flat timing), the slew of two data
+  pins at SS (0.345 ns against 0.32) and 178 M6/M7 width markers on the
+  band trees' double-width clock nets, which sign-off reports as failed.
 
 Also known: the top's timing rests on a timing ECO on the routed database
 (400 cells to SLVT for setup, one to a slower flavor for hold; record 023,
