@@ -253,8 +253,8 @@ passed. The three failures:
   tree needs another width or no jog in the wrong direction.
 
 ``make metrics-top`` on the run's databases (run beside the run's own
-sign-off steps, from the checkout with the clone's files named), extracted,
-nominal:
+sign-off steps, from the checkout with the clone's files named; the run's
+own step later read the same figures), extracted, nominal:
 
 .. list-table::
    :header-rows: 1
@@ -311,9 +311,10 @@ its registers set the late end (373.2 to 442.9 ps).
 
 Of the run's own later steps, the scan flushes (12 of 12 partition
 chains, 64 of 64 top chains) and ``make metrics-channel`` passed;
-``metrics-top``, ``offset-table``, ``flat-timing`` and
-``abstract-compare`` had not ended when the run was stopped with the
-session. ``scripts/flat_timing.sh --jobs 4`` run in the clone beside it
+``metrics-top`` failed with the figures of the table above, to the digit;
+``offset-table``, ``flat-timing`` and ``abstract-compare`` had not ended
+when the run was stopped with the session, so ``make signoff`` did not
+exit. ``scripts/flat_timing.sh --jobs 4`` run in the clone beside it
 (8 minutes; both netlists, the sign-off's extraction) gave flat setup
 +15.1 ps at SS and flat hold -11.3 ps at FF with 19 endpoints missing in
 func and shift, against 17 on the partition's model; the two extra are
@@ -358,3 +359,9 @@ Not done
   stopped twice for memory, as above.
 - ``signoff run --release``, ``make views`` and the integration notes for
   release 1.1: the top fails sign-off.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``37b0719`` with an empty HOME, beside the
+run's sign-off steps: 10 passed, 0 failed, 22.5 minutes.
