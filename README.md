@@ -14,7 +14,9 @@ as a top level (`bsf_top`, 20 SRAMs) and one channel partition
 The routed top of release 1.0 (commit `17507da`, record 025): four
 partitions along the east edge, each channel's five SRAMs in its band, the
 keep-out at the south-west corner, under the M8 and M9 power mesh. The
-routed partition is in runs/bsf_channel_routed.png.
+routed partition is in runs/bsf_channel_routed.png, and the routed top of
+release 1.1's one-piece build of `8e71b0a` (record 028, not signed off) in
+runs/bsf_top_1.1_routed.png.
 
 ## Status
 
