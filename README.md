@@ -42,10 +42,17 @@ to 215 / 165 ps) passed. Extracted, the top's registers sit 351.8 to
 396.0 ps after the core_clk pin at SS and 256.8 to 290.3 ps at FF, with a
 skew of 44.2 / 33.5 ps in the level and 71.8 / 55.7 ps across the
 hierarchy, and the trunk measures 24.6 ps per 100 um at SS on its straight
-stage of wide M7. In that staged build the sign-off command gave SIGNOFF PASS for `bsf_top` (28 passed) and `bsf_channel` (26 passed). The top's insertion (396.0
-ps at SS against 350) stays open in signoff/pending. The one-piece `make
-signoff` from a clean clone, `signoff run --release` and `make views` for
-release 1.1 have not run.
+stage of wide M7. In that staged build the sign-off command gave SIGNOFF PASS for `bsf_top` (28 passed) and `bsf_channel` (26 passed). `make signoff CORES=14`
+in one piece from a clean clone of `2fd04e1` with an empty HOME (record
+030) built both levels to the same bytes as record 029 (the top's
+placement, final netlist and SPEF; the partition is release 1.0's) and
+gave SIGNOFF PASS for `bsf_channel` (26 passed) and `bsf_top` (28
+passed); of the project's scripts only `metrics-top` failed, on the top's
+insertion (396.0 ps at SS against 350), which stays open in
+signoff/pending. `signoff run --release` gave SIGNOFF PASS for
+`bsf_channel` (27 passed); the top's release run, `make views` and the
+README's release table for release 1.1 are still to do, so release 1.0
+stays the signed-off release.
 
 Release 1.0 is commit `17507da`; its design, constraints and flow are
 those of `869808a`, and the commits after it change documents, records
