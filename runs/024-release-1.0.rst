@@ -149,5 +149,6 @@ Pictures
 --------
 
 ``make pictures`` in the same checkout after the run wrote
-runs/bsf_top_routed.png and runs/bsf_channel_routed.png from release 1.0's
+runs/bsf_top_routed.png (now runs/bsf_top_1.0_routed.png) and
+runs/bsf_channel_routed.png from release 1.0's
 databases.

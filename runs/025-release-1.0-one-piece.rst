@@ -186,7 +186,8 @@ after the views. The top's GDS with the partitions merged is 89.9 MB, the
 partition's 32.8 MB.
 
 ``make pictures`` in the same clone then drew both pictures: the top's
-file is byte for byte the committed runs/bsf_top_routed.png, and the
+file is byte for byte the committed runs/bsf_top_routed.png (now
+runs/bsf_top_1.0_routed.png), and the
 partition's has the same pixels as the committed
 runs/bsf_channel_routed.png (ImageMagick ``compare -metric AE``: 0
 pixels differ) with other bytes in the file, so the committed file

@@ -323,7 +323,8 @@ partition whose pin now comes latest. Their paths were not read.
 
 The routed top is in runs/bsf_top_1.1_routed.png, drawn from this run's
 6_final.odb by scripts/layout_picture.py with the command of ``make
-pictures`` (release 1.0's picture stays in runs/bsf_top_routed.png).
+pictures`` (release 1.0's picture stays in runs/bsf_top_routed.png, now
+runs/bsf_top_1.0_routed.png).
 
 What limits the tree
 --------------------

@@ -55,3 +55,6 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 029,b657f49,bsf_top,release 1.0 rebuild 5_1_grt to 5_2_route at 8 threads (stopped in iteration 1 by the memory guard; 6231 violations after iteration 0),,,,0,6231,,
 030,2fd04e1,bsf_channel,6_final (make signoff in one piece from a clean clone; signoff run --release),4.7,0,2.5,0,0,3646,24016
 030,2fd04e1,bsf_top,6_final after top-eco (make signoff in one piece from a clean clone; top's release run gave no verdict before the session's end),11.9,0,4.9,0,0,3555,25013
+031,de1eb3d,bsf_channel,6_final (make signoff in one piece from a clean clone on an empty build cache; signoff run --release),4.7,0,2.5,0,0,3646,24016
+031,de1eb3d,bsf_top,6_final after top-eco (make signoff in one piece from a clean clone; first release run FAIL on levels and record: started before the partition's sign-off had ended),11.9,0,4.9,0,0,3555,25013
+031,de1eb3d,bsf_top,release run again after the partition's sign-off (SIGNOFF PASS 29 passed); make views; make pictures; bad-input targets,11.9,0,4.9,0,0,3555,25013
