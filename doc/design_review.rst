@@ -77,7 +77,7 @@ not from a review.
      - Partition pin at 190 ps plus a 170 ps tree is 360 ps; top flops at 320 +/- 30 ps end on the 350 ps limit; five SRAM clock pins on a branch net push flops below it past 350 ps.
      - high
      - Windows of 310 +/- 20 ps (top) and 330 +/- 30 ps (partition); one SRAM clock buffer per channel fed from a trunk tap.
-     - clock script on the routed design at both corners (``make metrics``): with the tree builder's trees, partition registers 226 to 291 ps behind the partition pin and top registers 473 to 598 ps at SS (record 018). With the trees by query, partition registers 125 to 185 ps behind the pin, pins at 232 to 236 ps, top registers 398 to 455 ps, hierarchy skew 101.7 ps at SS and 77.5 ps at FF (records 021, 022). With a buffer at each partition pin, pins at 256.4 to 260.6 ps, top registers 396.7 to 442.9 ps, hierarchy skew 72.2 ps at SS and 55.3 ps at FF, top insertion 442.9 ps at SS (record 023, and the same in release 1.0's one-piece run, record 025); release 1.1's tree with feeds, extracted: pins at 213.7 to 218.8 ps, top registers 351.8 to 396.0 ps, hierarchy skew 71.8 ps at SS and 55.7 ps at FF (record 029); see R19.
+     - clock script on the routed design at both corners (``make metrics``): with the tree builder's trees, partition registers 226 to 291 ps behind the partition pin and top registers 473 to 598 ps at SS (record 018). With the trees by query, partition registers 125 to 185 ps behind the pin, pins at 232 to 236 ps, top registers 398 to 455 ps, hierarchy skew 101.7 ps at SS and 77.5 ps at FF (records 021, 022). With a buffer at each partition pin, pins at 256.4 to 260.6 ps, top registers 396.7 to 442.9 ps, hierarchy skew 72.2 ps at SS and 55.3 ps at FF, top insertion 442.9 ps at SS (record 023, and the same in release 1.0's one-piece run, record 025); release 1.1's tree with feeds, extracted: pins at 213.7 to 218.8 ps, top registers 351.8 to 396.0 ps, hierarchy skew 71.8 ps at SS and 55.7 ps at FF (record 029, and the same in release 1.1's one-piece runs, records 030 and 031); see R19.
      - open (top insertion)
 
    * - R9
@@ -154,7 +154,7 @@ not from a review.
      - Revised clock plan, SS: the trunk takes about 245 ps to its taps, partition flops sit 140 to 195 ps behind their pins, so top flops must lie within 100 ps of partition flops at up to 445 ps and within 350 ps of the core_clk pin at once, which leaves them 345 to 350 ps.
      - high
      - Top flops hang from the same taps as the partition pins with trees of the same depth, which keeps the hierarchy's window and leaves the level's 350 ps open at SS with its cause stated in the specification (Clocking). Closing it needs a trunk about 50 ps faster or a partition tree near 140 ps.
-     - ``make metrics-top`` (record 022: top registers 398 to 455 ps at SS, hierarchy skew 101.7 ps at SS, 77.5 ps at FF; record 023: 396.7 to 442.9 ps, hierarchy skew 72.2 ps at SS and 55.3 ps at FF, band trees fed from the trunk's half buffers 27 ps earlier; record 025, release 1.0 built in one piece: the same figures; record 027, release 1.1's tree at the tree stage: 306.4 to 335.1 ps with the placement estimate; record 028, extracted: 329.5 to 388.1 ps, hierarchy skew 113.4 ps at SS; record 029, the tree with feeds, extracted: 351.8 to 396.0 ps, hierarchy skew 71.8 ps at SS and 55.7 ps at FF, the trunk's straight stage 24.6 ps per 100 um)
+     - ``make metrics-top`` (record 022: top registers 398 to 455 ps at SS, hierarchy skew 101.7 ps at SS, 77.5 ps at FF; record 023: 396.7 to 442.9 ps, hierarchy skew 72.2 ps at SS and 55.3 ps at FF, band trees fed from the trunk's half buffers 27 ps earlier; record 025, release 1.0 built in one piece: the same figures; record 027, release 1.1's tree at the tree stage: 306.4 to 335.1 ps with the placement estimate; record 028, extracted: 329.5 to 388.1 ps, hierarchy skew 113.4 ps at SS; record 029, the tree with feeds, extracted: 351.8 to 396.0 ps, hierarchy skew 71.8 ps at SS and 55.7 ps at FF, the trunk's straight stage 24.6 ps per 100 um; records 030 and 031, release 1.1 built in one piece: the same figures)
      - open (top insertion)
    * - R20
      - The offset table judged the partition clock pins against the 150 ps median limit, which a pin a whole partition tree ahead of its registers always misses (about -160 ps), and the clock report and the table kept the old plan (190 ps pins, SRAM -50 ps at FF).
@@ -275,5 +275,5 @@ not from a review.
      - The split's two vertical runs and the half buffers' own M7 runs share the spine's column; the global route puts both on M7 there, and the router moves the wide split onto M5 at the default width (263.5 um), so each 131 um branch takes about 52.5 ps at SS where wide M7 would take about 35.
      - low
      - None yet: the halves still arrive 0.5 ps apart and timing is met. Moving the half buffers' runs off the spine's column, or prerouting the split, would bring the taps and feeds about 17 ps earlier.
-     - ``make trunk-table`` (record 029)
+     - ``make trunk-table`` (record 029; the same table in release 1.1's run, record 031)
      - open

@@ -13,12 +13,13 @@ note, and the structure, clocks and floorplan in the specification.
 
 Both levels are signed off: SIGNOFF PASS in ``func`` and ``shift`` at SS, TT
 and FF for ``bsf_channel`` and ``bsf_top``, from ``make signoff`` in one
-piece from a clean clone of release 1.0 (commit ``17507da``, record 025),
-and ``signoff run --release`` at both levels in the same clone (records 024
-and 025). The top's core_clk insertion (442.9 ps at SS against
-350 ps within a level) is the one target not met, and stands in the
-sign-off's pending list with the partition tree's plan window. Every
-measured figure below names its record.
+piece from a clean clone of release 1.1 (commit ``de1eb3d``, record 031),
+and ``signoff run --release`` at both levels in the same clone (record
+031). Release 1.1 differs from release 1.0 (commit ``17507da``, record
+025) only in the top's core_clk tree. The top's core_clk insertion
+(396.0 ps at SS against 350 ps within a level; 442.9 ps in release 1.0)
+is the one target not met, and stands in the sign-off's pending list.
+Every measured figure below names its record.
 
 Hand-off views
 --------------
@@ -57,8 +58,8 @@ There is no Liberty model of ``bsf_top``. The chip times the block from its
 logic netlist and SPEF, with each partition copy either as its Liberty model
 (as the top's flow and sign-off do) or flat from the partition's netlist and
 SPEF (as ``make flat-timing`` does). Record 020 gives what the model leaves
-out. ``make views`` wrote them from release 1.0's databases (records 024
-and 025).
+out. ``make views`` wrote them from release 1.1's databases (record 031),
+as it did from release 1.0's (records 024 and 025).
 
 Pins
 ----
@@ -212,13 +213,17 @@ What the block expects of each clock source:
 - Source jitter and the chip's own clock skew must fit in the uncertainties
   above, which are all that the block's timing keeps for them.
 
-The core_clk plan counts from the ``core_clk`` pin, at SS with placement
-parasitics (specification, Clocking). A BUFx24 root beside the pin drives a
-trunk of repeaters, about one every 106 um, to four taps on a spine 8 um
-west of the partitions' clock pins. Each tap drives a BUFx24 at its
-partition's ``core_clk`` pin, the tree of the top's registers in that band
-and the band's SRAM clock chain (a BUFx24 driving one BUFx12f beside each of
-the five SRAM clock pins).
+The core_clk plan counts from the ``core_clk`` pin (specification,
+Clocking); release 1.1's plan takes its tree's extracted figures (record
+029). A BUFx24 root beside the pin drives BUFx12f repeaters up to 200 um
+apart on M7 and M6 at twice the width, north along the west strip and east
+between the second and third bands, to a BUFx24 split at mid-height and two
+BUFx24 half buffers on a spine 8 um west of the partitions' clock pins.
+Each half buffer drives a BUFx24 tap level with each of its two
+partitions' ``core_clk`` pins, which drives that pin alone, and a BUFx24
+feed for each of its two bands. A feed drives its band's trees of the
+top's registers (root, module gate or rib buffer, branch buffer, leaf
+buffer) and one BUFx12f beside each of the band's five SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -226,24 +231,27 @@ the five SRAM clock pins).
    * - sink
      - SS
      - FF
-   * - trunk taps
-     - 245 ps
-     - 190 ps
+   * - split
+     - 126 ps
+     - 94 ps
+   * - half buffers, matched within 1 ps
+     - 179 ps
+     - 135 ps
    * - partition ``core_clk`` pins, matched within 10 ps
-     - 250 ps
-     - 195 ps
-   * - partition registers (internal tree 140 to 195 ps)
-     - 390 to 445 ps
-     - 290 to 325 ps
-   * - top registers (tap + 130 to 190 ps)
-     - 375 to 435 ps
-     - 275 to 315 ps
+     - 215 ps
+     - 165 ps
+   * - partition registers (internal tree 120 to 190 ps)
+     - 335 to 405 ps
+     - planned at SS only
+   * - top registers (feed at 221 to 232 ps, then four cells)
+     - 350 to 400 ps
+     - 255 to 290 ps
    * - SRAM clock pins
-     - core_clk median - 100 ps
-     - core_clk median - 70 ps
+     - core_clk median - 110 ps
+     - core_clk median - 78 ps
 
-The plan leaves the top's registers up to about 95 ps over the 350 ps
-insertion limit of a level, which stands open in the sign-off's pending list
+The plan leaves the top's registers up to 50 ps over the 350 ps insertion
+limit of a level, which stands open in the sign-off's pending list
 (specification, Clocking). Measured with extracted parasitics
 (``make metrics``):
 
@@ -256,9 +264,44 @@ insertion limit of a level, which stands open in the sign-off's pending list
      - layout
      - record
    * - top core_clk registers, core_clk pin to register
+     - 351.8 to 396.0 ps (skew 44.2 ps)
+     - 256.8 to 290.3 ps (skew 33.5 ps)
+     - release 1.1, tree with feeds, one-piece run
+     - 031
+   * - partition ``core_clk`` pins
+     - 213.7 to 218.8 ps
+     - 161.0 to 166.1 ps
+     - release 1.1
+     - 031
+   * - core_clk skew across the hierarchy
+     - 71.8 ps
+     - 55.7 ps
+     - release 1.1
+     - 031
+   * - core_clk pin to any flop
+     - 407.0 ps
+     - 298.2 ps
+     - release 1.1
+     - 031
+   * - core_clk trunk, single-load stages
+     - 30.3 ps per 100 um (24.6 on the straight stage of wide M7)
+     - 23.8 ps per 100 um (19.5)
+     - release 1.1
+     - 031
+   * - top pos_clk insertion, skew
+     - 197.5 ps, 19.8 ps
+     - 125.1 ps, 13.4 ps
+     - release 1.1
+     - 031
+   * - top lnk_clk pin to partition pin
+     - 15.2 ps
+     - 7.9 ps
+     - release 1.1
+     - 031
+   * - top core_clk registers, core_clk pin to register
      - 396.7 to 442.9 ps (skew 46.2 ps)
      - 286.4 to 326.7 ps (skew 40.3 ps)
-     - trunk and band trees, one-piece run
+     - release 1.0, trunk and band trees, one-piece run
      - 023
    * - partition ``core_clk`` pins
      - 256.4 to 260.6 ps
@@ -283,8 +326,8 @@ insertion limit of a level, which stands open in the sign-off's pending list
    * - partition core_clk tree, pin to registers
      - 125.1 to 184.5 ps
      - 84.1 to 129.4 ps
-     - tree by query, partition alone
-     - 021
+     - tree by query, partition alone (releases 1.0 and 1.1)
+     - 021, 031
    * - partition lnk_clk insertion, skew
      - 151.0 ps, 13.7 ps
      - 93.8 ps, 10.5 ps
@@ -303,7 +346,9 @@ later at SS than the model's arcs, and so hid a flat setup miss of 16.1 ps.
 Over the four copies the registers came 4.3 to 18.5 ps late at SS for edges
 of 26.8 to 245.9 ps, and 6.9 to 7.2 ps late on ``lnk_clk`` for a 36.8 ps
 edge (record 020). Since record 022 each ``core_clk`` pin is driven by its
-own buffer beside it (an 18 ps edge at SS in record 022). A
+own buffer beside it (an 18 ps edge at SS in record 022); in release 1.1
+that buffer is the pin's tap, 8 um away, whose wire adds 0.6 to 0.9 ps
+(record 029). A
 chip that times the block on the partition's model must add the edge's
 delay at each clock pin, or time the partitions flat.
 
@@ -317,8 +362,11 @@ only against the skew of its registers around the mean, not against the
 insertion delay. The delivered SDC names, for each such delay, the register
 clock pin nearest the mean at all three corners (``-reference_pin``). The
 chip's registers that drive or capture these ports should see their clock
-near that mean. In release 1.0 the top's registers sit 396.7 to 442.9 ps
-after the ``core_clk`` pin at SS and 286.4 to 326.7 ps at FF (record 023).
+near that mean. In release 1.1 the top's registers sit 351.8 to 396.0 ps
+after the ``core_clk`` pin at SS and 256.8 to 290.3 ps at FF (record 031),
+about 45 and 33 ps earlier than in release 1.0 (396.7 to 442.9 ps and
+286.4 to 326.7 ps, record 023), so a chip built to release 1.0's arrivals
+must move its registers at these ports by as much.
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output as
 loaded with 4 fF, at both levels. A weaker driver or a larger load needs the
@@ -413,13 +461,13 @@ purpose. The plan stands in the clock plan table (``constraints/clock_plan.csv``
      - judged against
    * - ``fakeram_256x64/clk``, 20 pins
      - median core_clk arrival over the registers of both levels
-     - -100 ps
-     - -70 ps
+     - -110 ps
+     - -78 ps
      - 20 ps from plan and 150 ps from the median
    * - ``bsf_channel/core_clk``, 4 pins
      - the top's ``core_clk`` pin
-     - 250 ps
-     - 195 ps
+     - 215 ps
+     - 165 ps
      - 20 ps from plan
 
 The SRAM offset gives the SRAM inputs their 50 ps of hold at SS, and leaves
@@ -433,14 +481,22 @@ it.
 ``make offset-table`` measures every scheduled offset of the top at SS and FF,
 one corner a session, on the final databases with their extracted
 parasitics, and writes ``offset_table.csv`` and ``offset_table.rst`` under
-``build/offsets``. It fails on any sink outside its limits. On record 023's
-layout all 24 sinks pass at both corners: the SRAM clock pins sit 102.9 to
+``build/offsets``. It fails on any sink outside its limits. On release
+1.1's layout (record 031) all 24 sinks pass at both corners: the SRAM
+clock pins sit 101.8 to 123.2 ps ahead of the core_clk median at SS
+(373.4 ps over 21,812 registers of both levels; plan 110 ps) and 68.2 to
+87.5 ps at FF (median 272.1 ps; plan 78 ps), within 13.2 ps of plan at SS
+and 9.8 ps at FF, and the partition clock pins arrive at 213.7 to
+218.8 ps at SS (plan 215 ps) and 161.0 to 166.1 ps at FF (plan 165 ps).
+Each SRAM clock pin has its own BUFx12f, fed by its band's feed. On
+release 1.0's layout (record 023), against that release's plan, all 24
+sinks passed at both corners: the SRAM clock pins sat 102.9 to
 116.1 ps ahead of the core_clk median at SS (416.1 ps over 21,812 registers
 of both levels; plan 100 ps) and 66.7 to 79.4 ps at FF (median 300.8 ps;
-plan 70 ps), and the partition clock pins arrive at 256.4 to 260.6 ps at SS
-(plan 250 ps) and 190.4 to 193.9 ps at FF (plan 195 ps). Each SRAM clock
-pin has its own BUFx12f, fed by one BUFx24 a band, since record 023; with
-one BUFx24 on all five pins (record 022) 5 of 24 sinks passed.
+plan 70 ps), and the partition clock pins arrived at 256.4 to 260.6 ps at SS
+(plan 250 ps) and 190.4 to 193.9 ps at FF (plan 195 ps). There each SRAM
+clock pin had its own BUFx12f, fed by one BUFx24 a band; with one BUFx24
+on all five pins (record 022) 5 of 24 sinks passed.
 
 The committed records give these offsets for earlier layouts, all with the
 tree builder's tree and an SRAM clock buffer a channel, judged against the
@@ -578,6 +634,8 @@ partition's sign-off feeds it at its M6 pins.
      - 014, 018
 
 Record 023's top: 1.65% on VDD and 1.33% on VSS at sign-off (1.81% and 1.65% in record 022).
+Release 1.1 (record 031): the top 1.36% on VDD and 1.30% on VSS, the
+partition 0.32% on VDD and 0.36% on VSS.
 
 Test
 ----
@@ -609,7 +667,8 @@ times.
 
 Chain lengths are those of the specification (Test). The flush simulation
 shifted every chain of the final netlists, 12 of 12 in the partition (4,700
-flops) and 64 of 64 at the top (22,362 flops), in records 016, 018 and 019.
+flops) and 64 of 64 at the top (22,362 flops), in records 016, 018, 019 and,
+for release 1.1, 031.
 
 .. list-table::
    :header-rows: 1
@@ -721,6 +780,10 @@ each partition as a macro, each partition at its own run's figure.
      - record 023, release 1.0
      - 186.5 mW (macros 171.8 mW, clock 7.6 mW, leakage 3.5 mW)
      - sign-off figures of record 023 (``runs/signoff.csv``)
+   * - ``bsf_top``, with four partitions and 20 SRAMs
+     - record 031, release 1.1
+     - 185.5 mW, each partition at 6.94 mW
+     - sign-off figures of records 030 and 031 (``runs/signoff.csv``)
 
 The records give no split of the top's figure between its own cells, the
 SRAMs and the partitions.
@@ -767,6 +830,26 @@ What was run and what was not
      - clean clone of ``17507da``
      - SIGNOFF PASS at both levels (top setup +26.7 ps, hold +4.9 ps); release PASS at both (27 and 29 passed); the figures of record 024 to the digit; ``make signoff`` fails only on the top's insertion (metrics-top); views written
      - 025
+   * - ``make signoff`` in one piece, release 1.1's first tree
+     - clean clone of ``9003dca``
+     - stopped in the top's detailed routing to end the session; no verdict
+     - 027
+   * - ``make signoff`` in one piece, half buffers driving the band trees
+     - clean clone of ``8e71b0a``
+     - partition PASS; top FAIL on drc (178 width markers), slack (hold at FF) and electrical (slew)
+     - 028
+   * - the tree with feeds, in stages on record 028's placement and release 1.0's partition
+     - ``b832842``, ``c23ee44``
+     - SIGNOFF PASS at both levels (top setup +11.9 ps, hold +4.9 ps); flat timing met; offset table 24 of 24; abstract comparison without a hidden miss
+     - 029
+   * - ``make signoff`` in one piece, release 1.1
+     - clean clone of ``2fd04e1``
+     - SIGNOFF PASS at both levels; ``make signoff`` fails only on the top's insertion; partition release PASS (27 passed); the top's release run stopped with the session, no verdict
+     - 030
+   * - ``make signoff`` in one piece and ``signoff run --release``, release 1.1
+     - clean clone of ``de1eb3d``
+     - SIGNOFF PASS at both levels (top setup +11.9 ps, hold +4.9 ps); release PASS at both (27 and 29 passed) after a first top release run that started before the partition's sign-off had ended and failed on ``levels`` and ``record``; the figures of record 030 to the digit; ``make signoff`` fails only on the top's insertion (metrics-top); views written
+     - 031
    * - flat timing, both levels
      - record 019
      - setup -16.1 ps at SS on one endpoint (``u_channel0/evt_overflow`` to ``u_status.event_any_q``), hold met
@@ -790,9 +873,11 @@ What was run and what was not
 
 Not run or not covered:
 
-- No run built the design from a commit after ``17507da``; those commits
-  change documents, records and one bad-input test of the project's
-  scripts (record 025).
+- No run built release 1.1's design from a commit after ``de1eb3d``;
+  those commits change documents and records.
+- Release 1.0's routed trunk was not measured net by net with ``make
+  trunk-table``; its stages are known from record 022's reading (39 to
+  41 ps a BUFx24 stage of 106 to 110 um at SS).
 - The DRC deck ran on 202 of the top's 1,007 windows (record 019) and 36 of
   the partition's 91 (record 014), as the sign-off draws them.
 - The antenna check is not applicable, since the kit has no antenna rules.

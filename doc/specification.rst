@@ -419,7 +419,7 @@ take about two thirds of their SS delay.
      - 165 ps
    * - partition flops (internal tree 120 to 190 ps)
      - 335 to 405 ps
-     - 
+     - planned at SS only
    * - top flops (band feed at 221 to 232 ps, then root, gate or rib, branch, leaf)
      - 350 to 400 ps
      - 255 to 290 ps

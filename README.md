@@ -11,68 +11,53 @@ as a top level (`bsf_top`, 20 SRAMs) and one channel partition
 
 ![bsf_top routed](runs/bsf_top_routed.png)
 
-The routed top of release 1.0 (commit `17507da`, record 025): four
+The routed top of release 1.1 (commit `de1eb3d`, record 031): four
 partitions along the east edge, each channel's five SRAMs in its band, the
 keep-out at the south-west corner, under the M8 and M9 power mesh. The
-routed partition is in runs/bsf_channel_routed.png, and the routed top of
-release 1.1's one-piece build of `8e71b0a` (record 028, not signed off) in
-runs/bsf_top_1.1_routed.png, and the staged build of the tree with feeds
-at `b832842` (record 029) in runs/bsf_top_029_routed.png.
+routed partition is in runs/bsf_channel_routed.png, and release 1.0's
+routed top (commit `17507da`, record 025) in runs/bsf_top_1.0_routed.png.
+runs/bsf_top_1.1_routed.png is the earlier half-buffer tree of record 028
+(`8e71b0a`, not signed off), and runs/bsf_top_029_routed.png the staged
+build of the tree with feeds (record 029).
 
 ## Status
 
-Release 1.0 (commit `17507da`) is the signed-off release, and everything in
-this section up to the list of open items describes it. To rebuild it,
-check out `17507da` and run `make signoff`.
+Release 1.1 (commit `de1eb3d`) is the signed-off release, and everything
+in this section up to the list of open items describes it. To rebuild it,
+check out `de1eb3d` and run `make signoff`. Release 1.0 (commit `17507da`,
+record 025) stays buildable the same way from its own commit, and its
+figures are in its README and record 025.
 
-Release 1.1 is open. The checkout carries its clock tree: a trunk of
-BUFx12f stages up to 200 um long on M7 and M6 at twice the width, two half
-buffers that each drive a tap for each of their partitions' clock pins and
-a feed for each of their bands, and band trees sized to their loads below
-the feeds (specification, Clocking; records 026 to 029). Record 028's
-one-piece build of the earlier half-buffer tree (`8e71b0a`) failed the
-top's sign-off on hold, slew and deck width markers. The tree with feeds
-(commits `b832842`, `c23ee44`) has been built only in stages so far
-(record 029): the top from record 028's placement onwards, on release
-1.0's partition, to GDS with the timing ECO. Its detailed routing ended
-clean in 64 minutes; setup at SS read +11.9 ps with no swap and hold at FF
-+4.9 ps after one; flat timing, the abstract comparison, the scan flush
-and the offset table (24 of 24 sinks, with the partition pins re-planned
-to 215 / 165 ps) passed. Extracted, the top's registers sit 351.8 to
-396.0 ps after the core_clk pin at SS and 256.8 to 290.3 ps at FF, with a
-skew of 44.2 / 33.5 ps in the level and 71.8 / 55.7 ps across the
-hierarchy, and the trunk measures 24.6 ps per 100 um at SS on its straight
-stage of wide M7. In that staged build the sign-off command gave SIGNOFF PASS for `bsf_top` (28 passed) and `bsf_channel` (26 passed). `make signoff CORES=14`
-in one piece from a clean clone of `2fd04e1` with an empty HOME (record
-030) built both levels to the same bytes as record 029 (the top's
-placement, final netlist and SPEF; the partition is release 1.0's) and
-gave SIGNOFF PASS for `bsf_channel` (26 passed) and `bsf_top` (28
-passed); of the project's scripts only `metrics-top` failed, on the top's
-insertion (396.0 ps at SS against 350), which stays open in
-signoff/pending. `signoff run --release` gave SIGNOFF PASS for
-`bsf_channel` (27 passed); the top's release run, `make views` and the
-README's release table for release 1.1 are still to do, so release 1.0
-stays the signed-off release.
+Release 1.1 changes only the top's core_clk tree against release 1.0: a
+trunk of BUFx12f stages up to 200 um long on M7 and M6 at twice the width,
+two half buffers that each drive a tap for each of their partitions'
+clock pins and a feed for each of their bands, and band trees sized to
+their loads below the feeds (specification, Clocking; records 026 to 029).
+The RTL, the testbench, the partition and every constraint but the clock
+plan's rows are release 1.0's. Its design, constraints and flow are those
+of `c23ee44`; the commits after it up to `de1eb3d` change the README, the
+design review, records, runs/runs.csv and runs/signoff.csv.
 
-Release 1.0 is commit `17507da`; its design, constraints and flow are
-those of `869808a`, and the commits after it change documents, records
-and one bad-input test of the project's scripts (record 025). Both levels are signed off: `make signoff` from a clean clone of
-`17507da` with an empty HOME, in one piece from RTL to GDS at both levels
-with the timing ECO and every check (151 minutes, record 025), gave
+Both levels are signed off: `make signoff CORES=14 SIGNOFF_CORES=6` from a
+clean clone of `de1eb3d` with an empty HOME, in one piece from RTL to GDS
+at both levels with the timing ECO and every check (record 031), gave
 SIGNOFF PASS for `bsf_channel` (26 passed) and `bsf_top` (28 passed) in
 `func` and `shift` at SS, TT and FF, and `signoff run --release` in the
 same clone gave SIGNOFF PASS for `bsf_channel` (27 passed) and `bsf_top`
-(29 passed). The run repeated to the digit the figures of record 024,
-whose top was built at `33a9b6b` and taken through the ECO at `869808a`
-in the same checkout. Every figure below comes from record 025's run
-unless a row names another record; runs/runs.csv lists every run.
+(29 passed), the top's on its second run (its first started before the
+partition's sign-off had ended and failed on `levels` and `record`;
+record 031). The run repeated to the digit every recorded figure of the
+one-piece run of `2fd04e1` (record 030), which had found the partition's
+netlist, SPEF and views byte for byte release 1.0's and the top's
+placement, netlist and SPEF those of record 029's staged build. Every
+figure below comes from record 031's run unless a row names another
+record; runs/runs.csv lists every run.
 
-One target is not met: the top's core_clk insertion, 442.9 ps at SS
-against 350 ps within a level (326.7 ps at FF meets it); `make signoff`
-reports it as its one failed step (`metrics-top`, 8 of 9 steps pass) and
-exits non-zero. It stands in
-signoff/pending with the partition tree's plan window, which the
-specification's clock plan sets tighter than any target.
+One target is not met: the top's core_clk insertion, 396.0 ps at SS
+against 350 ps within a level (290.3 ps at FF meets it), 46.9 ps earlier
+than release 1.0's 442.9 ps. `make signoff` reports it as its one failed
+step (`metrics-top`, 8 of 9 steps pass) and exits non-zero. It stands in
+signoff/pending with the stage delays that limit it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -84,47 +69,50 @@ specification's clock plan sets tighter than any target.
 | mutants caught | 85% of 30, 70% of 20 control | 96.7%, 90.0% | sign-off |
 | partition setup / hold, SS to FF, both modes | no violation | +4.7 ps / +2.5 ps | sign-off |
 | partition DRC, LVS, routing | clean | clean | sign-off |
-| partition IR drop | 0.5% | 0.36% | sign-off |
+| partition IR drop | 0.5% | 0.32% VDD, 0.36% VSS | sign-off |
 | partition utilization (cells and taps) | 52% | 49.5% | `make metrics-channel` |
 | partition skew, core_clk / lnk_clk | 80 ps | 59.4 / 13.4 ps SS, 45.3 / 11.1 ps FF | `make metrics-channel` |
-| partition insertion | 350 ps | 184.5 ps SS, 129.4 ps FF (plan 110 to 170 ps at SS, open) | `make metrics-channel` |
+| partition insertion | 350 ps | 184.5 ps SS, 129.4 ps FF (tree 125.1 to 184.5 ps at SS, plan 120 to 190) | `make metrics-channel` |
 | partition hold buffers | under 8% of cell area | 3.9% | `make metrics-channel` |
-| SLVT share | 35% at most | 7.5% partition, 15.5% top | `make metrics` |
-| scan flush | every chain | 12 of 12 (partition), 64 of 64 (top) | `make signoff` |
-| top setup / hold, SS to FF, both modes | no violation | +26.7 ps (SS) / +4.9 ps (FF) | sign-off |
+| SLVT share | 35% at most | 7.5% partition, 13.1% top | `make metrics` |
+| scan flush | every chain | 12 of 12 (partition, 4,700 flops), 64 of 64 (top, 22,362 flops) | `make signoff` |
+| top setup / hold, SS to FF, both modes | no violation | +11.9 ps (SS) / +4.9 ps (FF) | sign-off |
 | top slew, capacitance, fanout | limits | met | sign-off |
-| top IR drop | 2.5% | 1.65% VDD, 1.33% VSS | sign-off |
+| top IR drop | 2.5% | 1.36% VDD, 1.30% VSS | sign-off |
 | top routing, DRC, LVS | clean | clean (0 router violations) | sign-off |
-| top utilization (cells, taps, SRAMs, partitions) | 53% | 52.6% | `make metrics-top` |
-| top skew, core_clk | 80 ps in the level, 100 ps across the hierarchy | 46.2 ps SS, 40.3 ps FF (level); 72.2 / 55.3 ps (hierarchy) | `make metrics-top` |
-| insertion | 350 ps in the level, 600 ps to any flop | 442.9 ps SS (open), 326.7 ps FF; 449.4 ps to any flop | `make metrics-top` |
-| scheduled offsets | within 20 ps of plan, 150 ps of the median | 24 of 24 sinks (20 SRAM pins, 4 partition pins) at SS and FF | `make offset-table` |
-| top hold buffers | under 10% of cell area | 7.8% | `make metrics-top` |
-| flat timing, both levels | no violation | met in both modes: setup +23.5 ps SS, hold +2.5 ps FF (+4.0 ps on the boundary path that missed by 1.0 ps before the ECO's hold pass, record 023) | `make flat-timing` |
+| top utilization (cells, taps, SRAMs, partitions) | 53% | 52.7% | `make metrics-top` |
+| top skew, core_clk | 80 ps in the level, 100 ps across the hierarchy | 44.2 ps SS, 33.5 ps FF (level); 71.8 / 55.7 ps (hierarchy) | `make metrics-top` |
+| insertion | 350 ps in the level, 600 ps to any flop | 396.0 ps SS (open), 290.3 ps FF; 407.0 ps to any flop | `make metrics-top` |
+| core_clk trunk | (plan: BUFx12f up to 200 um on wide M7, 25.3 ps per 100 um at SS, 19.4 at FF) | single-load stages 30.3 ps per 100 um at SS, 23.8 at FF; the 161 um straight stage on wide M7 24.6 / 19.5; the split's 131 um branches on M5 at 52.3 and 52.8 ps at SS | `make trunk-table` |
+| scheduled offsets | within 20 ps of plan, 150 ps of the median | 24 of 24 sinks at SS and FF: SRAM pins 101.8 to 123.2 ps (SS) and 68.2 to 87.5 ps (FF) ahead of the median (plan 110 / 78), partition pins 213.7 to 218.8 / 161.0 to 166.1 ps (plan 215 / 165) | `make offset-table` |
+| top hold buffers | under 10% of cell area | 7.3% | `make metrics-top` |
+| flat timing, both levels | no violation | met in both modes: setup +8.0 ps (SS), hold +2.5 ps (FF, the partition's own worst) | `make flat-timing` |
+| abstract against flat | no miss hidden by the partition's model | none hidden and none on the model alone, both modes, SS and FF | `make abstract-compare` |
 | four-state reset | no unknown control output | pass | `make fourstate` (CI) |
-| power at SS, workload | (no target) | 186.5 mW top with four partitions and 20 SRAMs, 6.9 mW a partition | sign-off |
+| power at SS, workload | (no target) | 185.5 mW top with four partitions and 20 SRAMs, 6.9 mW a partition | sign-off |
 
-Open, and listed in signoff/pending with their figures:
+Open, and listed in signoff/pending with its figures:
 
-- the top's insertion: release 1.0's registers sit 396.7 to 442.9 ps
-  after the core_clk pin at SS against 350 ps within a level. Release
-  1.1's staged build brings them to 351.8 to 396.0 ps (record 029): the
-  feeds come at 221 to 232 ps and the band trees below them take the rest,
-  and the split's branches run on M5 at the default width (design review,
-  R39).
-
-Release 1.0's own rows for the partition's tree window (125 to 185 ps
-against the plan's 110 to 170 ps) and for release 1.1's first build's
-hold, slew and width markers left signoff/pending with the plan of
-release 1.1 and the build of record 029; release 1.0's figures in the
-table above are unchanged.
+- the top's insertion: the registers sit 351.8 to 396.0 ps after the
+  core_clk pin at SS against 350 ps within a level. The trunk's
+  single-load stages take 30.3 ps per 100 um at SS (24.6 on the straight
+  stage of wide M7), the split's two 131 um branches run on M5 at the
+  default width at about 52.5 ps each (design review, R39), the feeds
+  come at 221 to 232 ps, and the band trees below them (120 to 165 ps)
+  take the rest. A faster trunk alone cannot close it: the hierarchy's
+  100 ps window keeps every top register at or after 307.0 ps (the
+  partitions' latest register at 407.0 ps less 100), so with the top's
+  spread of 44.2 ps its latest register comes no earlier than 351.2 ps.
+  Closing it needs the top's spread under about 43 ps as well, or the
+  partitions' latest registers earlier.
 
 Also known: the top's timing rests on a timing ECO on the routed database
-(400 cells to SLVT for setup, one to a slower flavor for hold; record 023,
-specification, Implementation); the proofs that the bench's three surviving
-mutants change no port are outside the sign-off (`make proofs`, record
-101); the SRAM model has a typical view only (doc/integration.rst, SRAM
-model). The design review's R8 and R19 stay open on the insertion figure.
+(one cell swapped for hold in release 1.1, none for setup; record 031,
+specification, Implementation); the proofs that the bench's three
+surviving mutants change no port are outside the sign-off (`make proofs`,
+record 101); the SRAM model has a typical view only (doc/integration.rst,
+SRAM model). The design review's R8 and R19 stay open on the insertion
+figure, and R39 on the split's layer.
 
 ## Tools
 
@@ -153,6 +141,10 @@ fakeram are read where the flow installs them.
     make offset-table      # every scheduled core_clk offset against constraints/clock_plan.csv, SS and FF
     make abstract-compare  # the top on the partition's abstract against the flat design, by endpoint
     make views             # hand-off views of both levels in build/views, with a MANIFEST
+    make trunk-table       # the top's core_clk trunk net by net: layers, stage delays at SS and FF
+    signoff run signoff/bsf_channel.toml --release --out build/signoff/release-channel
+                           # the release run of a level, after make signoff (also bsf_top.toml,
+                           # which must start after the partition's own sign-off run has ended)
     make proofs            # formal proofs that the bench's surviving mutants change no port
     tests/scan/run.sh channel   # scan flush of every chain (also top)
     make scan-flush-bad metrics-bad-channel metrics-bad-top flat-timing-bad \
