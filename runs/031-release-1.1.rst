@@ -242,3 +242,10 @@ missing SPEF, database or arrival file) and each report failed on its
 defect, for example ``FIGURE hold_share_bsf_top 18.4 % <10 FAIL`` against
 7.3% on the good database, and ``FIGURE skew/hierarchy/core_clk/SS
 366.8 ps <=100 FAIL`` with a partition's clock pin delayed.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``d745265`` (this record and the
+documents of release 1.1) with an empty HOME, from 17:26 UTC: 10 passed,
+0 failed, 10.0 minutes.
