@@ -55,11 +55,21 @@ export SCAN_FIRST_PORT = 48
 # 439 um, whose far loads came 44 to 103 ps after the half buffer at SS.
 export PRE_CTS_LEVEL_TCL = $(FLOW_SCRIPTS)/bsf_top_clock_tree.tcl
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
+# The split and the half buffers stand 16 um west of the partitions' clock
+# pins and the taps 3 um west of them, so that the half buffers' runs to
+# the taps keep off the split's column: on one column the router moved the
+# wide split onto M5 at the default width (release 1.1, 52.3 and 52.8 ps
+# for 131 um at SS against about 35 on wide M7).
+export CLOCK_TRUNK_INSET = 16
+export CLOCK_TAP_INSET = 3
 export CLOCK_TRUNK_FORK_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_TAP_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP = 200
 export CLOCK_BAND_FEED = feed
 export CLOCK_SRAM_FEED = feed
+# Each band's loads are split by position between two feeds: release 1.1's
+# single feed of the ingest's band drove 14 loads across the band.
+export CLOCK_BAND_FEEDS = 2
 # Clock nets that drive no register route on M6 and M7. Only the trunk's
 # single-load stages and the split take twice the width: on nets with
 # branches the router leaves short double-width jogs across the preferred
@@ -81,22 +91,30 @@ export CLOCK_LAYER_MIN_SPAN = 20
 # trunk stages (about 25 ps each), so it runs without it. It builds only
 # the small pos_clk tree and the link clocks' port nets.
 export CTS_ARGS = -sink_clustering_enable -buf_list {$(CTS_BUF_LIST)}
-# Band trees are sized to their loads: every register sees a root, a rib
-# or a module gate, a branch and a leaf below the half buffer, and a gate
-# with gate buffers hangs on the half buffer itself. Roots take at most
-# six loads. Branches take at most eight leaves within 40 um, and a gate
-# with more than six branches drives them through buffers of ten.
+# Band trees are sized to their loads: below the feed every register sees
+# a root, then a module gate (ICGx4) or a branch, then a leaf buffer. Roots
+# take at most six loads within 60 um. Branches take at most eight leaves
+# within 40 um, and a module gate drives at most six leaves itself. A gate
+# with more leaves is copied (the ingest's beat gate: eleven copies, each
+# with the gate's enable and test enable), so that no register sees a gate
+# buffer. Release 1.1 had a rib or gate and a branch between the root and
+# the leaf, and hung the beat gate and its gate buffer on the feed; its
+# registers came at 366.5 to 396.0 ps at SS.
 export CLOCK_BAND_TREE = fit
 export CLOCK_TREE_ROOT_SIZE = 6
+export CLOCK_BAND_ROOT_SPAN = 60
 export CLOCK_TREE_BRANCH_SPAN = 40
 export CLOCK_TREE_BRANCH_SIZE = 8
 export CLOCK_TREE_GATE_BUFFER_SIZE = 10
-# Early leaves get delay buffers up to 5 ps after the latest, so that the
-# port registers of one interface share one arrival and the earliest top
+export CLOCK_TREE_BRANCH_LEVEL = 0
+export CLOCK_TREE_GATE_CLONE = 1
+export CLOCK_TREE_GATE_CELL = ICGx4_ASAP7_75t_SL
+# Early leaves get delay buffers up to the latest, so that the port
+# registers of one interface share one arrival and the earliest top
 # registers stay within the hierarchy window of the partitions' latest.
 export CLOCK_TREE_BALANCE = 1
 export CLOCK_TREE_TOLERANCE = 5
-export CLOCK_TREE_BALANCE_OFFSET = 5
+export CLOCK_TREE_BALANCE_OFFSET = 0
 # Each SRAM clock pin gets a buffer of its own (one BUFx24 on all five
 # pins spread them 46 ps in record 022), driven by the band's feed, which
 # puts the SRAM pins three cells ahead of the registers' leaves. A BUFx24

@@ -23,8 +23,13 @@ set sram_feed [clock_tree::setting CLOCK_SRAM_FEED tap]
 set band_tree [clock_tree::setting CLOCK_BAND_TREE depth]
 set band_feed [clock_tree::setting CLOCK_BAND_FEED tap]
 set tap_at [clock_tree::setting CLOCK_TAP_AT pin]
+# The taps hang on the half buffers, or on the split beside them.
+set tap_driver [clock_tree::setting CLOCK_TAP_DRIVER half]
 set pin_cell [clock_tree::setting CLOCK_PARTITION_PIN_CELL ""]
 set feed_cell [clock_tree::setting CLOCK_BAND_FEED_CELL $fork_cell]
+set band_roots [clock_tree::setting CLOCK_BAND_ROOTS 1]
+set band_feeds [clock_tree::setting CLOCK_BAND_FEEDS 1]
+set root_span [clock_tree::setting CLOCK_BAND_ROOT_SPAN 1e9]
 if {$sram_feed eq "feed" && $band_feed ne "feed"} {
   utl::error FLW 973 "clock tree: CLOCK_SRAM_FEED feed needs CLOCK_BAND_FEED feed"
 }
@@ -93,6 +98,9 @@ set west [clock_tree::microns [$core xMin]]
 set pin_y [clock_tree::microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set spine_x [expr {[lindex $partitions 0 1] - $trunk_inset}]
 set split_y [expr {([lindex $tap_heights 1] + [lindex $tap_heights 2]) / 2.0}]
+# Taps stand this far west of the partitions' clock pins, so that the half
+# buffers' runs to them keep off the spine's column, where the split runs.
+set tap_x [expr {[lindex $partitions 0 1] - [clock_tree::setting CLOCK_TAP_INSET $trunk_inset]}]
 
 set root [clock_tree::buffer $clock_tree::root_cell trunk_root $west $pin_y]
 [$root findITerm A] connect $root_net
@@ -131,8 +139,8 @@ foreach pair {{0 1} {2 3}} {
       # A tap beside its half buffer takes the fork's edge before the
       # band trees load it, and drives the partition pin on a net of its own.
       set tap_y [expr {$tap_at eq "half" ? $y + ($index == $low ? -1.0 : 1.0) : [lindex $tap_heights $index]}]
-      set tap [clock_tree::buffer $tap_cell trunk_tap $spine_x $tap_y]
-      connect_to $half [list [input_of $tap]]
+      set tap [clock_tree::buffer $tap_cell trunk_tap $tap_x $tap_y]
+      connect_to [expr {$tap_driver eq "split" ? $split : $half}] [list [input_of $tap]]
     }
     lappend taps $tap
     lappend halves $half
@@ -162,8 +170,14 @@ foreach tap $taps half $halves index {0 1 2 3} {
       set clock_tree::above_root {}
       set from_root [clock_tree::below_root_fit $band_gate_list $band_register_list]
       set band_loads {}
-      foreach cluster [clock_tree::clusters $from_root $clock_tree::root_size] {
-        lappend band_loads [clock_tree::drive $cluster $clock_tree::root_cell band_root]
+      if {$band_roots} {
+        foreach cluster [clock_tree::clusters $from_root $clock_tree::root_size $root_span] {
+          lappend band_loads [clock_tree::drive $cluster $clock_tree::root_cell band_root]
+        }
+      } else {
+        # Without band roots the feed drives the gates and the ribs or
+        # branches itself.
+        set band_loads $from_root
       }
       lappend band_loads {*}$clock_tree::above_root
       if {$band_feed eq "half"} {
@@ -197,8 +211,10 @@ foreach tap $taps half $halves index {0 1 2 3} {
     lappend loads {*}$points
   }
   if {[llength $feed_loads]} {
+    # A band of many loads is split by position between several feeds.
+    set size [expr {int(ceil([llength $feed_loads] / double($band_feeds)))}]
     clock_tree::take [[$half findITerm Y] getNet] \
-      [list [clock_tree::drive $feed_loads $feed_cell band_feed]]
+      [lmap cluster [clock_tree::clusters $feed_loads $size] { clock_tree::drive $cluster $feed_cell band_feed }]
   }
   connect_to $tap $loads
 }

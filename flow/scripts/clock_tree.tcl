@@ -38,6 +38,9 @@ namespace eval clock_tree {
   variable rib_size [setting CLOCK_TREE_RIB_SIZE 8]
   variable spine_size [setting CLOCK_TREE_SPINE_SIZE 8]
   variable gate_branches [setting CLOCK_TREE_GATE_BRANCHES 2]
+  # Without the branch level, a gate, a rib's stand-in or a gate buffer
+  # drives its leaf buffers itself, and every register sees one cell fewer.
+  variable branch_level [setting CLOCK_TREE_BRANCH_LEVEL 1]
 
   proc master {name} {
     set found [[ord::get_db] findMaster $name]
@@ -144,6 +147,8 @@ namespace eval clock_tree {
       }
     }
     lappend leaves {*}[lmap input $inputs {lindex $input 0}]
+    variable branch_level
+    if {!$branch_level} { return $inputs }
     lmap cluster [clusters $inputs $branch_size $branch_span] { drive $cluster $branch_cell branch }
   }
 
@@ -209,6 +214,9 @@ namespace eval clock_tree {
   # gate_branches_fit of them. Returns the points the root must drive.
   variable gate_fit_cell [setting CLOCK_TREE_GATE_FIT_CELL ICGx4_ASAP7_75t_SL]
   variable gate_branches_fit [setting CLOCK_TREE_GATE_BRANCHES_FIT 6]
+  # A gate that drives gate buffers, which stand in for a root's loads.
+  variable gate_buffered_cell [setting CLOCK_TREE_GATE_BUFFERED_CELL $gate_cell]
+  variable gate_clone [setting CLOCK_TREE_GATE_CLONE 0]
   variable root_size [setting CLOCK_TREE_ROOT_SIZE 12]
   variable above_root {}
 
@@ -230,14 +238,51 @@ namespace eval clock_tree {
     variable leaf_span
     variable leaves
     set from_root {}
+    variable gate_leaves
     foreach gate $gates {
       set gated [[$gate findITerm GCLK] getNet]
       lappend nets [$gated getName]
+      if {$gate_leaves} {
+        lappend from_root {*}[gate_as_leaves $gate $gated]
+        continue
+      }
       set inputs [branches $gated]
+      variable gate_clone
+      if {$gate_clone && [llength $inputs] > $gate_branches_fit} {
+        # A gate with more loads than it can drive is cloned: each copy
+        # shares the gate's enable and test enable, drives one cluster of
+        # its loads and hangs where the gate would, so that its registers
+        # see no more cells than those of a small gate.
+        set groups [clusters $inputs $gate_branches_fit $branch_span]
+        set inputs [lindex $groups 0]
+        foreach group [lrange $groups 1 end] {
+          lassign [centre $group] x y
+          variable count
+          incr count
+          set clone [odb::dbInst_create [ord::get_db_block] [$gate getMaster] "clock_gate_clone_$count"]
+          foreach pin {ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+          }
+          set net [odb::dbNet_create [ord::get_db_block] "clock_gate_clone_${count}_net"]
+          $net setSigType CLOCK
+          [$clone findITerm GCLK] connect $net
+          lappend nets [$net getName]
+          $clone swapMaster [master [expr {[llength $group] > 2 ? $gate_fit_cell : $gate_cell}]]
+          take $net $group
+          $clone setLocation [dbu $x] [dbu $y]
+          $clone setPlacementStatus PLACED
+          lappend from_root [point [$clone findITerm CLK]]
+          utl::info FLW 975 "clock tree: [$clone getName] copies [$gate getName] and drives [llength $group] cells"
+        }
+      }
       set buffered [expr {[llength $inputs] > $gate_branches_fit}]
       if {$buffered} {
-        $gate swapMaster [master $gate_cell]
-        set inputs [lmap cluster [clusters $inputs $gate_buffer_size] {
+        variable gate_buffered_cell
+        $gate swapMaster [master $gate_buffered_cell]
+        # Gate buffers on leaves keep to a branch's span.
+        variable branch_level
+        set span [expr {$branch_level ? 1e9 : $branch_span}]
+        set inputs [lmap cluster [clusters $inputs $gate_buffer_size $span] {
           drive $cluster $gate_buffer_cell gate_buffer
         }]
       } elseif {[llength $inputs] > 2} {
@@ -261,12 +306,72 @@ namespace eval clock_tree {
     if {[llength $registers]} {
       set ungated [lmap cluster [clusters $registers $leaf_size $leaf_span] { drive $cluster $leaf_cell leaf }]
       lappend leaves {*}[lmap input $ungated {lindex $input 0}]
+      if {$gate_leaves} {
+        # The leaf buffers stand level with the gates that drive their
+        # registers, and both hang on the roots.
+        lappend from_root {*}$ungated
+        return $from_root
+      }
       set inputs [lmap cluster [clusters $ungated $branch_size $branch_span] { drive $cluster $branch_cell branch }]
-      # A rib level stands in for the gate that gated registers see.
-      set inputs [lmap cluster [clusters $inputs $rib_size] { drive $cluster $rib_cell rib }]
+      # A rib level stands in for the gate that gated registers see. With
+      # no branch level, the branch itself stands in for the gate.
+      variable branch_level
+      if {$branch_level} {
+        set inputs [lmap cluster [clusters $inputs $rib_size] { drive $cluster $rib_cell rib }]
+      }
       lappend from_root {*}$inputs
     }
     return $from_root
+  }
+
+  # GATES AS LEAVES
+  # A module gate drives its registers itself, in clusters of a leaf
+  # buffer's size and span: the gate takes the first cluster and a copy of
+  # it, sharing its enable and test enable, takes each other one. The gate
+  # and its copies are leaves. Returns their clock inputs.
+  variable gate_leaves [setting CLOCK_TREE_GATE_LEAVES 0]
+  variable gate_leaf_cell [setting CLOCK_TREE_GATE_LEAF_CELL ICGx4_ASAP7_75t_SL]
+
+  proc gate_as_leaves {gate gated} {
+    variable leaf_size
+    variable leaf_span
+    variable gate_leaf_cell
+    variable leaves
+    variable nets
+    variable count
+    set registers {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[is_gate $iterm]} { utl::error FLW 976 "clock tree: [$gate getName] drives the gate [[$iterm getInst] getName]" }
+      lappend registers [point $iterm]
+    }
+    set groups [clusters $registers $leaf_size $leaf_span]
+    $gate swapMaster [master $gate_leaf_cell]
+    set inputs {}
+    foreach group $groups {
+      if {![llength $inputs]} {
+        set cell $gate
+        set net $gated
+      } else {
+        incr count
+        set cell [odb::dbInst_create [ord::get_db_block] [master $gate_leaf_cell] "clock_gate_clone_$count"]
+        foreach pin {ENA SE} {
+          [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create [ord::get_db_block] "clock_gate_clone_${count}_net"]
+        $net setSigType CLOCK
+        [$cell findITerm GCLK] connect $net
+        lappend nets [$net getName]
+        $cell setPlacementStatus PLACED
+      }
+      take $net $group
+      lassign [centre $group] x y
+      $cell setLocation [dbu $x] [dbu $y]
+      lappend leaves [$cell findITerm CLK]
+      lappend inputs [point [$cell findITerm CLK]]
+    }
+    utl::info FLW 971 "clock tree: [$gate getName] and [expr {[llength $groups] - 1}] copies drive [llength $registers] registers"
+    return $inputs
   }
 
   # Module gates and registers on a net, leaving out macro pins.
@@ -298,8 +403,10 @@ namespace eval clock_tree {
   proc leaf_arrival {input} {
     set inst [$input getInst]
     set output [expr {[is_gate $input] ? "GCLK" : "Y"}]
-    set name [string map {[ \\[ ] \\]} [$inst getName]]
-    get_property [get_pins $name/$output] arrival_max_rise
+    # A flattened name keeps its bus brackets escaped in the database.
+    set pin [get_pins -quiet [$inst getName]/$output]
+    if {![llength $pin]} { set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$output] }
+    get_property $pin arrival_max_rise
   }
 
   proc balance {clock} {
