@@ -109,12 +109,17 @@ export CLOCK_TREE_GATE_BUFFER_SIZE = 10
 export CLOCK_TREE_BRANCH_LEVEL = 0
 export CLOCK_TREE_GATE_CLONE = 1
 export CLOCK_TREE_GATE_CELL = ICGx4_ASAP7_75t_SL
-# Early leaves get delay buffers up to the latest, so that the port
-# registers of one interface share one arrival and the earliest top
-# registers stay within the hierarchy window of the partitions' latest.
+# Early leaves get delay buffers up to 10 ps before the latest, so that the
+# port registers of one interface share one arrival and the earliest top
+# registers stay within the hierarchy window of the partitions' latest. The
+# balance reads the placement estimate, which puts a leaf behind a delay
+# chain 10 to 13 ps earlier against the unpadded leaves than the routed
+# tree does: release 1.1's padded leaves came up to 12.7 ps after its latest
+# unpadded leaf extracted (388.2 against 375.5 ps at SS), and this tree's
+# up to 9.6 ps after it on global routing parasitics (353.6 against 344.0).
 export CLOCK_TREE_BALANCE = 1
 export CLOCK_TREE_TOLERANCE = 5
-export CLOCK_TREE_BALANCE_OFFSET = 0
+export CLOCK_TREE_BALANCE_OFFSET = -10
 # Each SRAM clock pin gets a buffer of its own (one BUFx24 on all five
 # pins spread them 46 ps in record 022), driven by the band's feed, which
 # puts the SRAM pins three cells ahead of the registers' leaves. A BUFx24
