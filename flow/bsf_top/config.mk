@@ -63,7 +63,10 @@ export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
 export CLOCK_TRUNK_INSET = 16
 export CLOCK_TAP_INSET = 3
 export CLOCK_TRUNK_FORK_CELL = BUFx24_ASAP7_75t_SL
-export CLOCK_TRUNK_TAP_CELL = BUFx24_ASAP7_75t_SL
+# A tap drives only its partition's clock pin, 3 um away, and a BUFx6f
+# does that about 10 ps sooner than a BUFx24 at the tree stage's estimate
+# (partition pins 232.6 to 238.2 against 242.4 to 248.6 ps at SS).
+export CLOCK_TRUNK_TAP_CELL = BUFx6f_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP = 200
 export CLOCK_BAND_FEED = feed
 export CLOCK_SRAM_FEED = feed
@@ -109,7 +112,7 @@ export CLOCK_TREE_GATE_BUFFER_SIZE = 10
 export CLOCK_TREE_BRANCH_LEVEL = 0
 export CLOCK_TREE_GATE_CLONE = 1
 export CLOCK_TREE_GATE_CELL = ICGx4_ASAP7_75t_SL
-# Early leaves get delay buffers up to 10 ps before the latest, so that the
+# Early leaves get delay buffers up to 5 ps before the latest, so that the
 # port registers of one interface share one arrival and the earliest top
 # registers stay within the hierarchy window of the partitions' latest. The
 # balance reads the placement estimate, which puts a leaf behind a delay
@@ -117,9 +120,12 @@ export CLOCK_TREE_GATE_CELL = ICGx4_ASAP7_75t_SL
 # tree does: release 1.1's padded leaves came up to 12.7 ps after its latest
 # unpadded leaf extracted (388.2 against 375.5 ps at SS), and this tree's
 # up to 9.6 ps after it on global routing parasitics (353.6 against 344.0).
+# The balance aims 5 ps under the latest rather than 10, since every padded
+# leaf moves the top's earliest register, and with it the hierarchy skew,
+# as much as its latest.
 export CLOCK_TREE_BALANCE = 1
 export CLOCK_TREE_TOLERANCE = 5
-export CLOCK_TREE_BALANCE_OFFSET = -10
+export CLOCK_TREE_BALANCE_OFFSET = -5
 # Each SRAM clock pin gets a buffer of its own (one BUFx24 on all five
 # pins spread them 46 ps in record 022), driven by the band's feed, which
 # puts the SRAM pins three cells ahead of the registers' leaves. A BUFx24
