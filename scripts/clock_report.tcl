@@ -108,8 +108,8 @@ guarded CLOCK {
           [expr {$earliest >= $low && $latest <= $high}]
       }
       lassign [spread $top_flops] earliest latest
-      plan window/top_flops/SS [format %.1f..%.1f $earliest $latest] ps 300..350 \
-        [expr {$earliest >= 300 && $latest <= 350}]
+      plan window/top_flops/SS [format %.1f..%.1f $earliest $latest] ps 300..340 \
+        [expr {$earliest >= 300 && $latest <= 340}]
     } else {
       note "register windows are planned at SS only"
     }
