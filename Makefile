@@ -268,6 +268,20 @@ clock-study:
 	$(call metric,bsf_top,clock_study,study_$(STUDY_CORNER),$(abspath $(STUDY_DB))) \
 	  METRICS_CORNER=$(STUDY_CORNER) METRICS_SPEF=$(STUDY_SPEF)
 
+# CLOCK LEVELS
+# The core_clk tree of one level stage by stage, sinks grouped by the
+# stages above them, at one corner. LEVELS_SPEF names extracted parasitics,
+# 'grt' the database's global routes, '-' the placement estimate.
+# make clock-levels LEVEL=bsf_top LEVELS_DB=... LEVELS_SPEF=... LEVELS_CORNER=FF
+LEVELS_DB ?= $(call results,$(LEVEL))/6_final.odb
+LEVELS_SPEF ?= $(call results,$(LEVEL))/6_final.spef
+LEVELS_CORNER ?= SS
+
+.PHONY: clock-levels
+clock-levels:
+	$(call metric,$(LEVEL),clock_levels,levels_$(LEVELS_CORNER),$(abspath $(LEVELS_DB))) \
+	  METRICS_CORNER=$(LEVELS_CORNER) METRICS_SPEF=$(LEVELS_SPEF)
+
 # TRUNK TABLE
 # The top's core_clk trunk net by net: routed length on each layer, and the
 # stage delays at SS and FF from the clock study on the same database and

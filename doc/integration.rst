@@ -61,6 +61,27 @@ SPEF (as ``make flat-timing`` does). Record 020 gives what the model leaves
 out. ``make views`` wrote them from release 1.1's databases (record 031),
 as it did from release 1.0's (records 024 and 025).
 
+Port delays in the written SDC. The top's ingest, status and link port
+delays count from the mean core_clk arrival at its registers, which the
+constraints express as one register clock pin, the reference pin, whose
+arrival is nearest that mean. The sign-off picks that pin anew at each
+corner; the views' constraints step picks one pin over SS, TT and FF
+together and writes it into ``bsf_top_func.sdc`` and ``bsf_top_shift.sdc``.
+On release 1.1 (record 031) the views name
+``u_position.pos_sample_q[5]$_DFF_P_/CLK``, whose early FF arrival is
+0.2 ps later than that of the sign-off's FF pin
+(``u_config.bypass_data_q[27]$_DFF_P_/CLK``), so the views' own timing
+session reads the top's worst FF hold in ``func`` as +5.1 ps
+(``ing_data[4]`` to ``u_ingest.beat_data[4]``) where the sign-off reads
++4.9 ps. Database, parasitics, Liberty, derates and uncertainty are the
+same in both; with the views' SDC read into the sign-off's session, or the
+sign-off's pin into the views' session, each gives the other's figure
+(record 032). A chip-level run on the views therefore reproduces the views'
+figures, and a port path may differ from the sign-off by a few tenths of a
+picosecond. Use the written SDC: the project's own SDC read on the netlist
+without the database also counts the partitions' and SRAMs' clock pins when
+it looks for the mean, and picks other pins (+4.6 ps on that path).
+
 Pins
 ----
 

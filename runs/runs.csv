@@ -58,3 +58,23 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 031,de1eb3d,bsf_channel,6_final (make signoff in one piece from a clean clone on an empty build cache; signoff run --release),4.7,0,2.5,0,0,3646,24016
 031,de1eb3d,bsf_top,6_final after top-eco (make signoff in one piece from a clean clone; first release run FAIL on levels and record: started before the partition's sign-off had ended),11.9,0,4.9,0,0,3555,25013
 031,de1eb3d,bsf_top,release run again after the partition's sign-off (SIGNOFF PASS 29 passed); make views; make pictures; bad-input targets,11.9,0,4.9,0,0,3555,25013
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial v3 on record 031's placement (no branch level),-7.8,-14.3,16.5,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial v1 on record 031's placement (v3 + no taps + beat gate ICGx8DC + gate buffers of 8),15.3,0,19.3,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial v5 on record 031's placement (v1 + gate buffers of 6),4.3,0,18.1,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial v6 on record 031's placement (v1 + large gates copied),15.6,0,19.1,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial v7 on record 031's placement (v6 + no band roots),15.6,0,12.4,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial v8 on record 031's placement (v6 + roots within 60 um),15.1,0,19.1,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial v9 on record 031's placement (gates drive registers + taps on the split),14.8,0,19.6,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial v10 on record 031's placement (v9 + roots of 8),16.1,0,9.3,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial v11 on record 031's placement (v8 + taps on the half buffers + balance offset 0),14.8,0,19.7,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial v12 on record 031's placement (v11 + leaves of 16 + roots of 4),17.2,0,19.4,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial v14 on record 031's placement (v11 + spine 16 um and taps 3 um from the pins),14.6,0,19.5,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial v13 on record 031's placement (v14 + two feeds a band),14.9,0,19.6,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial v15 on record 031's placement (v14 + three feeds a band),-1.1,-1.1,19.3,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial v16 on record 031's placement (v13 + BUFx6f taps),15.1,0,19.5,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial vA on record 031's placement (v13 + every module gate ICGx4),16.7,0,19.5,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial vB on record 031's placement (vA + roots within 40 um),9.4,0,19.6,,,,
+032,0f01f47-dirty,bsf_top,4_1_cts tree-stage trial vC on record 031's placement (vA + roots of 5),14.9,0,19.7,,,,
+032,7b09a0d,bsf_top,4_1_cts and 5_1_grt trial vR on record 031's placement (clock-levels on global routes),16.7,0,19.5,,,,
+032,21b6b4b,bsf_top,4_1_cts and 5_1_grt trial vS on record 031's placement (clock-levels on global routes),15.2,0,19.6,,,,
+032,de1eb3d,bsf_top,6_final of record 031 re-read (clock-levels; SRAM input hold; views against sign-off),,,,,,,

@@ -181,7 +181,13 @@ proc load_corner {} {
 
   # PARASITICS
   set spef [environment METRICS_SPEF -]
-  if {$spef ne "-"} {
+  if {$spef eq "grt"} {
+    # The database's own global routes, for a tree judged before detailed
+    # routing.
+    uplevel #0 [list source [environment LAYER_PARASITICS_FILE]]
+    estimate_parasitics -global_routing
+    note "parasitics estimated from the global routes in the database"
+  } elseif {$spef ne "-"} {
     if {![file exists $spef]} { error "SPEF $spef not found" }
     read_spef $spef
     note "parasitics from $spef"
