@@ -24,12 +24,14 @@ guarded STUDY {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match clock_* $name] || [regexp {^clock_(delay|leaf)_} $name]} continue
-    set arrival [pin_arrival $inst Y]
+    # A copy of a module gate is a clock cell whose output is GCLK.
+    set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    set arrival [pin_arrival $inst $output]
     if {[string match clock_branch_* $name]} {
       lappend branches $arrival
       continue
     }
-    set fanout [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}]
+    set fanout [expr {[llength [[[$inst findITerm $output] getNet] getITerms]] - 1}]
     lassign [$inst getLocation] x y
     lappend cells [list $arrival $name [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $fanout]
   }
