@@ -12,7 +12,11 @@ plan of release 1.1 (R27 to R35), with its trunk on wide M7 and band trees
 on the half buffers, was reviewed again by a reader who had no part in it,
 on the tree-stage figures of record 026, before its first full run.
 R36 to R39 come from reading the extracted builds of records 028 and 029,
-not from a review.
+not from a review. R40 to R42 come from the tree studies of record 032,
+not from a review. Release 1.2's core_clk budget (specification, Clocking)
+was reviewed by a reader who had no part in it (R43 to R48), on its first
+figures and record 032's global routes, while record 033's build ran, not
+before it.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +81,8 @@ not from a review.
      - Partition pin at 190 ps plus a 170 ps tree is 360 ps; top flops at 320 +/- 30 ps end on the 350 ps limit; five SRAM clock pins on a branch net push flops below it past 350 ps.
      - high
      - Windows of 310 +/- 20 ps (top) and 330 +/- 30 ps (partition); one SRAM clock buffer per channel fed from a trunk tap.
-     - clock script on the routed design at both corners (``make metrics``): with the tree builder's trees, partition registers 226 to 291 ps behind the partition pin and top registers 473 to 598 ps at SS (record 018). With the trees by query, partition registers 125 to 185 ps behind the pin, pins at 232 to 236 ps, top registers 398 to 455 ps, hierarchy skew 101.7 ps at SS and 77.5 ps at FF (records 021, 022). With a buffer at each partition pin, pins at 256.4 to 260.6 ps, top registers 396.7 to 442.9 ps, hierarchy skew 72.2 ps at SS and 55.3 ps at FF, top insertion 442.9 ps at SS (record 023, and the same in release 1.0's one-piece run, record 025); release 1.1's tree with feeds, extracted: pins at 213.7 to 218.8 ps, top registers 351.8 to 396.0 ps, hierarchy skew 71.8 ps at SS and 55.7 ps at FF (record 029, and the same in release 1.1's one-piece runs, records 030 and 031); see R19.
-     - open (top insertion)
+     - clock script on the routed design at both corners (``make metrics``): with the tree builder's trees, partition registers 226 to 291 ps behind the partition pin and top registers 473 to 598 ps at SS (record 018). With the trees by query, partition registers 125 to 185 ps behind the pin, pins at 232 to 236 ps, top registers 398 to 455 ps, hierarchy skew 101.7 ps at SS and 77.5 ps at FF (records 021, 022). With a buffer at each partition pin, pins at 256.4 to 260.6 ps, top registers 396.7 to 442.9 ps, hierarchy skew 72.2 ps at SS and 55.3 ps at FF, top insertion 442.9 ps at SS (record 023, and the same in release 1.0's one-piece run, record 025); release 1.1's tree with feeds, extracted: pins at 213.7 to 218.8 ps, top registers 351.8 to 396.0 ps, hierarchy skew 71.8 ps at SS and 55.7 ps at FF (record 029, and the same in release 1.1's one-piece runs, records 030 and 031); release 1.2's one-level shallower top tree, extracted: pins at 206.2 to 211.4 ps, top registers 307.9 to 347.3 ps at SS and 223.7 to 254.7 ps at FF, hierarchy skew 91.2 ps at SS and 66.0 ps at FF (record 033); see R19.
+     - closed (release 1.2, record 033)
 
    * - R9
      - The SRAM offset is buffer delay, so -100 ps at SS is about -50 ps at FF, and SRAM input hold at FF is about +13 ps.
@@ -154,8 +158,8 @@ not from a review.
      - Revised clock plan, SS: the trunk takes about 245 ps to its taps, partition flops sit 140 to 195 ps behind their pins, so top flops must lie within 100 ps of partition flops at up to 445 ps and within 350 ps of the core_clk pin at once, which leaves them 345 to 350 ps.
      - high
      - Top flops hang from the same taps as the partition pins with trees of the same depth, which keeps the hierarchy's window and leaves the level's 350 ps open at SS with its cause stated in the specification (Clocking). Closing it needs a trunk about 50 ps faster or a partition tree near 140 ps.
-     - ``make metrics-top`` (record 022: top registers 398 to 455 ps at SS, hierarchy skew 101.7 ps at SS, 77.5 ps at FF; record 023: 396.7 to 442.9 ps, hierarchy skew 72.2 ps at SS and 55.3 ps at FF, band trees fed from the trunk's half buffers 27 ps earlier; record 025, release 1.0 built in one piece: the same figures; record 027, release 1.1's tree at the tree stage: 306.4 to 335.1 ps with the placement estimate; record 028, extracted: 329.5 to 388.1 ps, hierarchy skew 113.4 ps at SS; record 029, the tree with feeds, extracted: 351.8 to 396.0 ps, hierarchy skew 71.8 ps at SS and 55.7 ps at FF, the trunk's straight stage 24.6 ps per 100 um; records 030 and 031, release 1.1 built in one piece: the same figures)
-     - open (top insertion)
+     - ``make metrics-top`` (record 022: top registers 398 to 455 ps at SS, hierarchy skew 101.7 ps at SS, 77.5 ps at FF; record 023: 396.7 to 442.9 ps, hierarchy skew 72.2 ps at SS and 55.3 ps at FF, band trees fed from the trunk's half buffers 27 ps earlier; record 025, release 1.0 built in one piece: the same figures; record 027, release 1.1's tree at the tree stage: 306.4 to 335.1 ps with the placement estimate; record 028, extracted: 329.5 to 388.1 ps, hierarchy skew 113.4 ps at SS; record 029, the tree with feeds, extracted: 351.8 to 396.0 ps, hierarchy skew 71.8 ps at SS and 55.7 ps at FF, the trunk's straight stage 24.6 ps per 100 um; records 030 and 031, release 1.1 built in one piece: the same figures; record 033, release 1.2 built in one piece with the top's trees one cell shallower below the feeds: 307.9 to 347.3 ps at SS, hierarchy skew 91.2 ps at SS and 66.0 ps at FF)
+     - closed (release 1.2, record 033)
    * - R20
      - The offset table judged the partition clock pins against the 150 ps median limit, which a pin a whole partition tree ahead of its registers always misses (about -160 ps), and the clock report and the table kept the old plan (190 ps pins, SRAM -50 ps at FF).
      - medium
@@ -274,6 +278,66 @@ not from a review.
    * - R39
      - The split's two vertical runs and the half buffers' own M7 runs share the spine's column; the global route puts both on M7 there, and the router moves the wide split onto M5 at the default width (263.5 um), so each 131 um branch takes about 52.5 ps at SS where wide M7 would take about 35.
      - low
-     - None yet: the halves still arrive 0.5 ps apart and timing is met. Moving the half buffers' runs off the spine's column, or prerouting the split, would bring the taps and feeds about 17 ps earlier.
-     - ``make trunk-table`` (record 029; the same table in release 1.1's run, record 031)
+     - Release 1.2 stands the split and the half buffers 16 um west of the partitions' clock pins and the taps 3 um west of them, so that the half buffers' runs keep off the split's column.
+     - ``make trunk-table`` (record 029; the same table in release 1.1's run, record 031); record 033's routed split: 260.4 um on wide M7, 12.4 um on wide M6, 4.0 um on M5. The half buffers, which now drive six loads, still come 54.4 to 55.9 ps after the split at SS (R43).
+     - closed (record 033)
+   * - R40
+     - A half buffer that drives the partitions' clock pins directly (no taps): the placement estimate reads its net, which reaches a pin that the partition's Liberty view makes a register clock pin, at the signal layers' resistance, 86 to 133 ps of slew at its far loads against 54 to 68 ps at the clock layer's figures, and the balance pads the other bands' leaves to match.
+     - medium
+     - The taps stay, as BUFx6f 3 um from each pin, which puts the pins about 10 ps earlier than a BUFx24 at the tree stage's estimate. How the global router would layer such a net was not tried.
+     - tree-stage trials v1 and v16 (record 032); partition pins 206.2 to 211.4 ps at SS in record 033
+     - closed
+   * - R41
+     - The balance reads the placement estimate, which puts a leaf behind a delay chain 10 to 13 ps earlier, against the unpadded leaves, than the routed tree: release 1.1's padded leaves came up to 12.7 ps after its latest unpadded leaf extracted, so its latest register was a padded one.
+     - medium
+     - The balance aims 5 ps under the latest leaf (10 would move the top's earliest register as far and raise the hierarchy skew).
+     - ``make clock-levels`` (record 032 on release 1.1; record 033: padded leaves up to 338.1 ps against 334.3 ps for the latest unpadded leaf at SS; the latest register, 347.3 ps, is 9.6 ps after its padded leaf)
+     - closed
+   * - R42
+     - The ingest's beat gate drives 32 leaf buffers through one gate buffer on the feed; without the branch level a single gate, even an ICGx8DC, leaves its leaves 10 to 20 ps after every other leaf, and the balance delays every other leaf to them.
+     - medium
+     - A module gate with more than six leaves is copied; each copy shares the gate's enable and test enable and drives one cluster of up to six leaves within 40 um (the beat gate and eleven copies).
+     - tree-stage trials v1, v6 (record 032); scan flush and sign-off of release 1.2 (record 033)
+     - see record 033
+   * - R43
+     - The first budget put the half buffers at 161 ps at SS, taking the trunk table's single-load stage (24.6 ps per 100 um) for the split's runs; on global routes the split's stage read 49.4 to 50.5 ps, so the top's insertion would miss 350 ps by 5 to 9 ps.
+     - high
+     - The budget takes every stage from an extracted build (record 033). Extracted, the split's runs are on wide M7 but the half buffers, now driving two taps and four feeds, come 54.4 to 55.9 ps after the split; the top's insertion reads 347.3 ps, under the limit and 7.3 ps over the budget's 340 ps line.
+     - ``make clock-levels`` and ``make metrics-top`` on record 033
+     - closed on the limit; the 340 ps line open
+   * - R44
+     - With the top's registers about 35 ps earlier against the partition pins, ``u_channel0/cfg_rvalid`` to the status entries (+11.9 ps in release 1.1, whose launch register sits at pin + 165.7 ps) goes to about -22 ps at SS on the budget; the flow's repair after the tree left such paths at -44.2 and -46.6 ps extracted in records 023 and 028.
+     - high
+     - The timing ECO on the routed database (SLVT swaps). The reviewer's alternatives, clocking ``u_regs.cfg_rvalid`` from the ``cfg_rdata`` registers' branch in the partition or a register stage ahead of the status entries, were not taken.
+     - record 033: -4.6 ps at ``u_status.g_entry[7].entry_q[3]`` before the timing ECO, +14.3 ps after its 28 swaps; sign-off setup at SS
+     - see record 033
+   * - R45
+     - The budget's claim that global routes read the trunk within 4 ps of extraction compared this tree's global routes with release 1.1's extraction, and no figure related global routes to extraction below the half buffers; the margins were smaller than the estimate errors seen before (20 to 55 ps, record 028).
+     - medium
+     - Record 033 extracts the tree whose global routes record 032 read, on the same placement: extraction reads the top's registers 8 to 10 ps earlier (320.6 to 347.3 against 330.4 to 355.1 ps at SS), the half buffers 3.5 ps later and the partition pins within 2 ps.
+     - records 032 and 033
+     - closed
+   * - R46
+     - The clock report's plan windows fail on the budget's own figures: the top's registers against 300 to 340 ps, and the partition registers behind a pin judged from the planned pin rather than the measured one.
+     - low
+     - None in release 1.2: the windows are informational and leave the verdict alone. Record 033: top registers 307.9 to 347.3 ps against 300 to 340 (fails); partition registers within pin plan + 115 to 195 ps (passes).
+     - ``make metrics-top`` PLAN lines
+     - open
+   * - R47
+     - The partition pins are judged only to 20 ps of their plan, while every ps of a late pin adds to a hierarchy skew with 2 ps to its line in the first budget; a tap 10 ps late would pass the plan and take the hierarchy skew to about 98 ps.
+     - low
+     - None in release 1.2. The pins match within 5.2 ps (206.2 to 211.4 ps, record 033), and the hierarchy skew reads 91.2 ps against the 100 ps limit.
+     - ``make offset-table``; skew/hierarchy/core_clk in ``make metrics-top``
+     - open
+   * - R48
+     - Text that did not match the data or the code: the beat gate's leaf count, the balance's aim and step, the SRAM pins moving "with the half buffers only", the hold lost into the partition, the median's place at FF.
+     - low
+     - The specification's clocking section corrected with record 033's figures.
+     - none (text)
+     - closed
+   * - R49
+     - The split's wide net (twice the width on M6 and M7) runs up the spine's column on M7, where a module gate's clock net, which now drives its leaves across 40 um on the clock layers, also runs; the router steps the split aside twice with M6 pieces of twice the width, 52 to 76 nm long, which the deck rejects (M6.W.3).
+     - high
+     - A rule for the split with twice the width on M7 only (``CLOCK_SPLIT_WIDTH``), so that a jog on M6 keeps the default width; or the gates' clock nets kept off the spine's column.
+     - record 033: four M6.W.3 markers at (105.5, 203.9) and (105.6, 204.9) um, the top's only sign-off failure
      - open

@@ -19,7 +19,12 @@ and ``signoff run --release`` at both levels in the same clone (record
 025) only in the top's core_clk tree. The top's core_clk insertion
 (396.0 ps at SS against 350 ps within a level; 442.9 ps in release 1.0)
 is the one target not met, and stands in the sign-off's pending list.
-Every measured figure below names its record.
+Release 1.2's candidate (commit ``ce1fd7b``, record 033) meets it
+(347.3 ps at SS) with a top core_clk tree one cell shallower below the
+feeds, but its top sign-off failed on four DRC markers (design review,
+R49), so the views and the figures for the chip team remain release
+1.1's unless a row names record 033. Every measured figure below names its
+record.
 
 Hand-off views
 --------------
@@ -235,16 +240,19 @@ What the block expects of each clock source:
   above, which are all that the block's timing keeps for them.
 
 The core_clk plan counts from the ``core_clk`` pin (specification,
-Clocking); release 1.1's plan takes its tree's extracted figures (record
-029). A BUFx24 root beside the pin drives BUFx12f repeaters up to 200 um
-apart on M7 and M6 at twice the width, north along the west strip and east
-between the second and third bands, to a BUFx24 split at mid-height and two
-BUFx24 half buffers on a spine 8 um west of the partitions' clock pins.
-Each half buffer drives a BUFx24 tap level with each of its two
-partitions' ``core_clk`` pins, which drives that pin alone, and a BUFx24
-feed for each of its two bands. A feed drives its band's trees of the
-top's registers (root, module gate or rib buffer, branch buffer, leaf
-buffer) and one BUFx12f beside each of the band's five SRAM clock pins.
+Clocking, core_clk budget); release 1.2's plan takes release 1.1's
+extracted trunk and partition tree (record 031) and the new stages' delays
+on global routes (record 032). A BUFx24 root beside the pin drives BUFx12f
+repeaters up to 200 um apart on M7 and M6 at twice the width, north along
+the west strip and east between the second and third bands, to a BUFx24
+split at mid-height and two BUFx24 half buffers on a spine 16 um west of
+the partitions' clock pins. Each half buffer drives a BUFx6f tap 3 um west
+of each of its two partitions' ``core_clk`` pins, which drives that pin
+alone, and two BUFx24 feeds for each of its two bands. A feed drives band
+roots, each root drives module gates (ICGx4, copied where a gate has more
+than six leaves) and branch buffers, and these drive the leaf buffers of
+the top's registers; a feed also drives one BUFx12f beside each of its
+SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -256,25 +264,26 @@ buffer) and one BUFx12f beside each of the band's five SRAM clock pins.
      - 126 ps
      - 94 ps
    * - half buffers, matched within 1 ps
-     - 179 ps
-     - 135 ps
+     - 161 ps
+     - 122 ps
    * - partition ``core_clk`` pins, matched within 10 ps
-     - 215 ps
-     - 165 ps
+     - 205 ps (budget 199 to 206)
+     - 155 ps (budget 151 to 157)
    * - partition registers (internal tree 120 to 190 ps)
-     - 335 to 405 ps
-     - planned at SS only
-   * - top registers (feed at 221 to 232 ps, then four cells)
-     - 350 to 400 ps
-     - 255 to 290 ps
+     - 332 to 391 ps
+     - 240 to 286 ps
+   * - top registers (feed, root, gate or branch, leaf)
+     - 319 to 344 ps
+     - 232 to 254 ps
    * - SRAM clock pins
-     - core_clk median - 110 ps
-     - core_clk median - 78 ps
+     - core_clk median - 100 ps
+     - core_clk median - 70 ps
 
-The plan leaves the top's registers up to 50 ps over the 350 ps insertion
-limit of a level, which stands open in the sign-off's pending list
-(specification, Clocking). Measured with extracted parasitics
-(``make metrics``):
+Release 1.2 meets the 350 ps insertion limit of a level at SS by 2.7 ps
+and misses the budget's own 340 ps line by 7.3 ps; its hierarchy skew meets
+the 100 ps limit by 8.8 ps and misses the budget's 90 ps line by 1.2 ps
+(specification, Clocking, core_clk budget). Measured with extracted
+parasitics (``make metrics``):
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +293,26 @@ limit of a level, which stands open in the sign-off's pending list
      - FF
      - layout
      - record
+   * - top core_clk registers, core_clk pin to register
+     - 307.9 to 347.3 ps (skew 39.4 ps)
+     - 223.7 to 254.7 ps (skew 31.0 ps)
+     - release 1.2, one-piece run
+     - 033
+   * - partition ``core_clk`` pins
+     - 206.2 to 211.4 ps
+     - 152.9 to 158.0 ps
+     - release 1.2
+     - 033
+   * - core_clk skew across the hierarchy
+     - 91.2 ps
+     - 66.0 ps
+     - release 1.2
+     - 033
+   * - core_clk pin to any flop
+     - 399.1 ps
+     - 289.7 ps
+     - release 1.2
+     - 033
    * - top core_clk registers, core_clk pin to register
      - 351.8 to 396.0 ps (skew 44.2 ps)
      - 256.8 to 290.3 ps (skew 33.5 ps)
@@ -482,13 +511,13 @@ purpose. The plan stands in the clock plan table (``constraints/clock_plan.csv``
      - judged against
    * - ``fakeram_256x64/clk``, 20 pins
      - median core_clk arrival over the registers of both levels
-     - -110 ps
-     - -78 ps
+     - -100 ps
+     - -70 ps
      - 20 ps from plan and 150 ps from the median
    * - ``bsf_channel/core_clk``, 4 pins
      - the top's ``core_clk`` pin
-     - 215 ps
-     - 165 ps
+     - 205 ps
+     - 155 ps
      - 20 ps from plan
 
 The SRAM offset gives the SRAM inputs their 50 ps of hold at SS, and leaves
@@ -508,7 +537,12 @@ clock pins sit 101.8 to 123.2 ps ahead of the core_clk median at SS
 (373.4 ps over 21,812 registers of both levels; plan 110 ps) and 68.2 to
 87.5 ps at FF (median 272.1 ps; plan 78 ps), within 13.2 ps of plan at SS
 and 9.8 ps at FF, and the partition clock pins arrive at 213.7 to
-218.8 ps at SS (plan 215 ps) and 161.0 to 166.1 ps at FF (plan 165 ps).
+218.8 ps at SS (plan 215 ps) and 161.0 to 166.1 ps at FF (plan 165 ps). On release
+1.2's candidate (record 033), against the present plan, all 24 sinks pass:
+the SRAM clock pins sit 92.0 to 115.0 ps ahead of the median at SS
+(362.8 ps; plan 100 ps) and 60.8 to 80.7 ps at FF (262.0 ps; plan 70 ps),
+and the partition pins arrive at 206.2 to 211.4 ps at SS (plan 205 ps) and
+152.9 to 158.0 ps at FF (plan 155 ps).
 Each SRAM clock pin has its own BUFx12f, fed by its band's feed. On
 release 1.0's layout (record 023), against that release's plan, all 24
 sinks passed at both corners: the SRAM clock pins sat 102.9 to
@@ -871,6 +905,10 @@ What was run and what was not
      - clean clone of ``de1eb3d``
      - SIGNOFF PASS at both levels (top setup +11.9 ps, hold +4.9 ps); release PASS at both (27 and 29 passed) after a first top release run that started before the partition's sign-off had ended and failed on ``levels`` and ``record``; the figures of record 030 to the digit; ``make signoff`` fails only on the top's insertion (metrics-top); views written
      - 031
+   * - ``make signoff`` in one piece, release 1.2's candidate
+     - clean clone of ``ce1fd7b``
+     - partition SIGNOFF PASS (26 passed); top SIGNOFF FAIL on drc alone (four M6.W.3 markers on the split's net), setup +14.3 ps, hold +6.5 ps; top insertion 347.3 ps at SS, met; every project script passed; no release run, no views
+     - 033
    * - flat timing, both levels
      - record 019
      - setup -16.1 ps at SS on one endpoint (``u_channel0/evt_overflow`` to ``u_status.event_any_q``), hold met

@@ -299,7 +299,7 @@ then builds the other clocks (``lnk_clk``, ``pos_clk``) alone.
 - Trunk (top). A BUFx24 root beside the pin, BUFx12f repeaters north along
   the west strip and east through the gap between the second and third
   bands, no more than 200 um apart, to a BUFx24 split at mid-height, then a
-  BUFx24 half buffer on a spine 8 um west of the partitions' clock pins at
+  BUFx24 half buffer on a spine 16 um west of the partitions' clock pins at
   the middle of each pair of bands. Clock nets that drive no register route
   on M6 and M7 only, so the trunk runs on M7 up and down and on M6 across;
   nets between buffers whose pins lie within 20 um (the delay chains and
@@ -310,41 +310,64 @@ then builds the other clocks (``lnk_clk``, ``pos_clk``) alone.
   and spacing on M6 and M7; a jog on M5 keeps the default width, since a
   wide wire that turns on M5 leaves a patch that M5's rectangle-only rule
   rejects (record 022). Every other clock net above the branches (the half
-  buffers' nets, the feeds, roots, ribs and gate buffers) routes at the
-  default width and twice the spacing: where a net branches, the router
-  leaves jogs shorter than 0.64 um across the preferred direction, and the
-  deck rejects those at twice the minimum width (M6.W.3 and M7.W.3, 178
-  markers in record 028).
-- Half buffers. Each drives a BUFx24 tap level with each of its two
-  partitions' clock pins, which drives that pin alone (8 um), and a BUFx24
-  feed for each of its two bands, at the centre of the band's loads. Record
-  028's half buffers drove the band trees and SRAM chains of both bands
-  directly, as one net of 374 or 439 um whose far loads came 44 to 103 ps
-  after the half buffer at SS; a half buffer's net now carries four loads
-  within about 110 um.
-- Feeds. A band's feed drives its band roots, its gated groups with gate
-  buffers and one BUFx12f beside each of the band's five SRAM clock pins
-  (25 fF each), so that the feed's net carries buffer inputs rather than
-  125 fF of SRAM pins (record 023). The SRAM pins are then three cells
-  ahead of the registers' leaf buffers.
-- Band trees (top). Below a root every register sees three cells: a rib
-  buffer or a module gate, then a branch buffer, then a leaf buffer. Roots
-  take at most six loads and stand at the centre of them. Branches take at
-  most eight leaves within 40 um. A module gate is an ICGx2, or an ICGx4
-  where it drives three to six branches; a gate with more branches drives
-  them through gate buffers of ten and hangs on the band's feed itself, in
-  place of a root. The branch nets route at the default rule, since at
-  twice the width their drops to the leaf buffers broke M6's
-  rectangle-only rule at the vias (record 028).
+  buffers' nets, the feeds and the roots) routes at the default width and
+  twice the spacing: where a net branches, the router leaves jogs shorter
+  than 0.64 um across the preferred direction, and the deck rejects those
+  at twice the minimum width (M6.W.3 and M7.W.3, 178 markers in record
+  028). In release 1.2's candidate (record 033) a module gate's clock net,
+  which now drives its leaves across 40 um on the clock layers, ran on the
+  split's M7 column, and the split stepped around it with two M6 jogs of
+  twice the width that the deck rejects (four M6.W.3 markers, design
+  review R49).
+- Half buffers. Each drives a BUFx6f tap 3 um west of each of its two
+  partitions' clock pins, which drives that pin alone, and two BUFx24 feeds
+  for each of its two bands. The taps stand off the spine's column, so
+  that the half buffers' runs to them do not share the column of the
+  split's runs: in release 1.1 the taps stood on the spine and the router
+  moved the wide split onto M5 at the default width (52.3 and 52.8 ps for
+  131 um at SS against about 35 on wide M7; design review R39). A tap is
+  kept between the half buffer and the pin: with the pins on the half
+  buffer's own net, the placement estimate read that net at the signal
+  layers' resistance (86 to 133 ps of slew at its far loads; 54 to 68 ps
+  with the clock layer's figures, record 032). We take the cause to be the
+  partition's clock pin, which its Liberty view makes a register clock pin
+  (it has setup and hold arcs), so that a net reaching it counts as a leaf
+  net; how the global router would layer such a net was not tried.
+- Feeds. A band's loads are split by position between two feeds, each at
+  the centre of its loads. A feed drives band roots and one BUFx12f beside
+  each of its SRAM clock pins (25 fF each), so that the feed's net carries
+  buffer inputs rather than SRAM pins (record 023). The SRAM pins are then
+  two cells ahead of the registers' leaf buffers. Release 1.1's single feed
+  of the ingest's band drove 14 loads across the band.
+- Band trees (top). Below a root every register sees two cells: a module
+  gate (ICGx4) or a branch buffer (BUFx24), then a leaf buffer (BUFx12f, at
+  most 24 registers within 24 um). Roots take at most six loads within
+  60 um and stand at the centre of them. Branches take at most eight leaves
+  within 40 um, and a module gate at most six leaves. A module gate with
+  more leaves is copied: each copy shares the gate's enable and test enable
+  and drives one cluster of its leaves, so that the ingest's beat gate,
+  whose 32 leaf buffers spread across the ingest, becomes the gate and
+  eleven copies (twelve clusters of up to six leaves within 40 um), each on
+  a root like any other gate. Release 1.1 had a third cell (a rib or a gate, then a
+  branch) between the root and the leaf, and hung the beat gate and a gate
+  buffer on the feed, whose leaves came about 20 ps after every other leaf.
+  The branch and gate nets route at the default rule, since at twice the
+  width their drops to the leaf buffers broke M6's rectangle-only rule at
+  the vias (record 028).
 - Partition tree. Below its root, beside the clock pin, every register sees
   four cells: a spine buffer or a large module gate, then a module gate, a
   rib buffer or a gate buffer, then a branch buffer, then a leaf buffer or
   an inferred clock gate, which stands in place of a leaf buffer (record
-  021).
+  021). It is release 1.1's tree.
 
-After the trees are built, every leaf of the top whose output comes more
-than 5 ps before the latest gets BUFx12f delay buffers up to 5 ps after it,
-so that the port registers of one interface share one arrival.
+After the trees are built, the balance aims every leaf of the top at 5 ps
+before the latest leaf: a leaf whose output comes more than 5 ps before
+that aim gets one BUFx12f delay buffer for each 14 ps, rounded, by which it
+falls short of it, so that it lands within about 7 ps of the aim and the
+port registers of one interface share one arrival. The balance reads the placement estimate, which reads a leaf
+behind a delay chain 10 to 13 ps earlier, against the unpadded leaves, than
+the routed tree: release 1.1's padded leaves came up to 12.7 ps after its
+latest unpadded leaf, extracted (388.2 against 375.5 ps at SS, record 031).
 
 Trunk stage. With a repeater every L um and the wire as a distributed RC
 line, a stage takes the buffer's delay at the load of the wire and the next
@@ -395,79 +418,246 @@ placement estimate reads clock nets that drive no register on M7 at its
 default width (flow/scripts/set_rc.tcl), the width of all of them but the
 three wide trunk nets.
 
-Planned arrivals from the core_clk pin, nominal. Release 1.1's plan takes
-the figures of the tree with feeds as extracted in record 029; the SRAM
-offsets keep their plan, which that tree met, and the partition pins move
-from 205 / 142 ps (record 026's tree-stage figures, which the extracted
-tree of record 028 missed by 20 to 55 ps) to 215 / 165 ps. At FF the cells
-take about two thirds of their SS delay.
+core_clk budget
+~~~~~~~~~~~~~~~
+
+Release 1.2 plans the core_clk arrivals of both levels as one budget,
+counted from the ``core_clk`` pin, nominal (no derates), at SS and FF. The
+budget was first written from release 1.1's extracted stages (record 031)
+and this tree's global routes (record 032) while release 1.2's build ran,
+not before it. A review of that first plan by a reader who had no part in
+it (design review, R43 to R48) found that its half-buffer figure, 161 ps at
+SS from the split's runs on wide M7, had no measurement behind it: on
+global routes the split's stage read 49.4 to 50.5 ps, not 35. The table
+gives each stage as extracted in release 1.2's build (record 033, ``make
+clock-levels``) beside the first plan. The split's runs are on wide M7
+(260.4 um) as planned, but each half buffer now drives six loads (two taps
+and four feeds), and its stage takes 54.4 to 55.9 ps at SS.
 
 .. list-table::
    :header-rows: 1
 
-   * - sink
-     - SS
-     - FF
+   * - stage
+     - cells and loads
+     - SS (ps)
+     - FF (ps)
+     - first plan, SS (ps)
+   * - trunk root
+     - BUFx24 beside the pin
+     - 29.9
+     - 18.1
+     - 30
+   * - trunk repeater
+     - BUFx12f, wide M7 north, then M6 east
+     - 68.9
+     - 48.6
+     - 69
    * - split
-     - 126 ps
-     - 94 ps
-   * - half buffers, matched within 1 ps
-     - 179 ps
-     - 135 ps
-   * - partition clock pins, matched within 10 ps
-     - 215 ps
-     - 165 ps
-   * - partition flops (internal tree 120 to 190 ps)
-     - 335 to 405 ps
-     - planned at SS only
-   * - top flops (band feed at 221 to 232 ps, then root, gate or rib, branch, leaf)
-     - 350 to 400 ps
-     - 255 to 290 ps
-   * - SRAM clock pins (scheduled offset, feed + 30 to 45 ps)
-     - median - 110 ps
-     - median - 78 ps
+     - BUFx24 at mid-height, two 131 um runs on wide M7
+     - 120.9
+     - 88.3
+     - 126
+   * - half buffers
+     - BUFx24, two taps and four feeds each
+     - 175.3 to 176.8
+     - 129.1 to 130.7
+     - 161
+   * - taps and partition clock pins
+     - BUFx6f 3 um from each pin
+     - 209.3 to 214.7
+     - 155.1 to 160.4
+     - 199 to 206
+   * - feeds
+     - BUFx24, two a band, at the centre of their loads
+     - 221.5 to 237.0
+     - 163.7 to 177.3
+     - 212 to 227
+   * - band roots
+     - BUFx24, up to six loads within 60 um
+     - 251.5 to 277.5
+     - 185.3 to 207.4
+     - 245 to 270
+   * - gates, gate copies, branches
+     - ICGx4 or BUFx24, up to six or eight leaves
+     - 278.0 to 310.7
+     - 203.4 to 228.9
+     - 273 to 308
+   * - leaf buffers, after the balance
+     - BUFx12f, up to 24 registers within 24 um
+     - 319.4 to 338.1
+     - 230.5 to 246.6
+     - 318 to 334
+   * - top registers
+     - 3,544
+     - 320.6 to 347.3
+     - 231.7 to 254.7
+     - 319 to 344
+   * - SRAM clock pins
+     - BUFx12f on each pin, on its feed
+     - 251.6 to 275.1
+     - 183.9 to 204.2
+     - 244 to 268
+   * - partition root
+     - BUFx24 beside the pin
+     - pin + 31.0
+     - pin + 18.3
+     - pin + 31
+   * - partition, corner turns (2,048 registers)
+     - large gate, gate buffer on 20 branches, branch, inferred gate
+     - pin + 160.9 to 184.5
+     - pin + 106.7 to 129.4
+     - same
+   * - partition, module gates below spines (2,236)
+     - spine, gate, branch, leaf
+     - pin + 133.2 to 163.2
+     - pin + 88.8 to 115.3
+     - same
+   * - partition, ungated (155) and gate with gate buffer (128)
+     - spine, rib, branch, leaf; gate, gate buffer, branch, leaf
+     - pin + 152.5 to 177.7
+     - pin + 104.3 to 125.9
+     - same
+   * - partition registers
+     - 4,567 a copy, 18,268 in all
+     - 342.5 to 399.2
+     - 243.9 to 289.8
+     - 332 to 391
 
-The windows are judged as the clock report measures them, from the
-earliest early edge to the latest late edge. The hierarchy limit binds
-first: a partition register may come no later than 100 ps after the top's
-earliest register, nor the top's latest register more than 100 ps after
-the partition's earliest. With the partition's internal window of 120 to
-190 ps, the top's registers must lie between the latest pin plus 90 ps and
-the earliest pin plus 220 ps, 309 to 434 ps on record 029's pins at SS,
-which holds with the pins matched within 10 ps and every top leaf within
-5 ps of 5 ps after the latest (the balance). The top's registers do
-not meet 350 ps: the band trees below the feed take 120 to 165 ps at SS,
-and with the feeds at 221 to 232 ps the top's latest register comes at
-about 396 ps.
+The partition's rows are release 1.1's tree (record 031), which release
+1.2 keeps. The figures that the budget must meet are judged as the clock
+report (``make metrics``) measures them: a window runs from the earliest
+early edge to the latest late edge, and a pin or an SRAM offset is judged
+at the midpoint of its two edges. The top's earliest register is then
+307.9 ps at SS and 223.7 ps at FF (record 033); the first plan took it as
+0.95 x 319 = 303 ps.
 
-Record 028's extracted run showed why the earlier plan failed: each half
-buffer drove its taps, band roots and SRAM feeds as one net of 374 or
-439 um, which took 44 to 103 ps at SS to the load buffers' outputs where
-the placement estimate read 35 to 62 ps, and the router put the southern
-half of the split's net on M3. With a feed for each band (record 029) a
-half buffer's net carries four loads, the taps come 37.9 to 43.2 ps after
-the half buffers at SS and the feeds 42.6 to 52.9 ps, and the partition
-pins land within 5.1 ps of each other. The split's two vertical runs share
-the spine's column with the half buffers' own M7 runs, and the router
-moved both onto M5 at the default width (52.3 and 52.8 ps for 131 um at
-SS, against about 35 ps on wide M7); the two halves still arrive 0.5 ps
-apart.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - budget line
+     - first plan, SS
+     - SS (record 033)
+     - margin to the line
+     - FF (record 033)
+     - margin
+   * - top insertion (latest top register)
+     - 350 ps
+     - 340 ps
+     - 344 ps
+     - 347.3 ps
+     - -7.3 ps (2.7 to the limit)
+     - 254.7 ps
+     - 85.3 ps
+   * - top skew
+     - 80 ps
+     - 70 ps
+     - 41 ps
+     - 39.4 ps
+     - 30.6 ps
+     - 31.0 ps
+     - 39.0 ps
+   * - hierarchy skew (latest partition register less earliest top register)
+     - 100 ps
+     - 90 ps
+     - 88 ps
+     - 91.2 ps
+     - -1.2 ps (8.8 to the limit)
+     - 66.0 ps
+     - 24.0 ps
+   * - partition registers below the pin
+     - 350 ps
+     - 350 ps
+     - 185 ps
+     - 184.5 ps
+     - 165.5 ps
+     - 129.4 ps
+     - 220.6 ps
+   * - partition skew
+     - 80 ps
+     - 80 ps
+     - 59 ps
+     - 59.4 ps
+     - 20.6 ps
+     - 45.3 ps
+     - 34.7 ps
+   * - partition pins against plan (205 / 155 ps, midpoints)
+     - 20 ps
+     - 20 ps
+     - -6 to +1 ps
+     - +1.2 to +6.4 ps
+     - 13.6 ps
+     - -2.1 to +3.0 ps
+     - 17.0 ps
+   * - SRAM pins against plan (median - 100 / - 70 ps)
+     - 20 ps
+     - 20 ps
+     - -11 to +13 ps
+     - -15.0 to +8.0 ps
+     - 5.0 ps
+     - -10.7 to +9.2 ps
+     - 9.3 ps
+
+Release 1.2 meets every limit at SS and FF, and misses two of the budget's
+own lines at SS: the top's insertion by 7.3 ps and the hierarchy skew by
+1.2 ps. Both come from the half buffers' stage (F1 of the review, R43).
+The two bind each other through the balance: every top leaf padded
+towards the latest one moves the top's earliest register, and with it the
+hierarchy skew, by as much as the latest. The balance therefore aims 5 ps
+under the latest leaf (on global routes, aiming 5 ps lower moved the top's
+earliest and latest registers by 5.8 and 5.5 ps, record 032). The SRAM
+offsets count from the median over both levels' registers: 84% of the
+registers are the partitions', and the top's all lie below the partitions'
+median, so the median sits near the partitions' 40th percentile. The
+partition's internal window stays 120 to 190 ps at SS, the plan against
+which its own tree is judged.
+
+The binding relation is the hierarchy limit. The top's earliest register
+may come no earlier than the partitions' latest less 100 ps, and its latest
+no later than 350 ps, so the top's window and the partition's late end
+together decide both figures. Release 1.1's top registers sat at the
+partition pin + about 147 to 176 ps, a tree as deep as the partition's
+(pin + 133 to 185 ps); release 1.2's sit at pin + about 109 to 135 ps, one
+cell level shallower, with the pins about 8 ps earlier. Closing the two
+lines that release 1.2 misses needs about 8 ps above the half buffers
+(which moves the pins and the top's registers together and leaves the
+hierarchy skew alone), or the partitions' latest registers earlier: the
+corner turns' gate buffer drives 20 branches, and the next latest group
+ends at pin + 177.7 ps.
+
+What moves with it (record 033 against release 1.1, SS). The top's
+registers come about 46 to 49 ps earlier and the partition pins about 8 ps
+earlier, so paths from a partition to the top's registers lose about
+40 ps of setup, and the worst pair across the two windows loses the
+hierarchy skew: ``u_channel0/cfg_rvalid`` to the status entries, +11.9 ps
+in release 1.1, read -4.6 ps before the timing ECO and +14.3 ps after its
+28 SLVT swaps. Paths from the top into a partition gain as much setup and
+lose as much hold at FF. The SRAM clock pins move with the feeds, about
+3 ps, so the window registers that drive the SRAM inputs come about
+45 ps nearer the SRAM clock: the SRAM inputs' worst hold at FF, +55.2 ps in
+release 1.1, reads +25.9 ps, still without hold buffers (nominal, record
+033). The landing registers in the partition come about 5 ps nearer the
+SRAM clock, which adds as much hold margin to the read data and takes as
+much of its setup slack. The partition's port budgets count from its own
+registers and do not move.
 
 The budget of a core path between two registers of one window is 888.9 -
 27 (uncertainty) - 5% OCV on both clock paths beyond their common trunk
 (about 20 ps) - the window's spread of up to 100 ps, about 740 ps, or about
 610 ps of logic and wire once clock-to-output and setup are taken off.
 Paths from a partition to the top's registers start in the partition's
-window and end in the top's earlier one, so they lose up to about 45 ps of
-that budget against release 1.0 (``u_channel0/cfg_rvalid`` to the status
-entries read +15.6 ps at SS on the partition's model at the tree stage).
+window and end in the top's earlier one: the top's registers lie at about
+pin + 109 to 135 ps at SS and the partition's at pin + 133 to 185 ps, so
+such a path loses up to the hierarchy skew, 91.2 ps, of that budget.
 
 The SRAM offset gives the SRAM inputs their 50 ps of hold. Against the
-window registers that drive them, the SRAM clock comes 40 to 90 ps early at
-SS and 20 to 65 ps early at FF. The SRAM's read data reaches the landing
-registers, which sit about 95 to 100 ps after the SRAM clock, with a hold
+window registers that drive them, the SRAM clock comes about 45 to 95 ps
+early at SS and 30 to 70 ps early at FF (record 033; release 1.1: 90 to
+140 and 60 to 100 ps). The SRAM's read data reaches the landing
+registers, which sit about 90 ps after the SRAM clock, with a hold
 margin of its clock-to-output (about 196 ps after the 10% derate of its
-typical view) less those 95 to 100 ps, and about 450 ps of setup slack at
+typical view) less those 90 ps, and about 440 ps of setup slack at
 SS. The offset is buffer delay, so it shrinks with the buffers at FF, and
 the offset table plans each corner. The median that the offsets count
 from is over both levels' registers and is 84% partition registers, so any
@@ -548,13 +738,13 @@ well, about 640 ps at the window of the clock plan. An input with a 400 ps
 budget leaves about 390 ps for its buffer, the wire from the west edge and
 five or six gates.
 
-Clock arrivals. The partition pin at 250 ps plus an internal tree of 140
-to 195 ps puts the partition flops at 390 to 445 ps, inside the 350 ps
-limit of the partition's own tree and the 600 ps limit from the core_clk
-pin. Top flops hang from the same taps with trees of the same depth, at 375
-to 435 ps, so the core_clk skew across the hierarchy stays near 70 ps,
-under the 100 ps limit. The SRAM clock pins run 100 ps ahead of the median
-at SS and about 70 ps at FF, where the two buffers of the chain are faster.
+Clock arrivals. The core_clk budget (Clocking) puts the partition pins at
+209 to 215 ps and the partition registers at 343 to 399 ps at SS (record
+033), inside the 350 ps limit of the partition's own tree and the 600 ps
+limit from the core_clk pin, and the top's registers at 321 to 347 ps, so
+that the core_clk skew across the hierarchy comes to 91.2 ps, under the
+100 ps limit. The SRAM clock pins run about 100 ps ahead of the median at
+SS and about 70 ps at FF.
 
 IR drop. At the SS supply of 0.63 V the 3% per rail is 18.9 mV: 15.75 mV for
 the top grid and 3.15 mV for the partition's own grid. The SRAM bands carry

@@ -88,7 +88,7 @@ after its repair (margins 15 and 20 ps)::
 What they showed:
 
 - Without the branch level (v3) the beat gate, an ICGx2 on ten gate
-  buffers, came 138 ps after its feed. An ICGx8DC (v1) still left its 80
+  buffers, came 138 ps after its feed. An ICGx8DC (v1) still left its
   leaves the latest, 375 to 387 ps against 330 to 365 ps for the rest;
   copying the gate (v6) brought them into the rest.
 - Without taps (v1) the placement estimate read each half buffer's net,

@@ -17,8 +17,9 @@ keep-out at the south-west corner, under the M8 and M9 power mesh. The
 routed partition is in runs/bsf_channel_routed.png, and release 1.0's
 routed top (commit `17507da`, record 025) in runs/bsf_top_1.0_routed.png.
 runs/bsf_top_1.1_routed.png is the earlier half-buffer tree of record 028
-(`8e71b0a`, not signed off), and runs/bsf_top_029_routed.png the staged
-build of the tree with feeds (record 029).
+(`8e71b0a`, not signed off), runs/bsf_top_029_routed.png the staged
+build of the tree with feeds (record 029), and runs/bsf_top_033_routed.png
+release 1.2's candidate (`ce1fd7b`, record 033, not signed off).
 
 ## Status
 
@@ -28,36 +29,50 @@ check out `de1eb3d` and run `make signoff`. Release 1.0 (commit `17507da`,
 record 025) stays buildable the same way from its own commit, and its
 figures are in its README and record 025.
 
+Release 1.2 is not signed off. Its candidate, commit `ce1fd7b` (the head
+of main builds the same design), makes the top's core_clk trees one cell
+shallower below the feeds, copies the ingest's beat gate, splits each band
+between two feeds, keeps the taps off the split's column and plans both
+levels' clock arrivals as one budget (specification, Clocking, core_clk
+budget; records 032 and 033). Built with `make signoff` in one piece from
+a clean clone with an empty HOME (record 033), it meets the top's insertion
+at SS for the first time, 347.3 ps against 350 ps (254.7 ps at FF), with
+top skew 39.4 / 31.0 ps, hierarchy skew 91.2 / 66.0 ps, hold-buffer share
+7.0% and the offset table at 24 of 24. The partition's sign-off passed
+(SIGNOFF PASS, 26 passed) and every project script passed, but the top's
+sign-off failed on the DRC deck: four M6.W.3 markers on two short
+double-width M6 jogs where the split's wide net steps around a module
+gate's clock net on the spine's column (design review, R49). Its other 27
+checks passed (setup +14.3 ps, hold +6.5 ps, IR drop 1.42%, power
+184.12 mW). No release run, views or pictures were made of it.
+
 Release 1.1 changes only the top's core_clk tree against release 1.0: a
 trunk of BUFx12f stages up to 200 um long on M7 and M6 at twice the width,
 two half buffers that each drive a tap for each of their partitions'
 clock pins and a feed for each of their bands, and band trees sized to
-their loads below the feeds (specification, Clocking; records 026 to 029).
-The RTL, the testbench, the partition and every constraint but the clock
-plan's rows are release 1.0's. Its design, constraints and flow are those
-of `c23ee44`; the commits after it up to `de1eb3d` change the README, the
-design review, records, runs/runs.csv and runs/signoff.csv.
+their loads below the feeds (records 026 to 029). The RTL, the testbench,
+the partition and every constraint but the clock plan's rows are release
+1.0's. Its design, constraints and flow are those of `c23ee44`; the commits
+after it up to `de1eb3d` change the README, the design review, records,
+runs/runs.csv and runs/signoff.csv.
 
-Both levels are signed off: `make signoff CORES=14 SIGNOFF_CORES=6` from a
-clean clone of `de1eb3d` with an empty HOME, in one piece from RTL to GDS
-at both levels with the timing ECO and every check (record 031), gave
-SIGNOFF PASS for `bsf_channel` (26 passed) and `bsf_top` (28 passed) in
-`func` and `shift` at SS, TT and FF, and `signoff run --release` in the
-same clone gave SIGNOFF PASS for `bsf_channel` (27 passed) and `bsf_top`
-(29 passed), the top's on its second run (its first started before the
-partition's sign-off had ended and failed on `levels` and `record`;
-record 031). The run repeated to the digit every recorded figure of the
-one-piece run of `2fd04e1` (record 030), which had found the partition's
-netlist, SPEF and views byte for byte release 1.0's and the top's
-placement, netlist and SPEF those of record 029's staged build. Every
-figure below comes from record 031's run unless a row names another
-record; runs/runs.csv lists every run.
+Both levels of release 1.1 are signed off: `make signoff CORES=14
+SIGNOFF_CORES=6` from a clean clone of `de1eb3d` with an empty HOME, in
+one piece from RTL to GDS at both levels with the timing ECO and every
+check (record 031), gave SIGNOFF PASS for `bsf_channel` (26 passed) and
+`bsf_top` (28 passed) in `func` and `shift` at SS, TT and FF, and `signoff
+run --release` in the same clone gave SIGNOFF PASS for `bsf_channel` (27
+passed) and `bsf_top` (29 passed), the top's on its second run (its first
+started before the partition's sign-off had ended and failed on `levels`
+and `record`; record 031). Every figure below comes from record 031's run
+unless a row names another record; runs/runs.csv lists every run, and
+runs/signoff.csv holds release 1.1's sign-off figures.
 
-One target is not met: the top's core_clk insertion, 396.0 ps at SS
-against 350 ps within a level (290.3 ps at FF meets it), 46.9 ps earlier
-than release 1.0's 442.9 ps. `make signoff` reports it as its one failed
-step (`metrics-top`, 8 of 9 steps pass) and exits non-zero. It stands in
-signoff/pending with the stage delays that limit it.
+One target of release 1.1 is not met: the top's core_clk insertion,
+396.0 ps at SS against 350 ps within a level (290.3 ps at FF meets it).
+`make signoff` reports it as its one failed step (`metrics-top`, 8 of 9
+steps pass) and exits non-zero. It stands in signoff/pending with release
+1.2's candidate figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -93,26 +108,20 @@ signoff/pending with the stage delays that limit it.
 
 Open, and listed in signoff/pending with its figures:
 
-- the top's insertion: the registers sit 351.8 to 396.0 ps after the
-  core_clk pin at SS against 350 ps within a level. The trunk's
-  single-load stages take 30.3 ps per 100 um at SS (24.6 on the straight
-  stage of wide M7), the split's two 131 um branches run on M5 at the
-  default width at about 52.5 ps each (design review, R39), the feeds
-  come at 221 to 232 ps, and the band trees below them (120 to 165 ps)
-  take the rest. A faster trunk alone cannot close it: the hierarchy's
-  100 ps window keeps every top register at or after 307.0 ps (the
-  partitions' latest register at 407.0 ps less 100), so with the top's
-  spread of 44.2 ps its latest register comes no earlier than 351.2 ps.
-  Closing it needs the top's spread under about 43 ps as well, or the
-  partitions' latest registers earlier.
+- the top's insertion: release 1.1's registers sit 351.8 to 396.0 ps after
+  the core_clk pin at SS against 350 ps within a level. Release 1.2's
+  candidate meets it (307.9 to 347.3 ps, record 033) but is not signed off
+  (R49), and misses its clock budget's own 340 ps line by 7.3 ps and its
+  90 ps hierarchy-skew line by 1.2 ps; the half buffers' stage, 54.4 to
+  55.9 ps after the split at SS with six loads each, limits both.
 
 Also known: the top's timing rests on a timing ECO on the routed database
 (one cell swapped for hold in release 1.1, none for setup; record 031,
 specification, Implementation); the proofs that the bench's three
 surviving mutants change no port are outside the sign-off (`make proofs`,
 record 101); the SRAM model has a typical view only (doc/integration.rst,
-SRAM model). The design review's R8 and R19 stay open on the insertion
-figure, and R39 on the split's layer.
+SRAM model). The design review's R8, R19 and R39 are closed on release
+1.2's candidate (record 033); R46, R47 and R49 are open.
 
 ## Tools
 
@@ -142,6 +151,9 @@ fakeram are read where the flow installs them.
     make abstract-compare  # the top on the partition's abstract against the flat design, by endpoint
     make views             # hand-off views of both levels in build/views, with a MANIFEST
     make trunk-table       # the top's core_clk trunk net by net: layers, stage delays at SS and FF
+    make clock-levels LEVEL=bsf_top LEVELS_CORNER=FF
+                           # a level's core_clk tree stage by stage, sinks grouped by the cells
+                           # above them (LEVELS_SPEF=grt reads a database's global routes)
     signoff run signoff/bsf_channel.toml --release --out build/signoff/release-channel
                            # the release run of a level, after make signoff (also bsf_top.toml,
                            # which must start after the partition's own sign-off run has ended)
