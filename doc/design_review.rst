@@ -339,5 +339,5 @@ before it.
      - The split's wide net (twice the width on M6 and M7) runs up the spine's column on M7, where a module gate's clock net, which now drives its leaves across 40 um on the clock layers, also runs; the router steps the split aside twice with M6 pieces of twice the width, 52 to 76 nm long, which the deck rejects (M6.W.3).
      - high
      - A rule for the split with twice the width on M7 only (``CLOCK_SPLIT_WIDTH``), so that a jog on M6 keeps the default width; or the gates' clock nets kept off the spine's column.
-     - record 033: four M6.W.3 markers at (105.5, 203.9) and (105.6, 204.9) um, the top's only sign-off failure
-     - open
+     - record 033: four M6.W.3 markers at (105.5, 203.9) and (105.6, 204.9) um, the top's only sign-off failure; record 034, with the split wide on M7 only (``CLOCK_SPLIT_WIDTH``), built in stages on the same placement: the deck passes, with default-width M6 jogs
+     - open until a run in one piece

@@ -318,7 +318,9 @@ then builds the other clocks (``lnk_clk``, ``pos_clk``) alone.
   which now drives its leaves across 40 um on the clock layers, ran on the
   split's M7 column, and the split stepped around it with two M6 jogs of
   twice the width that the deck rejects (four M6.W.3 markers, design
-  review R49).
+  review R49). The split therefore takes a rule of its own, twice the
+  width on M7 and the default width on M6 and below, with which its jogs
+  pass the deck (record 034).
 - Half buffers. Each drives a BUFx6f tap 3 um west of each of its two
   partitions' clock pins, which drives that pin alone, and two BUFx24 feeds
   for each of its two bands. The taps stand off the spine's column, so

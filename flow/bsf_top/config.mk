@@ -62,6 +62,12 @@ export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
 # for 131 um at SS against about 35 on wide M7).
 export CLOCK_TRUNK_INSET = 16
 export CLOCK_TAP_INSET = 3
+# The split takes twice the width on M7 only. At twice the width on M6 too,
+# it stepped around a module gate's clock net on the spine's M7 column with
+# two M6 jogs 52 to 76 nm long, which the deck rejects (M6.W.3, four markers
+# in record 033); with this rule the jogs keep the default width and the
+# top's deck passes (record 034).
+export CLOCK_SPLIT_WIDTH = M1:M6 *1 M7:M9 *2
 export CLOCK_TRUNK_FORK_CELL = BUFx24_ASAP7_75t_SL
 # A tap drives only its partition's clock pin, 3 um away, and a BUFx6f
 # does that about 10 ps sooner than a BUFx24 at the tree stage's estimate

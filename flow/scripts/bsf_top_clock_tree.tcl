@@ -237,6 +237,15 @@ if {[llength $left]} {
 # default width at twice the spacing.
 create_ndr -name clock_trunk -spacing *2 -width [clock_tree::setting CLOCK_TRUNK_WIDTH {M1:M5 *1 M6:M9 *2}]
 create_ndr -name clock_spaced -spacing *2 -width {M1:M9 *1}
+# The split's net runs up and down the spine on M7. Where CLOCK_SPLIT_WIDTH
+# is set, it takes its own rule, so that a jog on M6 around another clock
+# net's M7 run keeps the default width: at twice the width such jogs are
+# M6 pieces shorter than 0.64 um that the deck rejects (M6.W.3, record 033).
+set split_net [[[$split findITerm Y] getNet] getName]
+set split_width [clock_tree::setting CLOCK_SPLIT_WIDTH ""]
+if {$split_width ne ""} {
+  create_ndr -name clock_split -spacing *2 -width $split_width
+}
 set wide_nets [clock_tree::setting CLOCK_WIDE_NETS ""]
 set spaced_nets [clock_tree::setting CLOCK_SPACED_NETS ""]
 set rules {}
@@ -244,6 +253,9 @@ foreach net $clock_tree::nets {
   if {$spaced_nets ne "" && [regexp $spaced_nets $net]} {
     assign_ndr -ndr clock_spaced -net $net
     dict incr rules clock_spaced
+  } elseif {$net eq $split_net && $split_width ne ""} {
+    assign_ndr -ndr clock_split -net $net
+    dict incr rules clock_split
   } elseif {$net in $trunk_nets || ($wide_nets ne "" && [regexp $wide_nets $net])} {
     assign_ndr -ndr clock_trunk -net $net
     dict incr rules clock_trunk

@@ -46,6 +46,17 @@ gate's clock net on the spine's column (design review, R49). Its other 27
 checks passed (setup +14.3 ps, hold +6.5 ps, IR drop 1.42%, power
 184.12 mW). No release run, views or pictures were made of it.
 
+The head of main adds a rule that gives the split twice the width on M7
+only (`CLOCK_SPLIT_WIDTH`, design review R49). Built in this workspace's
+build on the same placement and partition (record 034, not in one piece
+from a clean clone), its top passes the DRC deck and every design check
+of the sign-off (setup +16.8 ps, hold +6.7 ps, insertion 348.0 ps at SS,
+hierarchy skew 91.1 ps); the run still reads SIGNOFF FAIL on `levels` (the
+partition's GDS was written again after its own sign-off in that build)
+and `record` (compared with release 1.1's recorded figures). Release 1.2
+needs `make signoff` in one piece from a clean clone of the head, then the
+release runs and `make views`.
+
 Release 1.1 changes only the top's core_clk tree against release 1.0: a
 trunk of BUFx12f stages up to 200 um long on M7 and M6 at twice the width,
 two half buffers that each drive a tap for each of their partitions'
@@ -111,7 +122,8 @@ Open, and listed in signoff/pending with its figures:
 - the top's insertion: release 1.1's registers sit 351.8 to 396.0 ps after
   the core_clk pin at SS against 350 ps within a level. Release 1.2's
   candidate meets it (307.9 to 347.3 ps, record 033) but is not signed off
-  (R49), and misses its clock budget's own 340 ps line by 7.3 ps and its
+  (R49; record 034 passes the deck with the split's rule, not in one
+  piece), and misses its clock budget's own 340 ps line by 7.3 ps and its
   90 ps hierarchy-skew line by 1.2 ps; the half buffers' stage, 54.4 to
   55.9 ps after the split at SS with six loads each, limits both.
 
@@ -121,7 +133,8 @@ specification, Implementation); the proofs that the bench's three
 surviving mutants change no port are outside the sign-off (`make proofs`,
 record 101); the SRAM model has a typical view only (doc/integration.rst,
 SRAM model). The design review's R8, R19 and R39 are closed on release
-1.2's candidate (record 033); R46, R47 and R49 are open.
+1.2's candidate (record 033); R46 and R47 are open, and R49 waits for a
+run in one piece.
 
 ## Tools
 
