@@ -67,9 +67,10 @@ electrical, LVS, IR drop, routing, clocks and the rest; 28 passed). The two
 failures are not the design's:
 
 - ``levels``: the partition's own sign-off in this workspace judged its
-  GDS before ``make top-final`` wrote the partition's GDS again (its
-  ``finish`` step merged it anew), so no judged run matches the GDS that
-  the top merged. In record 033's clean clone the same check passed.
+  GDS from 21:48 to 21:59; ``make top-eco``, through its dependency on the
+  partition's ``finish`` step, merged the partition's GDS anew at 22:28,
+  so no judged run matches the GDS that the top merged. In record 033's
+  clean clone the same check passed.
 - ``record``: the top's figures are compared with runs/signoff.csv, which
   holds release 1.1's; this run was not started with ``--record``. The
   power leaves out the four partitions because ``levels`` found no judged
