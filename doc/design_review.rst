@@ -320,13 +320,13 @@ before it.
    * - R46
      - The clock report's plan windows fail on the budget's own figures: the top's registers against 300 to 340 ps, and the partition registers behind a pin judged from the planned pin rather than the measured one.
      - low
-     - None in release 1.2: the windows are informational and leave the verdict alone. Record 033: top registers 307.9 to 347.3 ps against 300 to 340 (fails); partition registers within pin plan + 115 to 195 ps (passes).
+     - None in release 1.2: the windows are informational and leave the verdict alone. Record 033: top registers 307.9 to 347.3 ps against 300 to 340 (fails); partition registers within pin plan + 115 to 195 ps (passes). Record 035, release 1.2: 307.9 to 348.0 ps (fails); partition registers pass.
      - ``make metrics-top`` PLAN lines
      - open
    * - R47
      - The partition pins are judged only to 20 ps of their plan, while every ps of a late pin adds to a hierarchy skew with 2 ps to its line in the first budget; a tap 10 ps late would pass the plan and take the hierarchy skew to about 98 ps.
      - low
-     - None in release 1.2. The pins match within 5.2 ps (206.2 to 211.4 ps, record 033), and the hierarchy skew reads 91.2 ps against the 100 ps limit.
+     - None in release 1.2. The pins match within 5.2 ps (206.2 to 211.4 ps, record 033), and the hierarchy skew reads 91.2 ps against the 100 ps limit; release 1.2 (record 035): within 6.2 ps (206.0 to 211.2 ps), hierarchy skew 91.1 ps.
      - ``make offset-table``; skew/hierarchy/core_clk in ``make metrics-top``
      - open
    * - R48
@@ -339,5 +339,5 @@ before it.
      - The split's wide net (twice the width on M6 and M7) runs up the spine's column on M7, where a module gate's clock net, which now drives its leaves across 40 um on the clock layers, also runs; the router steps the split aside twice with M6 pieces of twice the width, 52 to 76 nm long, which the deck rejects (M6.W.3).
      - high
      - A rule for the split with twice the width on M7 only (``CLOCK_SPLIT_WIDTH``), so that a jog on M6 keeps the default width; or the gates' clock nets kept off the spine's column.
-     - record 033: four M6.W.3 markers at (105.5, 203.9) and (105.6, 204.9) um, the top's only sign-off failure; record 034, with the split wide on M7 only (``CLOCK_SPLIT_WIDTH``), built in stages on the same placement: the deck passes, with default-width M6 jogs
-     - open until a run in one piece
+     - record 033: four M6.W.3 markers at (105.5, 203.9) and (105.6, 204.9) um, the top's only sign-off failure; record 034, with the split wide on M7 only (``CLOCK_SPLIT_WIDTH``), built in stages on the same placement: the deck passes, with default-width M6 jogs; record 035, release 1.2 in one piece from a clean clone: SIGNOFF PASS at both levels, the deck passes
+     - closed

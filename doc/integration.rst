@@ -13,18 +13,15 @@ note, and the structure, clocks and floorplan in the specification.
 
 Both levels are signed off: SIGNOFF PASS in ``func`` and ``shift`` at SS, TT
 and FF for ``bsf_channel`` and ``bsf_top``, from ``make signoff`` in one
-piece from a clean clone of release 1.1 (commit ``de1eb3d``, record 031),
+piece from a clean clone of release 1.2 (commit ``3a4e22c``, record 035),
 and ``signoff run --release`` at both levels in the same clone (record
-031). Release 1.1 differs from release 1.0 (commit ``17507da``, record
-025) only in the top's core_clk tree. The top's core_clk insertion
-(396.0 ps at SS against 350 ps within a level; 442.9 ps in release 1.0)
-is the one target not met, and stands in the sign-off's pending list.
-Release 1.2's candidate (commit ``ce1fd7b``, record 033) meets it
-(347.3 ps at SS) with a top core_clk tree one cell shallower below the
-feeds, but its top sign-off failed on four DRC markers (design review,
-R49), so the views and the figures for the chip team remain release
-1.1's unless a row names record 033. Every measured figure below names its
-record.
+035). Release 1.2 differs from release 1.1 (commit ``de1eb3d``, record
+031) only in the top's core_clk tree and the clock plan's rows, and meets
+every target of the specification, the top's core_clk insertion included
+(348.0 ps at SS against 350 ps within a level; 396.0 ps in release 1.1,
+442.9 ps in release 1.0). The views and the figures for the chip team are
+release 1.2's unless a row names another record. Every measured figure
+below names its record.
 
 Hand-off views
 --------------
@@ -63,8 +60,11 @@ There is no Liberty model of ``bsf_top``. The chip times the block from its
 logic netlist and SPEF, with each partition copy either as its Liberty model
 (as the top's flow and sign-off do) or flat from the partition's netlist and
 SPEF (as ``make flat-timing`` does). Record 020 gives what the model leaves
-out. ``make views`` wrote them from release 1.1's databases (record 031),
-as it did from release 1.0's (records 024 and 025).
+out. ``make views`` wrote them from release 1.2's databases (record 035),
+as it did from release 1.1's (record 031) and release 1.0's (records 024
+and 025). On release 1.2 the MANIFEST names commit ``3a4e22c`` with the
+suffix ``-dirty``: the clone's one change was runs/signoff.csv, which
+``make signoff`` rewrites with the run's figures (record 035).
 
 Port delays in the written SDC. The top's ingest, status and link port
 delays count from the mean core_clk arrival at its registers, which the
@@ -86,6 +86,14 @@ figures, and a port path may differ from the sign-off by a few tenths of a
 picosecond. Use the written SDC: the project's own SDC read on the netlist
 without the database also counts the partitions' and SRAMs' clock pins when
 it looks for the mean, and picks other pins (+4.6 ps on that path).
+On release 1.2 (record 035) the views' session reads the top's worst FF
+hold in ``func`` as +6.76 ps where the sign-off reads +6.73 ps, a
+difference of the same kind that was not traced on this release. The
+views' session reads the partition's worst SS setup in ``func`` as
++6.62 ps where the partition's sign-off reads +4.72 ps, on release 1.1
+and release 1.2 alike; that difference was not traced, and a chip-level
+run on ``bsf_channel_func.sdc`` may read the partition's setup up to
+1.9 ps better than the sign-off.
 
 Pins
 ----
@@ -279,9 +287,9 @@ SRAM clock pins.
      - core_clk median - 100 ps
      - core_clk median - 70 ps
 
-Release 1.2 meets the 350 ps insertion limit of a level at SS by 2.7 ps
-and misses the budget's own 340 ps line by 7.3 ps; its hierarchy skew meets
-the 100 ps limit by 8.8 ps and misses the budget's 90 ps line by 1.2 ps
+Release 1.2 meets the 350 ps insertion limit of a level at SS by 2.0 ps
+and misses the budget's own 340 ps line by 8.0 ps; its hierarchy skew meets
+the 100 ps limit by 8.9 ps and misses the budget's 90 ps line by 1.1 ps
 (specification, Clocking, core_clk budget). Measured with extracted
 parasitics (``make metrics``):
 
@@ -294,25 +302,35 @@ parasitics (``make metrics``):
      - layout
      - record
    * - top core_clk registers, core_clk pin to register
-     - 307.9 to 347.3 ps (skew 39.4 ps)
-     - 223.7 to 254.7 ps (skew 31.0 ps)
+     - 307.9 to 348.0 ps (skew 40.1 ps)
+     - 223.6 to 255.9 ps (skew 32.3 ps)
      - release 1.2, one-piece run
-     - 033
+     - 035
    * - partition ``core_clk`` pins
-     - 206.2 to 211.4 ps
-     - 152.9 to 158.0 ps
+     - 206.0 to 211.2 ps
+     - 152.8 to 157.9 ps
      - release 1.2
-     - 033
+     - 035
    * - core_clk skew across the hierarchy
-     - 91.2 ps
+     - 91.1 ps
      - 66.0 ps
      - release 1.2
-     - 033
+     - 035
    * - core_clk pin to any flop
-     - 399.1 ps
-     - 289.7 ps
+     - 399.0 ps
+     - 289.6 ps
      - release 1.2
-     - 033
+     - 035
+   * - top pos_clk insertion, skew
+     - 199.0 ps, 20.6 ps
+     - 126.4 ps, 14.4 ps
+     - release 1.2
+     - 035
+   * - top lnk_clk pin to partition pin
+     - 15.2 ps
+     - 7.9 ps
+     - release 1.2
+     - 035
    * - top core_clk registers, core_clk pin to register
      - 351.8 to 396.0 ps (skew 44.2 ps)
      - 256.8 to 290.3 ps (skew 33.5 ps)
@@ -398,7 +416,8 @@ of 26.8 to 245.9 ps, and 6.9 to 7.2 ps late on ``lnk_clk`` for a 36.8 ps
 edge (record 020). Since record 022 each ``core_clk`` pin is driven by its
 own buffer beside it (an 18 ps edge at SS in record 022); in release 1.1
 that buffer is the pin's tap, 8 um away, whose wire adds 0.6 to 0.9 ps
-(record 029). A
+(record 029); in release 1.2 the tap stands 3 um west of the pin, and
+the pin comes 0.3 ps after the tap's output at SS (record 035). A
 chip that times the block on the partition's model must add the edge's
 delay at each clock pin, or time the partitions flat.
 
@@ -538,11 +557,13 @@ clock pins sit 101.8 to 123.2 ps ahead of the core_clk median at SS
 87.5 ps at FF (median 272.1 ps; plan 78 ps), within 13.2 ps of plan at SS
 and 9.8 ps at FF, and the partition clock pins arrive at 213.7 to
 218.8 ps at SS (plan 215 ps) and 161.0 to 166.1 ps at FF (plan 165 ps). On release
-1.2's candidate (record 033), against the present plan, all 24 sinks pass:
-the SRAM clock pins sit 92.0 to 115.0 ps ahead of the median at SS
-(362.8 ps; plan 100 ps) and 60.8 to 80.7 ps at FF (262.0 ps; plan 70 ps),
-and the partition pins arrive at 206.2 to 211.4 ps at SS (plan 205 ps) and
-152.9 to 158.0 ps at FF (plan 155 ps).
+1.2 (record 035), against the present plan, all 24 sinks pass: the SRAM
+clock pins sit 91.8 to 115.0 ps ahead of the median at SS (362.7 ps;
+plan 100 ps) and 60.7 to 80.8 ps at FF (261.9 ps; plan 70 ps), within
+15.0 ps of plan at SS and 10.8 ps at FF, and the partition pins arrive at
+206.0 to 211.2 ps at SS (plan 205 ps) and 152.8 to 157.9 ps at FF (plan
+155 ps). Release 1.2's first candidate (record 033) read within 0.2 ps of
+these.
 Each SRAM clock pin has its own BUFx12f, fed by its band's feed. On
 release 1.0's layout (record 023), against that release's plan, all 24
 sinks passed at both corners: the SRAM clock pins sat 102.9 to
@@ -909,6 +930,10 @@ What was run and what was not
      - clean clone of ``ce1fd7b``
      - partition SIGNOFF PASS (26 passed); top SIGNOFF FAIL on drc alone (four M6.W.3 markers on the split's net), setup +14.3 ps, hold +6.5 ps; top insertion 347.3 ps at SS, met; every project script passed; no release run, no views
      - 033
+   * - ``make signoff`` in one piece and ``signoff run --release``, release 1.2
+     - clean clone of ``3a4e22c``
+     - SIGNOFF PASS at both levels (top setup +16.8 ps, hold +6.7 ps); release PASS at both (27 and 29 passed); ``make signoff`` exits 0, every project script passing; top insertion 348.0 ps at SS; views written
+     - 035
    * - flat timing, both levels
      - record 019
      - setup -16.1 ps at SS on one endpoint (``u_channel0/evt_overflow`` to ``u_status.event_any_q``), hold met

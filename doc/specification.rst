@@ -603,7 +603,10 @@ at the midpoint of its two edges. The top's earliest register is then
 
 Release 1.2 meets every limit at SS and FF, and misses two of the budget's
 own lines at SS: the top's insertion by 7.3 ps and the hierarchy skew by
-1.2 ps. Both come from the half buffers' stage (F1 of the review, R43).
+1.2 ps in record 033, and by 8.0 and 1.1 ps in the signed-off release
+(record 035, where every stage of the table reads within 0.7 ps of record
+033's at SS and 1.2 ps at FF, and the top's latest register comes at
+348.0 ps). Both come from the half buffers' stage (F1 of the review, R43).
 The two bind each other through the balance: every top leaf padded
 towards the latest one moves the top's earliest register, and with it the
 hierarchy skew, by as much as the latest. The balance therefore aims 5 ps

@@ -215,7 +215,8 @@ sign-off reads +4.9 ps; the difference was not traced.
 ``make pictures`` in the same clone drew both pictures. The partition's
 has the same pixels as the committed runs/bsf_channel_routed.png
 (ImageMagick ``compare -metric AE``: 0) with other bytes in the file, so
-the committed file stands. The top's is the new runs/bsf_top_routed.png,
+the committed file stands. The top's is the new runs/bsf_top_routed.png (now
+runs/bsf_top_031_routed.png),
 and release 1.0's picture, which was committed under that name, is now
 runs/bsf_top_1.0_routed.png. Against record 029's picture of the same
 tree (runs/bsf_top_029_routed.png, drawn on another machine) 27,664 of

@@ -82,3 +82,5 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 033,ce1fd7b,bsf_top,6_final after top-eco (make signoff in one piece from a clean clone; SIGNOFF FAIL on drc alone: 4 M6.W.3 markers on the split's net; insertion 347.3 ps SS met; project scripts pass),14.3,0,6.5,0,4,3413,24294
 034,1bf3e0c+CLOCK_SPLIT_WIDTH,bsf_channel,6_final of records 031 and 033 (signoff run in the workspace; SIGNOFF PASS 28 passed),4.7,0,2.5,0,0,3646,24016
 034,1bf3e0c+CLOCK_SPLIT_WIDTH,bsf_top,6_final after top-eco on record 031's placement (split wide on M7 only; drc PASS; SIGNOFF FAIL on levels and record only),16.8,0,6.7,0,0,3413,
+035,3a4e22c,bsf_channel,6_final (make signoff in one piece from a clean clone; SIGNOFF PASS 26 passed; signoff run --release SIGNOFF PASS 27 passed),4.7,0,2.5,0,0,3646,24016
+035,3a4e22c,bsf_top,6_final after top-eco (make signoff in one piece from a clean clone with the split's rule; SIGNOFF PASS 28 passed; signoff run --release SIGNOFF PASS 29 passed; insertion 348.0 ps SS; make views; make pictures; bad-input targets),16.8,0,6.7,0,0,3413,24294

@@ -22,17 +22,17 @@ bsf_top,bench_columns,16
 bsf_top,bench_cycles,3673
 bsf_top,bench_pixels_per_cycle,64
 bsf_top,bench_sample_latency,6
-bsf_top,cell_area_um2,3554.81
+bsf_top,cell_area_um2,3413.06
 bsf_top,core_area_um2,93888.2
 bsf_top,die_area_um2,96934.8
-bsf_top,excepted_endpoints,1864
+bsf_top,excepted_endpoints,1886
 bsf_top,exceptions,14
-bsf_top,hold_slack_ns,0.004944
+bsf_top,hold_slack_ns,0.006734
 bsf_top,max_delays_ns,6.6889
 bsf_top,period_ns,0.8889
 bsf_top,pixels_per_cycle_per_column,4
-bsf_top,power_mw,185.541
-bsf_top,setup_slack_ns,0.011949
+bsf_top,power_mw,184.12
+bsf_top,setup_slack_ns,0.016772
 bsf_top,synth_cells,18251
-bsf_top,timed_endpoints,20430
-bsf_top,wire_length_um,426047
+bsf_top,timed_endpoints,20452
+bsf_top,wire_length_um,418383
