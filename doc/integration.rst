@@ -91,9 +91,15 @@ hold in ``func`` as +6.76 ps where the sign-off reads +6.73 ps, a
 difference of the same kind that was not traced on this release. The
 views' session reads the partition's worst SS setup in ``func`` as
 +6.62 ps where the partition's sign-off reads +4.72 ps, on release 1.1
-and release 1.2 alike; that difference was not traced, and a chip-level
-run on ``bsf_channel_func.sdc`` may read the partition's setup up to
-1.9 ps better than the sign-off.
+and release 1.2 alike, for the same reason (record 035): the sign-off's
+worst path there is an input port path (``cfg_addr[3]`` to
+``u_slice_encoder.dose_low[0]``), whose delay counts from the reference
+pin ``u_link_fifo.g_entry[6].entry_q[17]$_DFF_P_/CLK`` when SS is alone,
+while ``bsf_channel_func.sdc`` names ``u_regs.landing_count[5]``, chosen
+over three corners. With the written SDC every extraction (the views',
+the flow's and the sign-off's) gives +6.62 ps; with the project's SDC at
+SS alone, +4.72 ps. A run on ``bsf_channel_func.sdc`` therefore reads the
+partition's input paths at SS up to 1.9 ps better than the sign-off.
 
 Pins
 ----

@@ -189,9 +189,18 @@ The views' own timing session reads the top in ``func`` at setup +16.77 ps
 (SS) and hold +6.76 ps (FF), against the sign-off's +16.77 and +6.73 ps,
 and the partition at +6.62 / +2.54 ps, against the sign-off's +4.72 /
 +2.54 ps. The views' session read the partition's setup as +6.62 ps on
-release 1.1 as well (record 031's views); the 1.9 ps difference was not
-traced, and a chip-level run on the partition's SDC may read its setup up
-to that much better than the sign-off. The MANIFEST names commit
+release 1.1 as well (record 031's views). Traced after the run in short
+OpenSTA sessions at SS alone on the release run's partition database: with
+the written ``bsf_channel_func.sdc``, the sign-off's SPEF, the views' SPEF
+and the flow's SPEF all give +6.622 ps, and the project's
+constraints/bsf_channel.func.sdc with the sign-off's SPEF gives
++4.716 ps, each on ``cfg_addr[3]`` to ``u_slice_encoder.dose_low[0]``, an
+input port path whose delay counts from the mean-arrival reference pin. At SS alone that pin is
+``u_link_fifo.g_entry[6].entry_q[17]$_DFF_P_/CLK``; the views' SDC,
+written over SS, TT and FF in one session, names
+``u_regs.landing_count[5]``. The cause is the one record 032 found for
+the top's hold, and a run on the partition's written SDC reads its input
+paths at SS up to 1.9 ps better than the sign-off. The MANIFEST names commit
 ``3a4e22c`` with the suffix ``-dirty``: the clone's one change at that
 time was runs/signoff.csv, which ``make signoff`` had rewritten with
 ``--record`` (``git status``). The 0.03 ps hold difference is of the kind

@@ -106,7 +106,9 @@ SRAM model). The design review's R8, R19 and R39 are closed on release
 1.2's first candidate (record 033) and R49 on release 1.2 (record 035);
 R46 and R47 are open. The views' own timing session reads the partition's
 setup at SS as +6.6 ps where the sign-off reads +4.7 ps (records 031 and
-035); the difference was not traced.
+035): the written SDC names one reference pin for its input delays over
+three corners, the sign-off one at each corner (doc/integration.rst,
+Hand-off views).
 
 ## Tools
 
