@@ -236,6 +236,13 @@ example ``FIGURE hold_share_bsf_top 18.0 % <10 FAIL`` against 7.0% on the
 good database, and ``FIGURE skew/hierarchy/core_clk/SS 347.8 ps <=100
 FAIL`` with a partition's clock pin delayed.
 
+CI
+--
+
+``.ci/run`` on a clean clone with an empty HOME: 10 passed, 0 failed, on
+``049a22f`` (this record's first commit) in 580 s and on ``05a2e79`` (the
+views' trace) in 541 s.
+
 What it leaves
 --------------
 
