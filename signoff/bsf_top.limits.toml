@@ -105,8 +105,11 @@ max = 1
 figure = "bench_sample_latency"
 max = 10
 
-# Outline fixed at RTL freeze: 184.68 x 524.88 um, the 53% utilization of
-# the routed top with its SRAMs and partitions counted as macros.
+# Outline of release 1.3: the specification's 53% utilization of release
+# 1.2's top cells with taps (about 3,856 um2), its 20 SRAMs (14,045 um2)
+# and four partitions of 7,481 um2 each, counted as macros, with 2.16 um
+# core margins, is about 93,230 um2; half a percent more leaves room for the
+# placement grid. (Release 1.2's outline, 184.68 x 524.88 um, gave 52.5%.)
 [[goal]]
 figure = "die_area_um2"
-max = 96935.0
+max = 93700.0
