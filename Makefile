@@ -108,7 +108,8 @@ check-floorplan:
 check-floorplan-channel:
 	$(check) bsf_channel $(call results,bsf_channel)/$(CHECK_STAGE).odb
 
-# The check must fail on a placed channel with lnk_valid moved west.
+# The check must fail on a placed channel with lnk_valid moved west, and
+# on one whose die and core are a third wider than the outline.
 BAD := $(BUILD)/bsf_channel/check
 .PHONY: check-floorplan-bad
 check-floorplan-bad:
@@ -119,6 +120,12 @@ check-floorplan-bad:
 	! $(check) bsf_channel $(BAD)/moved.def $(CELL_LEFS) > $(BAD)/moved.log 2>&1
 	cat $(BAD)/moved.log
 	grep -q "^FAIL pin sides: lnk_valid on west" $(BAD)/moved.log
+	DOCTOR_IN=$(call results,bsf_channel)/$(CHECK_STAGE).odb DOCTOR_OUT=$(BAD)/wide.odb DOCTOR_DEFECT=outline \
+	  openroad -exit -no_init -no_splash scripts/metrics/doctor.tcl > $(BAD)/doctor.log 2>&1
+	grep "^DOCTOR" $(BAD)/doctor.log
+	! $(check) bsf_channel $(BAD)/wide.odb > $(BAD)/wide.log 2>&1
+	cat $(BAD)/wide.log
+	grep -q "^FAIL utilization: .* window 51.5 to 52.5%" $(BAD)/wide.log
 
 # CI: the channel through global placement, held to its constraints,
 # macros and supplies.
@@ -434,6 +441,20 @@ pictures:
 	klayout -zz -r scripts/layout_picture.py -rd design=$(BUILD)/bsf_top/picture.def \
 	  -rd lefs="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(CHANNEL_VIEWS)/bsf_channel.lef" \
 	  -rd out=runs/bsf_top_routed.png -rd width=240 -rd height=690
+
+# CONGESTION PICTURE
+# The global router's congestion of a level's 5_1_grt.odb as a heat map.
+# make congestion-picture LEVEL=bsf_top PICTURE_OUT=runs/bsf_top_grt.png
+PICTURE_OUT ?= $(BUILD)/$(LEVEL)_grt.png
+
+.PHONY: congestion-picture
+congestion-picture:
+	$(MAKE) -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
+	  WORK_HOME=$(BUILD)/picture/$(LEVEL) NUM_CORES=4 TMPDIR=/tmp run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/congestion_picture.tcl RUN_LOG_NAME_STEM=congestion \
+	  RESULTS_DIR=$(call results,$(LEVEL)) PICTURE_VIEW=$(CURDIR)/scripts/congestion_view.tcl \
+	  PICTURE_OUT=$(BUILD)/picture/$(LEVEL)_grt_full.png
+	convert $(BUILD)/picture/$(LEVEL)_grt_full.png -resize 240x -colors 64 $(PICTURE_OUT)
 
 # CI
 # The sign-off function checks run beside the flow; every step must pass.

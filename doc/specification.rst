@@ -668,6 +668,97 @@ the offset table plans each corner. The median that the offsets count
 from is over both levels' registers and is 84% partition registers, so any
 change to the partition's tree moves every offset.
 
+At the release 1.3 outline (Floorplan) the tree keeps every stage and
+cell and only its wires shorten. The split stands 16 um west of the
+partitions' clock pins at x = 97.5 um (release 1.2: 99.6 um) and at
+mid-height between the second and third partition pins, about y = 258 um
+(262 um), so the trunk from the pin at y = 51 um shortens from about 311 to
+305 um. The split's runs to the half buffers are one band pitch, 129.6 um
+(131.8 um), and the half buffers' runs to the taps half a band pitch. Each
+band is 2.16 um lower, so the feeds, roots and branches see about 2% less
+wire. At about 25 ps per 100 um for a BUFx12f on wide M7 (Trunk stage
+below) and about 30 ps per 100 um for the split's BUFx24 on two branches,
+the trunk gains about 1.6 ps, the split about 0.7 ps and the half buffers'
+runs about 0.3 ps at SS, about 2.6 ps in all (2.0 ps at FF). That moves
+the partition pins, the SRAM pins and the top's registers alike, and
+leaves the hierarchy skew and the offsets alone. Inside the partition the
+spines and branches shorten by about 1.7%, which takes about 1 ps off its
+latest registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - budget line
+     - release 1.2, SS
+     - expected, SS
+     - margin to the limit
+     - release 1.2, FF
+     - expected, FF
+   * - top insertion
+     - 350 ps
+     - 340 ps
+     - 348.0 ps
+     - about 345.4 ps
+     - about 4.6 ps
+     - 255.9 ps
+     - about 253.9 ps
+   * - top skew
+     - 80 ps
+     - 70 ps
+     - 40.1 ps
+     - about 40 ps
+     - about 40 ps
+     - 32.3 ps
+     - about 32 ps
+   * - hierarchy skew
+     - 100 ps
+     - 90 ps
+     - 91.1 ps
+     - about 90 ps
+     - about 10 ps
+     - 66.0 ps
+     - about 65 ps
+   * - core_clk pin to any register
+     - 600 ps
+     - 600 ps
+     - 399.0 ps
+     - about 395.4 ps
+     - about 205 ps
+     - 289.6 ps
+     - about 287 ps
+   * - partition registers below the pin
+     - 350 ps
+     - 350 ps
+     - 184.5 ps
+     - about 183.5 ps
+     - about 166 ps
+     - 129.4 ps
+     - about 128.5 ps
+   * - partition pins against plan (205 / 155 ps)
+     - 20 ps
+     - 20 ps
+     - +1.0 to +6.2 ps
+     - about -1.6 to +3.6 ps
+     - about 16 ps
+     - -2.2 to +2.9 ps
+     - about -4.2 to +0.9 ps
+   * - SRAM pins against plan (median - 100 / - 70 ps)
+     - 20 ps
+     - 20 ps
+     - -15.0 to +8.2 ps
+     - about -15 to +9 ps
+     - about 5 ps
+     - -10.8 to +9.3 ps
+     - about -11 to +10 ps
+
+The outline therefore leaves the top's insertion about 4.6 ps inside its
+limit and about 5 ps over the budget's 340 ps line, and the hierarchy
+skew near its 90 ps line. Neither line is closed by wire alone: both need
+the half buffers' stage (R43) or the partition's latest group to come
+earlier, as above.
+
 Every input port is specified as driven by a ``BUFx4_ASAP7_75t_R`` and
 every output as loaded with 4 fF, at both levels. The partition's own port
 budgets follow its floorplan: read data 400 ps (it leaves the SRAMs at the
@@ -690,26 +781,188 @@ The partition outline is one wide to two high, with the link pins on the east
 edge, read data, control, configuration and scan on the west edge, and the
 datapath flowing west to east. The rows of each half (low half north, high
 half south) are stacked north to south, so each half's corner-turn buffer sits
-on its own side. At an assumed 0.14 um2 per cell and 15% growth, 20,000 cells
-at 52% need about 6,200 um2, or about 56 x 112 um. The outline is fixed at
-RTL freeze from the routed cell area.
+on its own side.
 
 At the top the four partitions stack along the east edge, channel 0 at the
-south, with gaps of about 6 um (plain channels at most 12 um wide). West of
-each partition, in its own band, sit that channel's five SRAMs in columns of
-two and one, mirrored so that their pins (all on one edge) face east toward
-the partition. The channels on the pin side hold the window unit's address,
-write data and select registers. The ingest parser, configuration decoder and
-status logic sit in the west strip at mid-height, the interpolator at the
-south, east of the 50 x 50 um keep-out at the south-west corner, next to the
-position pins. The SRAMs and partitions count as macros for utilization.
-About 41,500 um2 at 53% gives a die of about 166 x 470 um, which RTL freeze
-also fixes.
+south, with gaps of 6.48 um. West of each partition, in its own band, sit
+that channel's five SRAMs in columns of two and one, mirrored so that their
+pins (all on one edge) face east toward the partition. The channels on the
+pin side hold the window unit's address, write data and select registers.
+The ingest parser, configuration decoder and status logic sit in the west
+strip at mid-height, the interpolator at the south, east of the 50 x 50 um
+keep-out at the south-west corner, next to the position pins.
 
 Partitions use M1 to M6, with power pins on M6. The top routes signals up to
 M7 and carries power on M8 and M9, with M5 straps over the SRAMs to reach
 their M4 pins, and M8 straps over the partitions' M6 stripes. Static IR drop
 is shared as 2.5% for the top and 0.5% for the partition.
+
+Outlines
+~~~~~~~~
+
+Both outlines are sized from release 1.2's routed cells (record 035) to the
+target utilization, counted as the area report counts it: standard cells
+with taps, without fill and decap, over the core area, with the SRAMs and
+partitions counted as macros at the top. A release must land within half a
+point of the target, 51.5% to 52.5% in the partition and 52.5% to 53.5% at
+the top. Release 1.0 to 1.2 used the outlines fixed at RTL freeze (62.64 x
+125.28 um and 184.68 x 524.88 um), which their cells filled to 49.5% and
+52.5%.
+
+The placement grid is the 0.054 um site and the 0.27 um row. Partition
+heights and band offsets are multiples of 2.16 um, so that the top's rows
+and the M4 tracks (0.048 um pitch) of the partitions' pins line up at every
+band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ``bsf_channel``
+     - value
+   * - routed cells with taps, release 1.2
+     - 3,686.4 um2
+   * - core at 52%
+     - 7,089 um2
+   * - core margin
+     - 1.08 um on each side
+   * - outline
+     - 61.02 x 123.12 um (1,130 sites by 57 x 2.16 um), 7,512.8 um2
+   * - core
+     - 58.86 x 120.96 um, 7,119.7 um2, 448 rows
+   * - utilization at release 1.2's cells
+     - 51.8%
+   * - cells that the window holds
+     - 3,666.6 to 3,737.8 um2
+   * - height to width
+     - 2.018
+
+The height of 123.12 um is one 2.16 um step under release 1.2's. One step
+more (120.96 um) would need a width of 61.56 um for 52.2%, one wide to
+1.965 high, and leave only 19 um2 of room for growth. At 123.12 um the
+width of 61.56 um would exceed the die area limit of 7,520 um2.
+
+Each pin group keeps its share of the edge, so every pitch shrinks by the
+height's 1.7%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge and group
+     - pins
+     - share of the edge
+     - pitch (release 1.2)
+   * - west, configuration
+     - 78
+     - 82% to 98%
+     - 0.253 um (0.257)
+   * - west, read data, core_clk and core_rst_n
+     - 194
+     - 18% to 82%
+     - 0.406 um (0.413)
+   * - west, read control, scan and test
+     - 37
+     - 2% to 18%
+     - 0.532 um (0.542)
+   * - east, link
+     - 132
+     - 10% to 90%
+     - 0.746 um (0.759)
+
+The tightest group still has five M4 tracks a pin.
+
+The corner turn and the crossbar are bound by wire, not by cells. On
+release 1.2's global routes at 49.5% the partition used 37.3% of M2, 39.1%
+of M3, 9.2% of M4, 5.5% of M5 and 1.5% of M6, without overflow. The core is
+4.4% smaller, so we expect about 39% on M2 and 41% on M3, wire about 2%
+shorter, and M5 and M6 still nearly free. Placement keeps its target density
+of 0.60, 8 points above the utilization (10.5 points in release 1.2), and
+routability-driven global placement. Signals stay within M1 to M6. The
+placement and the global routes are judged before routing: overflow, the
+congestion map, the worst paths at SS and the layout picture (record 036).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top ``bsf_top``
+     - value
+   * - 20 SRAMs, 16.72 x 42 um
+     - 14,044.8 um2
+   * - four partitions
+     - 30,051.1 um2
+   * - routed top cells with taps, release 1.2
+     - 3,873.6 um2
+   * - sum
+     - 47,969.5 um2
+   * - core at 53%
+     - 90,508 um2
+   * - core height, four bands and three gaps
+     - 4 x 123.12 + 3 x 6.48 = 511.92 um
+   * - core margin
+     - 2.16 um on each side
+   * - outline
+     - 180.954 x 516.24 um (3,351 sites), 93,415.7 um2
+   * - core
+     - 176.634 x 511.92 um, 90,422.5 um2
+   * - utilization at release 1.2's top cells
+     - 53.05%
+   * - top cells that the window holds
+     - 3,376 to 4,280 um2
+
+From west to east the core holds the west strip (19.13 um), three SRAM
+columns of 16.72 um, each with a 14 um channel on its pin side, the
+partitions (61.02 um) and the 4.32 um strip for the link ports' buffers.
+The pin-side channels keep release 1.2's width, since they hold every SRAM
+pin and the window registers and were congested at 8 um. The bands repeat
+every 129.6 um (60 x 2.16 um) from y = 2.16, 131.76, 261.36 and 390.96 um,
+and each band's SRAMs are centred on its partition.
+
+The keep-out fixes the width's lower bound. Channel 0's first column would
+reach into the keep-out and stands on it at y = 52 um, as before. Its
+middle column starts 126.78 um west of the core's east edge, and at 3,351
+sites it stands 2.01 um east of the keep-out, outside the SRAM halo of
+2 um, so that it stays at its band's middle. One site less would push it
+north as well, across the gap into channel 1's band. The core_clk pin sits
+on the west edge at y = 51 um, just north of the keep-out, and the
+position pins on the south edge from x = 52 to 92 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top edge and group
+     - pins
+     - span
+     - pitch (release 1.2)
+   * - west, core_rst_n, test and scan in
+     - 67
+     - 53.0 to 145.2 um
+     - 1.38 um (1.40)
+   * - west, ingest and status
+     - 294
+     - 145.2 to 431.2 um
+     - 0.973 um (0.991)
+   * - west, scan out
+     - 64
+     - 431.2 to 514.2 um
+     - 1.30 um (1.32)
+   * - east, link, per partition
+     - 132
+     - 10% to 90% of its band
+     - 0.746 um (0.759)
+   * - south, position
+     - 43
+     - 52 to 92 um
+     - 0.93 um (same)
+
+Power grid. The partition keeps its grid: M1 and M2 rails, M5 and M6
+stripes every 5.4 um, with the M6 stripes as its supply pins. The top's M7
+straps cross each partition every 10.8 um. The top's M8 pairs (2 + 1 +
+2 um) take a pitch of 10.8 um, a twelfth of the band pitch, and an offset
+of 5.06 um from the core's south edge, so that one pair lies in each
+6.48 um gap, 0.74 um from either partition (release 1.2: 10.98 um and
+5.24 um). M5 every 2.7 um and M9 every 8 um are unchanged. The die is 3.6%
+smaller for the same power, so the top's IR drop should rise from 1.42% to
+about 1.5% of VDD, under its 2.5%, and the partition's from 0.36% to about
+0.37%, under its 0.5%.
 
 Sizes and budgets
 -----------------

@@ -58,8 +58,11 @@ guarded AREA {
   if {$core <= 0} { error "core area of $database is empty" }
   note [format "core %.1f um2, standard cells %.1f um2 (taps in, fill and decap out), macros %.1f um2" \
     $core $cell_area $macro_area]
-  at_most utilization_$level [expr {100.0 * ($cell_area + $macro_area) / $core}] % \
-    [dict get $limit utilization] "(standard cells with taps, without fill and decap, plus macros)"
+  # An outline more than half a point roomier than the target fails as a
+  # fuller one does, since the outline is sized to the target.
+  set target [dict get $limit utilization]
+  within utilization_$level [expr {100.0 * ($cell_area + $macro_area) / $core}] % \
+    [expr {$target - 0.5}] [expr {$target + 0.5}] "(standard cells with taps, without fill and decap, plus macros)"
 
   # HOLD BUFFERS
   # repair_timing -hold names its buffers hold<N>; ECO hold cells are eco_hold*.

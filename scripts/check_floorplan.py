@@ -81,18 +81,38 @@ def is_macro(inst):
     return inst.getMaster().getType() == "BLOCK"
 
 
-def check_utilization(block, target):
+def is_routed(block):
+    return any(net.getWire() is not None for net in block.getNets()
+               if net.getSigType() not in ("POWER", "GROUND"))
+
+
+def check_utilization(block, level, target):
+    """Routed cells, or before routing the cell area that the outline is sized for, within half a point."""
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     used = 0.0
+    macros = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() in ("CORE_SPACER",) or master.getName().startswith("FILLER"):
             continue
-        used += microns(block, master.getWidth()) * microns(block, master.getHeight())
+        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        used += area
+        if is_macro(inst):
+            macros += area
     utilization = 100.0 * used / core_area
-    report("utilization", utilization <= target,
-           f"{utilization:.1f}% of {core_area:.0f} um2 (macros included), target at most {target}%")
+    low, high = target - 0.5, target + 0.5
+    if is_routed(block):
+        report("utilization", low <= utilization <= high,
+               f"{utilization:.2f}% of {core_area:.0f} um2 routed (macros included), window {low} to {high}%")
+        return
+    # Placement and repair have not yet added the tree, hold buffers and
+    # routing repair, so the window is judged at the planned routed cell area.
+    planned = float(setting(level, "PLANNED_CELL_AREA"))
+    outline = 100.0 * (planned + macros) / core_area
+    report("utilization", low <= outline <= high and utilization <= high,
+           f"{outline:.2f}% of {core_area:.0f} um2 at the planned {planned} um2 of routed cells "
+           f"(macros included), window {low} to {high}%; {utilization:.2f}% as placed")
 
 
 def check_pins(block, level):
@@ -328,7 +348,7 @@ def main():
     block, owners = load(database, lefs)
     targets = TARGETS[level]
     print(f"{level}: {database}")
-    check_utilization(block, targets["utilization"])
+    check_utilization(block, level, targets["utilization"])
     check_pins(block, level)
     check_layers(block, level, targets["top_layer"])
     check_threshold(block)

@@ -29,6 +29,7 @@ step signoff-channel make signoff-channel
 step signoff-top make signoff-top
 
 # OWN CHECKS
+step floorplan make check-floorplan CHECK_STAGE=6_final
 step scan-flush-channel make scan-flush-channel
 step scan-flush-top make scan-flush-top
 step metrics-channel make metrics-channel

@@ -18,13 +18,19 @@ export VERILOG_FILES ?= $(addprefix $(RTL)/,bsf_pkg.sv bsf_sync.sv bsf_reset_syn
 export SDC_FILE = $(PROJECT_DIR)/constraints/bsf_top.flow.sdc
 
 # FLOORPLAN
-# Four partition bands of 125.28 um with 6.48 um gaps along the east edge,
-# 4.32 um in from it for the link ports' buffers,
-# and a west strip wide enough for the 50 um keep-out. Band offsets are
-# multiples of 2.16 um, which keeps rows and the partitions' M4 pins on
-# the top's grid.
-export DIE_AREA = 0 0 184.68 524.88
-export CORE_AREA = 2.16 2.16 182.52 522.72
+# Four partition bands of 123.12 um with 6.48 um gaps along the east edge,
+# 4.32 um in from it for the link ports' buffers, three SRAM columns with
+# their pin-side channels, and a west strip of 19.13 um. Band offsets are
+# multiples of 2.16 um, which keeps rows and the partitions' M4 pins on the
+# top's grid. The width is 3,351 sites, the fewest that keep the middle SRAM
+# column of channel 0 2 um clear of the keep-out, where it stays in its band.
+# With the SRAMs and partitions as macros the core holds about 53.0%
+# (specification, Floorplan); release 1.2's 184.68 x 524.88 um gave 52.5%.
+export DIE_AREA = 0 0 180.954 516.24
+export CORE_AREA = 2.16 2.16 178.794 514.08
+# Standard cells with taps that the outline is sized for, as routed in
+# release 1.2 (record 035). The floorplan check judges placed databases by it.
+export PLANNED_CELL_AREA = 3873.6
 export CHANNEL_GAP = 6.48
 export LINK_STRIP = 4.32
 # The pin-side channels between SRAM columns hold the window registers and

@@ -62,13 +62,13 @@ seen() {
 area_defects() {
   local design=$1 prefix=$2
   report "$design" area_report ${prefix}area_good "$database"
-  for defect in core slvt hold; do
+  for defect in core outline slvt hold; do
     doctor $defect "$database" "$out/${prefix}$defect.odb"
     report "$design" area_report ${prefix}area_$defect "$out/${prefix}$defect.odb"
     local status=$?
     local figure
     case $defect in
-    core) figure=utilization_$design ;;
+    core | outline) figure=utilization_$design ;;
     slvt) figure=slvt_share_$design ;;
     hold) figure=hold_share_$design ;;
     esac

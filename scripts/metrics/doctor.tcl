@@ -121,6 +121,15 @@ switch $defect {
     $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] $half]
     puts "DOCTOR core area halved to [$core xMin] [$core yMin] [$core xMax] $half"
   }
+  outline {
+    # Die and core are made a third wider to the east.
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set grow [expr {[$core dx] / 3}]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $grow}] [$die yMax]]
+    $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] + $grow}] [$core yMax]]
+    puts "DOCTOR die and core widened by $grow"
+  }
   slvt {
     set swapped 0
     foreach inst [$block getInsts] {

@@ -24,6 +24,10 @@ proc below {name value unit limit {remark ""}} {
   figure $name [format %.1f $value] $unit "<$limit" [expr {$value < $limit}] $remark
 }
 
+proc within {name value unit low high {remark ""}} {
+  figure $name [format %.2f $value] $unit "$low..$high" [expr {$value >= $low && $value <= $high}] $remark
+}
+
 proc environment {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   if {$default ne ""} { return $default }
