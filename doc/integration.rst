@@ -29,8 +29,9 @@ Hand-off views
 ``make views`` writes both levels' views from the routed databases into one
 folder (``build/views``) with a MANIFEST that lists each file's size,
 SHA-256, commit and source database. It stops if a view is older than its
-database, or if the written SDC, read back by OpenSTA on the logic netlist
-and the SPEF, gives slack figures other than the project's constraints.
+database, or if a written SDC file, read back by OpenSTA at its own corner
+on the logic netlist and the SPEF, gives slack figures other than the
+project's constraints at that corner.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +52,8 @@ and the SPEF, gives slack figures other than the project's constraints.
      - every instance with its supply connections, for LVS
    * - ``bsf_top.spef``, ``bsf_channel.spef``
      - one extraction a level, which stands for SS, TT and FF with no corner scaling, because the platform has one set of extraction rules
-   * - ``bsf_top_func.sdc``, ``bsf_top_shift.sdc``, ``bsf_channel_func.sdc``, ``bsf_channel_shift.sdc``
-     - the project's constraints in each mode after the clock tree, written by OpenSTA with propagated clocks. The partition's files are its own sign-off set, with drivers on its inputs.
+   * - ``bsf_top_func_SS.sdc``, ``bsf_top_func_TT.sdc``, ``bsf_top_func_FF.sdc``, the same three for ``shift``, and the same six for ``bsf_channel``
+     - the project's constraints in one mode at one corner after the clock tree, written by OpenSTA with propagated clocks. Each file is for its own corner only. The partition's files are its own sign-off set, with drivers on its inputs.
    * - ``MANIFEST``
      - the list above with checksums, commit and source databases
 
@@ -62,44 +63,73 @@ logic netlist and SPEF, with each partition copy either as its Liberty model
 SPEF (as ``make flat-timing`` does). Record 020 gives what the model leaves
 out. ``make views`` wrote them from release 1.2's databases (record 035),
 as it did from release 1.1's (record 031) and release 1.0's (records 024
-and 025). On release 1.2 the MANIFEST names commit ``3a4e22c`` with the
-suffix ``-dirty``: the clone's one change was runs/signoff.csv, which
-``make signoff`` rewrites with the run's figures (record 035).
+and 025).
 
-Port delays in the written SDC. The top's ingest, status and link port
-delays count from the mean core_clk arrival at its registers, which the
-constraints express as one register clock pin, the reference pin, whose
-arrival is nearest that mean. The sign-off picks that pin anew at each
-corner; the views' constraints step picks one pin over SS, TT and FF
-together and writes it into ``bsf_top_func.sdc`` and ``bsf_top_shift.sdc``.
-On release 1.1 (record 031) the views name
-``u_position.pos_sample_q[5]$_DFF_P_/CLK``, whose early FF arrival is
-0.2 ps later than that of the sign-off's FF pin
-(``u_config.bypass_data_q[27]$_DFF_P_/CLK``), so the views' own timing
-session reads the top's worst FF hold in ``func`` as +5.1 ps
-(``ing_data[4]`` to ``u_ingest.beat_data[4]``) where the sign-off reads
-+4.9 ps. Database, parasitics, Liberty, derates and uncertainty are the
-same in both; with the views' SDC read into the sign-off's session, or the
-sign-off's pin into the views' session, each gives the other's figure
-(record 032). A chip-level run on the views therefore reproduces the views'
-figures, and a port path may differ from the sign-off by a few tenths of a
-picosecond. Use the written SDC: the project's own SDC read on the netlist
-without the database also counts the partitions' and SRAMs' clock pins when
-it looks for the mean, and picks other pins (+4.6 ps on that path).
-On release 1.2 (record 035) the views' session reads the top's worst FF
-hold in ``func`` as +6.76 ps where the sign-off reads +6.73 ps, a
-difference of the same kind that was not traced on this release. The
-views' session reads the partition's worst SS setup in ``func`` as
-+6.62 ps where the partition's sign-off reads +4.72 ps, on release 1.1
-and release 1.2 alike, for the same reason (record 035): the sign-off's
-worst path there is an input port path (``cfg_addr[3]`` to
-``u_slice_encoder.dose_low[0]``), whose delay counts from the reference
-pin ``u_link_fifo.g_entry[6].entry_q[17]$_DFF_P_/CLK`` when SS is alone,
-while ``bsf_channel_func.sdc`` names ``u_regs.landing_count[5]``, chosen
-over three corners. With the written SDC every extraction (the views',
-the flow's and the sign-off's) gives +6.62 ps; with the project's SDC at
-SS alone, +4.72 ps. A run on ``bsf_channel_func.sdc`` therefore reads the
-partition's input paths at SS up to 1.9 ps better than the sign-off.
+The MANIFEST names the commit that the views were written from. When the
+checkout differs from that commit, the commit gets the suffix ``-dirty``
+and the MANIFEST lists the changed paths. The one file left out of that
+test is runs/signoff.csv, the sign-off's record, which ``make signoff``
+rewrites with the run's figures before the views are written and which no
+view is made from. On release 1.2 that file alone gave the MANIFEST's
+``3a4e22c-dirty`` (record 035), so a release's views now name the clean
+release commit.
+
+Port delays in the written SDC. The port delays of both levels count from
+the mean clock arrival at the level's registers. The constraints express
+that mean as one register clock pin, the reference pin, whose arrival is
+nearest it (``at_mean_arrival`` in the sign-off's sdc.tcl). The sign-off
+times each mode and corner in a session of its own, so it picks the pin at
+each corner alone. The views do the same. Each SDC file is written in a
+session that holds its mode and corner alone and names that corner's pin,
+and each is read back alone at its own corner. A chip-level run should
+read each file at its own corner only.
+
+The views of releases 1.0 to 1.2 were written one file a mode, from a
+session that held SS, TT and FF together, with one pin chosen over all
+three corners. On release 1.2 those files read the partition's worst SS
+setup in ``func`` as +6.62 ps where the sign-off reads +4.72 ps
+(``cfg_addr[3]`` to ``u_slice_encoder.dose_low[0]``, an input port path),
+and the top's worst FF hold as +6.76 ps where the sign-off reads +6.73 ps
+(record 035). Record 032 traced the same cause on release 1.1. Written
+again one corner a file from record 035's databases (record 037), every file names the
+pin of the sign-off's own session at its mode and corner. The read-back
+then gives the sign-off's worst setup and hold at SS, TT and FF in both
+modes and at both levels, to the last digit of the sign-off's report (1
+fs). At SS and FF these are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - setup SS (ps)
+     - setup FF (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+   * - ``bsf_channel`` ``func``
+     - +4.716
+     - +141.600
+     - +25.655
+     - +2.543
+   * - ``bsf_channel`` ``shift``
+     - +478.567
+     - +649.564
+     - +25.655
+     - +2.543
+   * - ``bsf_top`` ``func``
+     - +16.772
+     - +184.325
+     - +25.536
+     - +6.734
+   * - ``bsf_top`` ``shift``
+     - +662.534
+     - +732.021
+     - +25.536
+     - +6.734
+
+Use the written SDC. The project's own SDC read on the netlist without the
+database also counts the partitions' and SRAMs' clock pins when it looks
+for the mean, and picks other pins (+4.6 ps on the top's worst FF hold path
+of release 1.1, record 032).
 
 Pins
 ----
@@ -434,14 +464,14 @@ Every port delay counts from the mean clock arrival at the registers behind
 the port, at each corner, as the limits state. It does not count from the
 clock pin. An input that may change 0 ps after that mean therefore needs hold
 only against the skew of its registers around the mean, not against the
-insertion delay. The delivered SDC names, for each such delay, the register
-clock pin nearest the mean at all three corners (``-reference_pin``). The
-chip's registers that drive or capture these ports should see their clock
-near that mean. In release 1.1 the top's registers sit 351.8 to 396.0 ps
-after the ``core_clk`` pin at SS and 256.8 to 290.3 ps at FF (record 031),
-about 45 and 33 ps earlier than in release 1.0 (396.7 to 442.9 ps and
-286.4 to 326.7 ps, record 023), so a chip built to release 1.0's arrivals
-must move its registers at these ports by as much.
+insertion delay. Each delivered SDC file names, for each such delay, the
+register clock pin nearest the mean at that file's own corner
+(``-reference_pin``). The chip's registers that drive or capture these ports
+should see their clock near that mean. In release 1.1 the top's registers
+sit 351.8 to 396.0 ps after the ``core_clk`` pin at SS and 256.8 to 290.3 ps
+at FF (record 031), about 45 and 33 ps earlier than in release 1.0 (396.7 to
+442.9 ps and 286.4 to 326.7 ps, record 023), so a chip built to release
+1.0's arrivals must move its registers at these ports by as much.
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output as
 loaded with 4 fF, at both levels. A weaker driver or a larger load needs the

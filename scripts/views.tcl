@@ -8,67 +8,61 @@ proc fail {message} {
 }
 
 # LIBRARIES
-# Every corner in one session, so that each port delay counts from the
-# register nearest the mean clock arrival at all three. The kit's clock
-# gates give the falling arc from CLK a condition that is true while the
-# gate is open, and OpenSTA then drops the arc without a condition, so no
-# rising edge passes in shift. As in the sign-off, a copy without that
-# condition is read instead.
+# One corner a session, as in the sign-off, so that a port delay counts
+# from the register nearest the mean clock arrival at that corner. The
+# kit's clock gates give the falling arc from CLK a condition that is true
+# while the gate is open, and OpenSTA then drops the arc without a
+# condition, so no rising edge passes in shift. As in the sign-off, a copy
+# without that condition is read instead.
 proc read_libraries {} {
   set corrected $::env(OBJECTS_DIR)/liberty
   file mkdir $corrected
-  define_corners SS TT FF
-  foreach {corner kit} {SS WC TT TC FF BC} {
-    set libraries $::env(${kit}_NLDM_LIB_FILES)
-    if {$::level eq "bsf_top"} {
-      lappend libraries $::env(VIEWS_SRAM_LIB) $::env(VIEWS_ABSTRACT)/bsf_channel_$corner.lib
+  set kit [dict get {SS WC TT TC FF BC} $::corner]
+  set libraries $::env(${kit}_NLDM_LIB_FILES)
+  if {$::level eq "bsf_top"} {
+    lappend libraries $::env(VIEWS_SRAM_LIB) $::env(VIEWS_ABSTRACT)/bsf_channel_$::corner.lib
+  }
+  foreach library $libraries {
+    if {[string match *_SEQ_* [file tail $library]]} {
+      set stream [open $library]
+      set text [read $stream]
+      close $stream
+      regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+      set library $corrected/[file tail $library]
+      set stream [open $library w]
+      puts -nonewline $stream $text
+      close $stream
     }
-    foreach library $libraries {
-      if {[string match *_SEQ_* [file tail $library]]} {
-        set stream [open $library]
-        set text [read $stream]
-        close $stream
-        regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-        set library $corrected/[file tail $library]
-        set stream [open $library w]
-        puts -nonewline $stream $text
-        close $stream
-      }
-      read_liberty -corner $corner $library
-    }
+    read_liberty $library
   }
 }
 
 # One extraction stands for all three corners. A net that the SPEF names
 # but the design lacks fails the step.
 proc read_parasitics {} {
-  foreach corner {SS TT FF} {
-    sta::redirect_string_begin
-    set status [catch {read_spef -corner $corner $::out/$::level.spef} message]
-    set log [sta::redirect_string_end]
-    puts -nonewline $log
-    if {$status} {
-      fail "spef: $message"
-    }
-    set unmatched [regexp -all -inline -line {^(?:Warning|\[WARNING).*not (?:found|connected).*$} $log]
-    if {[llength $unmatched]} {
-      fail "spef at $corner: [llength $unmatched] warnings, first: [lindex $unmatched 0]"
-    }
+  sta::redirect_string_begin
+  set status [catch {read_spef $::out/$::level.spef} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$status} {
+    fail "spef: $message"
+  }
+  set unmatched [regexp -all -inline -line {^(?:Warning|\[WARNING).*not (?:found|connected).*$} $log]
+  if {[llength $unmatched]} {
+    fail "spef: [llength $unmatched] warnings, first: [lindex $unmatched 0]"
   }
 }
 
-# Worst and total negative slack at every corner, and the number of
-# constrained endpoints and ports with the sum of their slacks. A port
+# Worst and total negative slack at the session's corner, and the number
+# of constrained endpoints and ports with the sum of their slacks. A port
 # delay that leaves no endpoint worst shows only at its port. Sums are
 # taken in sorted order, which the order of the objects cannot change.
 proc slack_figures {} {
   set figures {}
-  foreach corner {SS TT FF} {
-    foreach {check side} {setup max hold min} {
-      set worst [sta::worst_slack -corner $corner -$side]
-      set total [sta::total_negative_slack -corner $corner -$side]
-      lappend figures "$corner $check worst [format %.3f $worst] total [format %.3f $total]"
-    }
+  foreach {check side} {setup max hold min} {
+    set worst [sta::worst_slack -$side]
+    set total [sta::total_negative_slack -$side]
+    lappend figures "$::corner $check worst [format %.3f $worst] total [format %.3f $total]"
   }
   set ports [concat [all_inputs] [all_outputs]]
   foreach {name objects} [list endpoints [sta::endpoints] ports $ports] {
@@ -81,7 +75,7 @@ proc slack_figures {} {
         }
       }
       set sum [tcl::mathop::+ 0.0 {*}[lsort -real $slacks]]
-      lappend figures "$check $name [llength $slacks] sum [format %.3f $sum]"
+      lappend figures "$::corner $check $name [llength $slacks] sum [format %.3f $sum]"
     }
   }
   return $figures
@@ -128,47 +122,52 @@ if {$step eq "layout"} {
 }
 
 # CONSTRAINTS
-# The project's constraints in one mode, read after the clock tree as in
-# the sign-off, and written out with every port delay and exception
-# resolved.
+# The project's constraints in one mode at one corner, read after the
+# clock tree as in the sign-off, and written out with every port delay and
+# exception resolved.
 if {$step eq "constraints"} {
   set mode $::env(VIEWS_MODE)
+  set corner $::env(VIEWS_CORNER)
   read_libraries
   read_db $::env(VIEWS_DB)
   read_parasitics
   set ::env(SIGNOFF_MODE) $mode
+  set ::env(SIGNOFF_CORNER) $corner
   set ::clock_tree_built 1
   read_sdc $::env(PROJECT_DIR)/constraints/$level.$mode.sdc
-  write_sdc -no_timestamp $out/${level}_$mode.sdc
+  write_sdc -no_timestamp $out/${level}_${mode}_$corner.sdc
 
-  set stream [open $::env(OBJECTS_DIR)/slack_$mode.txt w]
+  set stream [open $::env(OBJECTS_DIR)/slack_${mode}_$corner.txt w]
   puts $stream [join [slack_figures] \n]
   close $stream
 }
 
 # READ BACK
-# OpenSTA alone, on the logic netlist, the SPEF and the written SDC, must
-# read every line without a warning and give the same slack figures.
+# OpenSTA alone, on the logic netlist, the SPEF and the written SDC at its
+# own corner, must read every line without a warning and give the same
+# slack figures.
 if {$step eq "check"} {
   set mode $::env(VIEWS_MODE)
+  set corner $::env(VIEWS_CORNER)
+  set sdc ${level}_${mode}_$corner.sdc
   read_libraries
   read_verilog $out/${level}_logic.v
   link_design $level
   read_parasitics
 
   sta::redirect_string_begin
-  set status [catch {read_sdc $out/${level}_$mode.sdc} message]
+  set status [catch {read_sdc $out/$sdc} message]
   set log [sta::redirect_string_end]
   puts -nonewline $log
   if {$status} {
-    fail "${level}_$mode.sdc: $message"
+    fail "$sdc: $message"
   }
   set warnings [regexp -all -inline -line {^(?:Warning|\[WARNING).*$} $log]
   if {[llength $warnings]} {
-    fail "${level}_$mode.sdc: [llength $warnings] warnings, first: [lindex $warnings 0]"
+    fail "$sdc: [llength $warnings] warnings, first: [lindex $warnings 0]"
   }
 
-  set stream [open $::env(OBJECTS_DIR)/slack_$mode.txt]
+  set stream [open $::env(OBJECTS_DIR)/slack_${mode}_$corner.txt]
   set expected [split [string trim [read $stream]] \n]
   close $stream
   set figures [slack_figures]
@@ -178,7 +177,7 @@ if {$step eq "check"} {
   if {$figures ne $expected} {
     foreach want $expected got $figures {
       if {$want ne $got} {
-        fail "${level}_$mode.sdc gives $got, the project's constraints $want"
+        fail "$sdc gives $got, the project's constraints $want"
       }
     }
   }
