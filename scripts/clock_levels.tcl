@@ -6,9 +6,20 @@
 # inferred gate),
 # and the sinks are grouped by the sequence of stages above them. For each
 # group the line gives the number of sinks and the earliest and latest
-# output arrival of each stage, nominal (no derates), from the clock port.
+# late arrival of each stage, nominal (no derates), from the clock port.
 # The budget of the specification's clocking section takes its stage
-# delays from these lines.
+# delays from these lines. The SINKS lines give each kind of sink at its
+# early, late and mean arrival.
+#
+# Every figure of a GROUP line is a late arrival (max analysis), so that a
+# stage less the stage above it is that stage's delay. The early arrival
+# (min analysis) comes sooner although no derate is set, because the ASAP7
+# Liberty gives each input pin a capacitance range and the min analysis
+# loads every net with its low end (10 to 15 ps sooner at the top's
+# registers at SS in release 1.2). make metrics-top reads windows from the
+# earliest early to the latest late arrival, and it and the offset table
+# judge pins and offsets at the mean of the two, so compare their figures
+# with the SINKS lines only.
 source [file join [file dirname [info script]] metrics figures.tcl]
 source [file join [file dirname [info script]] metrics arrivals.tcl]
 
@@ -68,6 +79,7 @@ guarded LEVELS {
   set groups {}
   set count 0
   set traced {}
+  set sink_times {}
   foreach kind {registers blocks} {
     foreach sink [pins_of [dict get $sinks $kind] core_clk] {
       lassign $sink name master early late
@@ -94,6 +106,7 @@ guarded LEVELS {
       }
       if {"other" in $stages} { error "$name has a clock cell of no known stage: $stages" }
       set sink_stage [expr {$kind eq "blocks" ? $master : "register"}]
+      dict lappend sink_times $sink_stage [list $early $late [expr {($early + $late) / 2.0}]]
       lappend stages $sink_stage
       lappend times $late
       set key [join $stages " > "]
@@ -112,13 +125,26 @@ guarded LEVELS {
     }
   }
   if {!$count} { error "no core_clk sinks traced" }
+
+  # STAGES BY GROUP
+  note "GROUP lines give the late arrival (max analysis) of each stage, earliest..latest over the group, in ps from the core_clk port"
   dict for {key ranges} $groups {
     set parts {}
     foreach stage [split [string map {" > " \x01} $key] \x01] range $ranges {
       lassign $range low high
       lappend parts [expr {abs($high - $low) < 0.05 ? [format "%s %.1f" $stage $low] : [format "%s %.1f..%.1f" $stage $low $high]}]
     }
-    puts [format "GROUP %5d : %s" [dict get $counts $key] [join $parts " > "]]
+    puts [format "GROUP %5d late : %s" [dict get $counts $key] [join $parts " > "]]
+  }
+
+  # SINKS BY KIND
+  note "SINKS lines give the early (min analysis) and late (max analysis) arrival and their mean, earliest..latest over the sinks, in ps from the core_clk port"
+  dict for {stage times} $sink_times {
+    set parts [lmap analysis {early late mean} column {0 1 2} {
+      set values [lmap time $times {lindex $time $column}]
+      format "%s %.1f..%.1f" $analysis [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+    }]
+    puts [format "SINKS %-14s %5d : %s" $stage [llength $times] [join $parts ", "]]
   }
   note "$count core_clk sinks in [dict size $groups] groups"
 }

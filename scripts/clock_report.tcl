@@ -45,10 +45,10 @@ guarded CLOCK {
     if {[llength $pins]} {
       lassign [spread $pins] earliest latest
       at_most skew/$level/$clock/$corner [expr {$latest - $earliest}] ps 80 \
-        "([llength $pins] registers, [format %.1f $earliest] to [format %.1f $latest] ps)"
+        "([llength $pins] registers, earliest early [format %.1f $earliest] to latest late [format %.1f $latest] ps)"
       lassign [spread [concat $pins $macro_pins]] earliest latest
       at_most insertion/$level/$clock/$corner $latest ps 350 \
-        "([llength $pins] registers, [llength $macro_pins] SRAM clock pins)"
+        "(latest late arrival of [llength $pins] registers and [llength $macro_pins] SRAM clock pins)"
       continue
     }
     set partitions [lmap entry [pins_of $block_pins $clock] {
@@ -59,7 +59,7 @@ guarded CLOCK {
       # judged in the partition's own report.
       lassign [spread $partitions] earliest latest
       note "$clock has no register at this level; its sinks are [join [lmap entry $partitions {lindex $entry 0}] {, }]"
-      at_most insertion/$level/$clock/$corner $latest ps 350 "(to the partition clock pin)"
+      at_most insertion/$level/$clock/$corner $latest ps 350 "(latest late arrival at the partition clock pin)"
       continue
     }
     unmeasured skew/$level/$clock/$corner ps <=80 "no register on $clock"
@@ -70,7 +70,7 @@ guarded CLOCK {
     if {![dict exists $registers core_clk]} { error "core_clk reaches no register" }
     lassign [spread [dict get $registers core_clk]] earliest latest
     plan window/internal_tree/core_clk/SS [format %.1f..%.1f $earliest $latest] ps 120..190 \
-      [expr {$earliest >= 120 && $latest <= 190}]
+      [expr {$earliest >= 120 && $latest <= 190}] "(earliest early to latest late)"
   }
 
   if {$level eq "bsf_top"} {
@@ -82,10 +82,10 @@ guarded CLOCK {
     set hierarchy [dict get $levels hierarchy]
     lassign [spread $hierarchy] earliest latest
     at_most skew/hierarchy/core_clk/$corner [expr {$latest - $earliest}] ps 100 \
-      "([llength $top_flops] top and [expr {[llength $hierarchy] - [llength $top_flops]}] partition registers)"
-    at_most insertion/hierarchy/core_clk/$corner $latest ps 600 "(core_clk port to any flop)"
+      "(latest late less earliest early of [llength $top_flops] top and [expr {[llength $hierarchy] - [llength $top_flops]}] partition registers)"
+    at_most insertion/hierarchy/core_clk/$corner $latest ps 600 "(latest late arrival, core_clk port to any flop)"
     set median [median [lmap entry $hierarchy {midpoint $entry}]]
-    note [format "core_clk median register arrival %.1f ps across the hierarchy" $median]
+    note [format "core_clk median register arrival %.1f ps across the hierarchy, each register at the mean of its early and late arrival" $median]
 
     # PLANNED ARRIVALS
     set clock_plan [read_clock_plan]
@@ -95,7 +95,7 @@ guarded CLOCK {
       set arrival [midpoint $entry]
       plan window/partition_pin/$pin/$corner [format %.1f $arrival] ps \
         [expr {$pin_plan - 20}]..[expr {$pin_plan + 20}] \
-        [expr {abs($arrival - $pin_plan) <= 20}] "($pin_plan ps, judged to 20 ps)"
+        [expr {abs($arrival - $pin_plan) <= 20}] "(mean of early and late against $pin_plan ps, judged to 20 ps)"
     }
     if {$corner eq "SS"} {
       foreach entry [lsort -index 0 $channel_pins] {
@@ -105,11 +105,11 @@ guarded CLOCK {
         set low [expr {$pin_plan + 115}]
         set high [expr {$pin_plan + 195}]
         plan window/partition_flops/[file dirname $pin]/SS [format %.1f..%.1f $earliest $latest] ps $low..$high \
-          [expr {$earliest >= $low && $latest <= $high}]
+          [expr {$earliest >= $low && $latest <= $high}] "(earliest early to latest late)"
       }
       lassign [spread $top_flops] earliest latest
       plan window/top_flops/SS [format %.1f..%.1f $earliest $latest] ps 300..340 \
-        [expr {$earliest >= 300 && $latest <= 340}]
+        [expr {$earliest >= 300 && $latest <= 340}] "(earliest early to latest late)"
     } else {
       note "register windows are planned at SS only"
     }
@@ -121,7 +121,7 @@ guarded CLOCK {
     }]
     figure sram_clock_pins/$corner [llength $srams] pins ==20 [expr {[llength $srams] == 20}] \
       "(fakeram_256x64 clock pins that core_clk reaches)"
-    note "offsets are SRAM clock pin arrival less that median, planned at $planned ps, judged to 20 ps of plan and 150 ps of the median"
+    note "offsets are the SRAM clock pin's mean of early and late arrival less that median, planned at $planned ps, judged to 20 ps of plan and 150 ps of the median"
     puts [format "OFFSET %-44s %-6s %8s %9s %s" instance corner plan_ps measured_ps pass]
     foreach entry [lsort -index 0 $srams] {
       set instance [file dirname [lindex $entry 0]]

@@ -323,7 +323,8 @@ def header_lines(args, records, reasons, registers):
         f"partition database {args.channel_db}, SPEF {args.channel_spef}",
         f"plan {relative(args.plan)}; listed offset registers from {relative(args.config)}: "
         + (", ".join(registers) if registers else "none"),
-        f"nominal arrivals from the core_clk port, propagated clocks, one corner a session; "
+        f"nominal arrivals from the core_clk port, each the mean of the early (min) and late (max) analysis, "
+        f"propagated clocks, one corner a session; "
         f"limits {PLAN_LIMIT:.0f} ps from plan and {MEDIAN_LIMIT:.0f} ps from the core_clk median "
         f"(partition clock pins: plan only)",
     ]

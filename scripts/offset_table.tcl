@@ -16,7 +16,8 @@ guarded "OFFSET ARRIVALS" {
   set levels [across_hierarchy $registers $block_pins $corner]
   set hierarchy [dict get $levels hierarchy]
   set median [median [lmap entry $hierarchy {midpoint $entry}]]
-  note [format "core_clk median register arrival %.1f ps over %d registers" $median [llength $hierarchy]]
+  note [format "core_clk median register arrival %.1f ps over %d registers, each at the mean of its early and late arrival" \
+    $median [llength $hierarchy]]
 
   # SRAM AND PARTITION CLOCK PINS
   # Every instance is listed, so that a pin that core_clk misses shows as unclocked.
