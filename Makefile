@@ -31,7 +31,7 @@ VIEW_SOURCE ?= 6_final
 view_stage = $(if $(filter 6_final,$(VIEW_SOURCE)),final,cts)
 
 .PHONY: channel-views
-channel-views: channel-$(view_stage)
+channel-views: channel-$(if $(filter final,$(view_stage)),eco,$(view_stage))
 	$(MAKE) $(CHANNEL_VIEWS)/bsf_channel.lef VIEW_SOURCE=$(VIEW_SOURCE)
 
 $(CHANNEL_VIEWS)/bsf_channel.lef: $(call results,bsf_channel)/$(VIEW_SOURCE).odb
@@ -66,7 +66,8 @@ ECO_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 TOP_RESULTS := $(call results,bsf_top)
 eco_run = $(call orfs,bsf_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_eco.tcl \
-  ECO_SETUP_MARGIN=$(ECO_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF=$(TOP_RESULTS)/6_final.spef
+  ECO_SDC=$(CURDIR)/constraints/bsf_top.func.sdc ECO_SETUP_MARGIN=$(ECO_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF=$(TOP_RESULTS)/6_final.spef
 
 .PHONY: top-eco
 top-eco: top-final
@@ -81,6 +82,37 @@ top-eco: top-final
 	$(eco_run) RUN_LOG_NAME_STEM=7_3_eco_report_SS ECO_CORNER=SS ECO_REPORT=1 ECO_IN=$(TOP_RESULTS)/6_final.odb
 	$(eco_run) RUN_LOG_NAME_STEM=7_4_eco_report_FF ECO_CORNER=FF ECO_REPORT=1 ECO_IN=$(TOP_RESULTS)/6_final.odb
 	grep -h "^ECO " $(BUILD)/bsf_top/logs/asap7/bsf_top/base/7_*_eco_*.log
+
+# The partition's last misses, the same way on its own routed database.
+# The flow repairs hold in one session of both corners, where a port
+# delay's reference register is picked over both, and the sign-off at each
+# corner alone (release 1.3's first partition missed FF hold by 1.2 ps on
+# scan_in[10], record 036). The ECO runs once for each routed database: the
+# stamp holds the hash of 5_route.odb.
+CHANNEL_RESULTS := $(call results,bsf_channel)
+CHANNEL_LOGS := $(BUILD)/bsf_channel/logs/asap7/bsf_channel/base
+channel_eco_run = $(call orfs,bsf_channel) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_eco.tcl \
+  ECO_SDC=$(CURDIR)/constraints/bsf_channel.func.sdc ECO_SETUP_MARGIN=$(ECO_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF=$(CHANNEL_RESULTS)/6_final.spef
+
+.PHONY: channel-eco
+channel-eco: channel-final
+	if ! sha1sum --check --status $(CHANNEL_RESULTS)/eco.stamp 2> /dev/null; then \
+	  rm -f $(CHANNEL_RESULTS)/eco.stamp $(CHANNEL_LOGS)/7_*_eco_*.log && \
+	  $(channel_eco_run) RUN_LOG_NAME_STEM=7_1_eco_SS ECO_CORNER=SS \
+	    ECO_IN=$(CHANNEL_RESULTS)/6_final.odb ECO_OUT=$(CHANNEL_RESULTS)/6_1_fill.eco_setup.odb && \
+	  $(channel_eco_run) RUN_LOG_NAME_STEM=7_2_eco_FF ECO_CORNER=FF \
+	    ECO_IN=$(CHANNEL_RESULTS)/6_1_fill.eco_setup.odb ECO_OUT=$(CHANNEL_RESULTS)/6_1_fill.eco.odb && \
+	  mv $(CHANNEL_RESULTS)/6_1_fill.eco.odb $(CHANNEL_RESULTS)/6_1_fill.odb && \
+	  rm -f $(CHANNEL_RESULTS)/6_1_fill.eco_setup.odb && \
+	  $(call orfs,bsf_channel) do-6_report do-gds && \
+	  $(channel_eco_run) RUN_LOG_NAME_STEM=7_3_eco_report_SS ECO_CORNER=SS ECO_REPORT=1 \
+	    ECO_IN=$(CHANNEL_RESULTS)/6_final.odb && \
+	  $(channel_eco_run) RUN_LOG_NAME_STEM=7_4_eco_report_FF ECO_CORNER=FF ECO_REPORT=1 \
+	    ECO_IN=$(CHANNEL_RESULTS)/6_final.odb && \
+	  sha1sum $(CHANNEL_RESULTS)/5_route.odb > $(CHANNEL_RESULTS)/eco.stamp; \
+	fi
+	grep -h "^ECO " $(CHANNEL_LOGS)/7_*_eco_*.log
 
 # TIMING REPORTS
 # make report-timing LEVEL=bsf_channel STAGE=3_place
@@ -184,7 +216,7 @@ early-top:
 # step failed.
 .PHONY: signoff signoff-channel signoff-top
 signoff:
-	$(MAKE) channel-final
+	$(MAKE) channel-eco
 	$(MAKE) channel-views
 	$(MAKE) top-final
 	$(MAKE) top-eco

@@ -16,7 +16,11 @@ not from a review. R40 to R42 come from the tree studies of record 032,
 not from a review. Release 1.2's core_clk budget (specification, Clocking)
 was reviewed by a reader who had no part in it (R43 to R48), on its first
 figures and record 032's global routes, while record 033's build ran, not
-before it.
+before it. Release 1.3's outlines and the core_clk budget at the new
+outline (specification, Floorplan and Clocking) were reviewed by a reader
+who had no part in them, at SS and FF, before the release's full run
+(R50 to R62). The reader measured release 1.2's databases and placed and
+globally routed the synthesized partition in both outlines as a probe.
 
 .. list-table::
    :header-rows: 1
@@ -341,3 +345,81 @@ before it.
      - A rule for the split with twice the width on M7 only (``CLOCK_SPLIT_WIDTH``), so that a jog on M6 keeps the default width; or the gates' clock nets kept off the spine's column.
      - record 033: four M6.W.3 markers at (105.5, 203.9) and (105.6, 204.9) um, the top's only sign-off failure; record 034, with the split wide on M7 only (``CLOCK_SPLIT_WIDTH``), built in stages on the same placement: the deck passes, with default-width M6 jogs; record 035, release 1.2 in one piece from a clean clone: SIGNOFF PASS at both levels, the deck passes
      - closed
+   * - R50
+     - The requirements allow plain channels of at most 12 um, and the plan dropped that line. Channel 0's first SRAM column, stood on the keep-out at y = 52 um, leaves a plain channel of 13.1 um to channel 1's first column at the new outline (16.4 um in release 1.2), with 26 cells in it in release 1.2.
+     - medium
+     - Channel 0's first column stands midway between the keep-out and channel 1's first column (flow/scripts/bsf_top_macros.tcl), 7.58 um from each; the specification lists every channel of the top with its width. The floorplan check does not measure channel widths.
+     - the SRAM origins in this release's 2_2_floorplan_macro.odb (record 036)
+     - open
+   * - R51
+     - The partition's utilization window is nearly one-sided at the 61.02 um outline: release 1.2's cells sit 19.8 um2 above the window's lower edge and 51.4 um2 below its upper edge, and hold buffers, repair and the tree, which follow the placement, add about 290 um2 after placement.
+     - medium
+     - A 60.75 um outline (1,125 sites), 52.0% at release 1.2's cells, about 35 um2 either way; the top takes 3,346 sites and stays at about 53.0%.
+     - the utilization figure of ``make metrics-channel``: the 61.02 um partition read 51.73% (record 036)
+     - open
+   * - R52
+     - The top's insertion margin, about 4.6 ps at SS by the plan (about 4.2 ps by the stage model of scripts/trunk_stage.py), is within the spread between placement estimate and extraction for a new placement: release 1.2's latest register comes 9.6 ps after a padded leaf, and padded leaves read 4 to 13 ps off between the estimate and extraction.
+     - medium
+     - A reading on global routes before detailed routing: the latest top register at most about 355 ps at SS (global routes read it 7.8 ps above extraction in records 032 and 033). A lower balance aim or the half buffers' stage (R43) as the fallback.
+     - ``make clock-levels`` on the top's 5_1_grt.odb (record 036), then ``make metrics-top``
+     - open
+   * - R53
+     - The hierarchy skew, about 90 ps by the plan, rests on one sample of the partition's tree: the partition has not been placed again since record 021, and each ps that its latest group comes later adds a ps to the skew. The same tree sets the median of the SRAM offsets.
+     - low
+     - Read the routed partition's tree before the top's tree stage: a latest register no later than about 185.5 ps below the pin keeps the hierarchy skew near 91 ps.
+     - ``make metrics-channel`` on this release's partition (record 036), then ``make metrics-top``
+     - open
+   * - R54
+     - The plan gives no expected partition timing at 52%. Release 1.2's worst SS setup (+4.7 ps) is an input port path whose delay counts from a reference register 47.6 ps later than the capture register, and its worst FF hold (+2.5 ps) is inside the corner turn, the block that the outline compresses.
+     - medium
+     - State the expectation and judge at the tree and at global routes. The partition gets the top's timing ECO on its routed database (make channel-eco), since the flow repairs in one session of both corners, where a port delay's reference register is picked over both corners.
+     - the 61.02 um partition's sign-off: FF hold -1.2 ps on scan_in[10] to u_framer.fifo_word[85] (record 036); the partition's sign-off after make channel-eco
+     - open
+   * - R55
+     - Channel 0's five SRAM clock pins are the earliest against plan (-11.2 to -15.0 ps at SS, -7.4 to -10.8 ps at FF in release 1.2), 5 ps inside the 20 ps tolerance, and channel 0's geometry changes the most at the new outline.
+     - low
+     - None before the run. If the margin shrinks, channel 0's SRAM leaves take one balance step (about 14 ps), judged against the SRAM inputs' hold at FF.
+     - ``make offset-table`` at SS and FF on this release
+     - open
+   * - R56
+     - The M8 pairs were said to stand 0.74 um from either partition; pdngen counts the offset to the first strap's centre, and release 1.2's pairs ran from 0.26 um over the southern partition to 1.74 um short of the northern one.
+     - low
+     - Text corrected. The offset of 5.06 um keeps release 1.2's relative place, which its deck passed.
+     - the top's sign-off drc on this release
+     - open
+   * - R57
+     - Sections outside Floorplan still gave release 1.2's outlines and grid (RTL freeze, Implementation's power paragraph, the hold estimate of 3,800 um2, the integration notes).
+     - low
+     - The specification corrected; the integration notes change with the release.
+     - none (text)
+     - open
+   * - R58
+     - The floorplan text places the configuration decoder and status logic in the west strip and the interpolator at the south; on release 1.2's database the decoder and the status logic are centred near x = 85 um, the interpolator at mid-height, and only 190.7 um2 of the top's 3,411.8 um2 of cells lie in the west strip. The partition's configuration port budget gives the west strip as its reason.
+     - low
+     - Describe the placement as measured. The west strip's loss of 2.11 um carries little risk.
+     - the layout picture of this release's top
+     - open
+   * - R59
+     - The partition's IR drop at the new outline was given as about 0.37%; release 1.2's 0.364% scaled by the core areas is 0.38%.
+     - low
+     - Text corrected.
+     - the partition's sign-off ir on this release
+     - open
+   * - R60
+     - The plan expected about 2% shorter wire in the partition; a placement and global-route probe of both outlines gave 177,355 um at the new outline against 177,216 um at release 1.2's, with M2 at 41.7% (40.5%) and M3 at 42.0% (40.4%), no overflow.
+     - low
+     - Text corrected: wire about as long, usage about 1.5 points higher.
+     - the partition's 5_1_grt congestion report (record 036)
+     - open
+   * - R61
+     - The rejected alternative at 120.96 um was given as 61.56 um wide with 19 um2 of room; 61.83 um gives 52.0% there, and its drawback is one wide to 1.956 high.
+     - low
+     - Text corrected.
+     - none (text)
+     - closed
+   * - R62
+     - The band's middle, 61.56 um into the band, is 1,282.5 M4 tracks, so the two-SRAM columns' computed origins are half a track off and are snapped by the tool (in release 1.2, 43.8 became 43.824 um).
+     - low
+     - None: the tool snaps every SRAM onto the M4 grid, as in release 1.2.
+     - the SRAM origins in this release's 2_2_floorplan_macro.odb
+     - open

@@ -525,6 +525,24 @@ and four feeds), and its stage takes 54.4 to 55.9 ps at SS.
      - 243.9 to 289.8
      - 332 to 391
 
+The stage figures are late arrivals (max analysis), as ``make
+clock-levels`` prints them on its GROUP lines. With no derate set, the early
+arrival (min analysis) still comes sooner, because the ASAP7 Liberty gives
+each input pin a capacitance range, and the min analysis loads every net
+with its low end and the max analysis with its high end. In release 1.2 the
+early arrival comes 6.2 to 6.6 ps sooner at the partition pins, 7.5 to
+8.9 ps at the SRAM clock pins and 10.4 to 15.1 ps at the top's registers at
+SS (4.3 to 4.7, 5.3 to 6.3 and 7.0 to 10.1 ps at FF). With the ranges taken
+out of the Liberty the two arrivals are equal on every traced clock path,
+at both corners (record 037). So the top's earliest register reads 320.5 ps
+on a GROUP line (the late arrival of ``write_beat_q[8]``) and 307.9 ps in
+the clock report (the early arrival of ``sram_wd_q[88]``, whose late
+arrival is 322.0 ps), and the SRAM and partition pins read half their split
+later on the GROUP lines than in the offset table. The SINKS lines of
+``make clock-levels`` give each kind of sink at its early, late and mean
+arrival, and these equal the clock report's and the offset table's
+figures.
+
 The partition's rows are release 1.1's tree (record 031), which release
 1.2 keeps. The figures that the budget must meet are judged as the clock
 report (``make metrics``) measures them: a window runs from the earliest
@@ -790,7 +808,12 @@ pins (all on one edge) face east toward the partition. The channels on the
 pin side hold the window unit's address, write data and select registers.
 The ingest parser, configuration decoder and status logic sit in the west
 strip at mid-height, the interpolator at the south, east of the 50 x 50 um
-keep-out at the south-west corner, next to the position pins.
+keep-out at the south-west corner, next to the position pins. The placer
+puts most of that logic nearer its loads. On release 1.2's database the
+configuration decoder and the status logic are centred near x = 85 um,
+between the second and third SRAM columns, the interpolator at mid-height,
+and only 190.7 um2 of the top's 3,411.8 um2 of cells (taps left out) lie in
+the west strip (design review, R58).
 
 Partitions use M1 to M6, with power pins on M6. The top routes signals up to
 M7 and carries power on M8 and M9, with M5 straps over the SRAMs to reach
@@ -826,20 +849,23 @@ band.
    * - core margin
      - 1.08 um on each side
    * - outline
-     - 61.02 x 123.12 um (1,130 sites by 57 x 2.16 um), 7,512.8 um2
+     - 60.75 x 123.12 um (1,125 sites by 57 x 2.16 um), 7,479.5 um2
    * - core
-     - 58.86 x 120.96 um, 7,119.7 um2, 448 rows
+     - 58.59 x 120.96 um, 7,087.0 um2, 448 rows
    * - utilization at release 1.2's cells
-     - 51.8%
+     - 52.0%
    * - cells that the window holds
-     - 3,666.6 to 3,737.8 um2
+     - 3,649.8 to 3,720.7 um2
    * - height to width
-     - 2.018
+     - 2.027
 
-The height of 123.12 um is one 2.16 um step under release 1.2's. One step
-more (120.96 um) would need a width of 61.56 um for 52.2%, one wide to
-1.965 high, and leave only 19 um2 of room for growth. At 123.12 um the
-width of 61.56 um would exceed the die area limit of 7,520 um2.
+The height of 123.12 um is one 2.16 um step under release 1.2's. At that
+height the width sets the utilization by about 0.45 points a 0.27 um step.
+This release's first outline, 61.02 um wide (51.8%), left only 19.8 um2 of
+cells between release 1.2's area and the window's lower edge, and its
+partition came out at 51.73% (record 036). At 60.75 um the window holds
+about 35 um2 either way. One step lower (120.96 um) needs 61.83 um for
+52.0%, which is one wide to 1.956 high.
 
 Each pin group keeps its share of the edge, so every pitch shrinks by the
 height's 1.7%:
@@ -873,8 +899,10 @@ The tightest group still has five M4 tracks a pin.
 The corner turn and the crossbar are bound by wire, not by cells. On
 release 1.2's global routes at 49.5% the partition used 37.3% of M2, 39.1%
 of M3, 9.2% of M4, 5.5% of M5 and 1.5% of M6, without overflow. The core is
-4.4% smaller, so we expect about 39% on M2 and 41% on M3, wire about 2%
-shorter, and M5 and M6 still nearly free. Placement keeps its target density
+4.8% smaller, so we expect about 39% on M2 and 41% to 42% on M3, wire about
+as long (the placement does not shorten it), and M5 and M6 still nearly
+free. The first outline of this release (61.02 um) read 39.2% on M2 and
+40.7% on M3 on its global routes, without overflow (record 036). Placement keeps its target density
 of 0.60, 8 points above the utilization (10.5 points in release 1.2), and
 routability-driven global placement. Signals stay within M1 to M6. The
 placement and the global routes are judged before routing: overflow, the
@@ -888,42 +916,53 @@ congestion map, the worst paths at SS and the layout picture (record 036).
    * - 20 SRAMs, 16.72 x 42 um
      - 14,044.8 um2
    * - four partitions
-     - 30,051.1 um2
+     - 29,918.0 um2
    * - routed top cells with taps, release 1.2
      - 3,873.6 um2
    * - sum
-     - 47,969.5 um2
+     - 47,836.4 um2
    * - core at 53%
-     - 90,508 um2
+     - 90,257 um2
    * - core height, four bands and three gaps
      - 4 x 123.12 + 3 x 6.48 = 511.92 um
    * - core margin
      - 2.16 um on each side
    * - outline
-     - 180.954 x 516.24 um (3,351 sites), 93,415.7 um2
+     - 180.684 x 516.24 um (3,346 sites), 93,276.3 um2
    * - core
-     - 176.634 x 511.92 um, 90,422.5 um2
+     - 176.364 x 511.92 um, 90,284.3 um2
    * - utilization at release 1.2's top cells
-     - 53.05%
+     - 52.98%
    * - top cells that the window holds
-     - 3,376 to 4,280 um2
+     - 3,437 to 4,339 um2
 
 From west to east the core holds the west strip (19.13 um), three SRAM
 columns of 16.72 um, each with a 14 um channel on its pin side, the
-partitions (61.02 um) and the 4.32 um strip for the link ports' buffers.
+partitions (60.75 um) and the 4.32 um strip for the link ports' buffers.
 The pin-side channels keep release 1.2's width, since they hold every SRAM
 pin and the window registers and were congested at 8 um. The bands repeat
 every 129.6 um (60 x 2.16 um) from y = 2.16, 131.76, 261.36 and 390.96 um,
 and each band's SRAMs are centred on its partition.
 
-The keep-out fixes the width's lower bound. Channel 0's first column would
-reach into the keep-out and stands on it at y = 52 um, as before. Its
-middle column starts 126.78 um west of the core's east edge, and at 3,351
-sites it stands 2.01 um east of the keep-out, outside the SRAM halo of
-2 um, so that it stays at its band's middle. One site less would push it
-north as well, across the gap into channel 1's band. The core_clk pin sits
-on the west edge at y = 51 um, just north of the keep-out, and the
-position pins on the south edge from x = 52 to 92 um.
+The keep-out fixes the width's lower bound. Channel 0's middle column
+starts 126.51 um west of the core's east edge, and at 3,346 sites it stands
+2.01 um east of the keep-out, outside the SRAM halo of 2 um, so that it
+stays at its band's middle. One site less would push it north, across the
+gap into channel 1's band. Channel 0's first column would reach into the
+keep-out, so it stands midway between the keep-out and channel 1's first
+column, from y = 57.58 to 143.74 um. The core_clk pin sits on the west edge
+at y = 51 um, just north of the keep-out, and the position pins on the
+south edge from x = 52 to 92 um.
+
+Plain channels are at most 12 um wide. The top's channels are the 6.48 um
+gaps between partitions, the 2.16 um gaps between the two SRAMs of a
+column, the 4.32 um link strip, and the 7.58 um channels on either side of
+channel 0's first column. Release 1.2 stood that column on the keep-out at
+y = 52 um, which left 16.4 um to channel 1's column, more than 12 um
+(design review, R50). The 14 um channels on the SRAMs' pin side hold every
+SRAM pin and the window registers, so they are not plain. Between the bands
+each column leaves an open area (43.4 um tall in the two-SRAM columns),
+where the window's and the configuration's logic is placed.
 
 .. list-table::
    :header-rows: 1
@@ -958,11 +997,14 @@ stripes every 5.4 um, with the M6 stripes as its supply pins. The top's M7
 straps cross each partition every 10.8 um. The top's M8 pairs (2 + 1 +
 2 um) take a pitch of 10.8 um, a twelfth of the band pitch, and an offset
 of 5.06 um from the core's south edge, so that one pair lies in each
-6.48 um gap, 0.74 um from either partition (release 1.2: 10.98 um and
-5.24 um). M5 every 2.7 um and M9 every 8 um are unchanged. The die is 3.6%
+6.48 um gap where it stood in release 1.2 (10.98 um and 5.24 um): pdngen
+counts the offset to the first strap's centre, so a pair runs from 0.26 um
+over the partition south of the gap to 1.74 um short of the one north of
+it, as in release 1.2, whose deck passed. M5 every 2.7 um and M9 every 8 um are unchanged. The die is 3.6%
 smaller for the same power, so the top's IR drop should rise from 1.42% to
 about 1.5% of VDD, under its 2.5%, and the partition's from 0.36% to about
-0.37%, under its 0.5%.
+0.38%, under its 0.5%. The top's worst drop also depends on where the 40 um
+bump grid falls against the moved SRAM bands.
 
 Sizes and budgets
 -----------------
@@ -1009,9 +1051,9 @@ the top grid and 3.15 mV for the partition's own grid. The SRAM bands carry
 about 2 W/mm2 from the SRAMs alone, so the top's share is met only with M9
 sources at a bump pitch of 40 um or less.
 
-Hold. The partition's cell area after routing is expected near 3,800 um2, so
-its 8% allows about 300 um2 of hold buffers, some 5,000 of the smallest
-delay buffers. The top's 10% of about 2,400 um2 allows 240 um2, of which one
+Hold. The partition's cell area after routing is near 3,690 um2, so its 8%
+allows about 295 um2 of hold buffers, some 5,000 of the smallest delay
+buffers. The top's 10% of about 2,400 um2 allows 240 um2, of which one
 buffer on each of the 1,480 SRAM inputs (86 um2) is reserved for the SRAM
 clock offset at FF.
 
@@ -1043,8 +1085,9 @@ Measured sizes (runs/ records 001, 005 and 009; the current RTL):
 Both outlines are larger than the estimates above, because the partition's
 synthesized area (about 3,300 um2) needed 62.64 x 125.28 um, and the top's
 die follows from four such bands with 6.48 um gaps and the west strip that
-holds the keep-out and the SRAM columns. Both are fixed at RTL freeze from the
-routed areas.
+holds the keep-out and the SRAM columns. Both were fixed at RTL freeze from the
+routed areas, and release 1.3 sizes both anew from release 1.2's routed
+areas (Floorplan, Outlines).
 
 At 12 columns the partition is larger (about 21,800 cells against 21,240 at
 16 in the same quick mapping), because the gearbox adds registers while the
@@ -1166,7 +1209,7 @@ resizer leaves a net under case analysis alone, so one repair pass after
 the tree lifts the case on ``test_mode`` and buffers its net.
 
 Power. The top's grid has M1 and M2 rails, M5 straps every 2.7 um in the
-core and over the SRAMs, M8 straps of 2 um every 10.98 um (a twelfth of the
+core and over the SRAMs, M8 straps of 2 um every 10.8 um (a twelfth of the
 partitions' pitch, so that a pair lies in each gap between partitions) and
 M9 straps of 2 um every 8 um. M8 and M9 carry power only, and 2 um is the
 deck's widest. Via stacks from M5 to M8 have six rows of cuts, which keeps
@@ -1225,7 +1268,10 @@ The top's die height is set by the four partition bands and their gaps, so
 53% fixes its width. The first routed top filled its core of 178.20 x
 520.56 um to 53.1%, and 53% needs a core 178.39 um wide. Widths step by 2.16
 um, so 53% gives a die of 184.68 x 524.88 um, on which the top is built
-from the second pass on (record 017). The first pass used 182.52 um. Both
+from the second pass on (record 017), up to release 1.2. The first pass used
+182.52 um. Release 1.3 replaces both outlines with those of Floorplan,
+Outlines (60.75 x 123.12 um and 180.684 x 516.24 um), and the RTL stays
+frozen. Both
 outlines are larger than the plan's
 estimates (56 x 112 um and 166 x 470 um), because the partition's cells are
 larger (0.15 um2 against 0.14 um2 each, and 25,058 against 20,000 of them),

@@ -10,13 +10,14 @@ export VERILOG_FILES ?= $(addprefix $(RTL)/,bsf_pkg.sv bsf_sync.sv bsf_reset_syn
 export SDC_FILE = $(PROJECT_DIR)/constraints/bsf_channel.flow.sdc
 
 # FLOORPLAN
-# One wide to two high (2.018), 52% of release 1.2's routed cells with taps
-# (3,686.4 um2, record 035) on a core of 58.86 x 120.96 um (51.8%). The
-# height is a multiple of 2.16 um, which keeps the top's band pitch on its
-# grid; the width is a multiple of the 0.054 um site. Release 1.2's
-# 62.64 x 125.28 um gave 49.5%.
-export DIE_AREA = 0 0 61.02 123.12
-export CORE_AREA = 1.08 1.08 59.94 122.04
+# One wide to two high (2.027), 52% of release 1.2's routed cells with taps
+# (3,686.4 um2, record 035) on a core of 58.59 x 120.96 um (52.0%), which
+# leaves about 35 um2 of cells either way within half a point. The height
+# is a multiple of 2.16 um, which keeps the top's band pitch on its grid,
+# and the width a multiple of the 0.054 um site. Release 1.2's 62.64 x
+# 125.28 um gave 49.5%.
+export DIE_AREA = 0 0 60.75 123.12
+export CORE_AREA = 1.08 1.08 59.67 122.04
 # Standard cells with taps that the outline is sized for, as routed in
 # release 1.2 (record 035). The floorplan check judges placed databases by it.
 export PLANNED_CELL_AREA = 3686.4

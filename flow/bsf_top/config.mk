@@ -22,12 +22,12 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/bsf_top.flow.sdc
 # 4.32 um in from it for the link ports' buffers, three SRAM columns with
 # their pin-side channels, and a west strip of 19.13 um. Band offsets are
 # multiples of 2.16 um, which keeps rows and the partitions' M4 pins on the
-# top's grid. The width is 3,351 sites, the fewest that keep the middle SRAM
+# top's grid. The width is 3,346 sites, the fewest that keep the middle SRAM
 # column of channel 0 2 um clear of the keep-out, where it stays in its band.
 # With the SRAMs and partitions as macros the core holds about 53.0%
 # (specification, Floorplan); release 1.2's 184.68 x 524.88 um gave 52.5%.
-export DIE_AREA = 0 0 180.954 516.24
-export CORE_AREA = 2.16 2.16 178.794 514.08
+export DIE_AREA = 0 0 180.684 516.24
+export CORE_AREA = 2.16 2.16 178.524 514.08
 # Standard cells with taps that the outline is sized for, as routed in
 # release 1.2 (record 035). The floorplan check judges placed databases by it.
 export PLANNED_CELL_AREA = 3873.6

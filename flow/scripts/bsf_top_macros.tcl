@@ -86,9 +86,13 @@ dict for {channel members} $band {
     set x [expr {$partition_west - $sram_gap - (3 - $column) * $sram_width - (2 - $column) * $sram_gap}]
     set rows [expr {$column < 2 ? 2 : 1}]
     set bottom [expr {$middle - $rows * $sram_height / 2}]
-    # Keep the band's SRAMs clear of the keep-out corner.
+    # A column that the keep-out corner pushes north stands midway between
+    # the keep-out and the same column of the next band, so that neither
+    # plain channel is wider than 12 um.
     if {$x < $keepout_east + 2 && $bottom < $keepout_north + 2} {
-      set bottom [expr {$keepout_north + 2}]
+      set next [expr {$bottom + $height + $gap}]
+      set column_height [expr {$rows * $sram_height + ($rows - 1) * $row_gap}]
+      set bottom [expr {max($keepout_north + 2, ($keepout_north + $next - $column_height) / 2)}]
     }
     set y [expr {$bottom + ($index % 2) * ($sram_height + $row_gap)}]
     place_macro -macro_name [$sram getName] -location [list $x $y] -orientation MY

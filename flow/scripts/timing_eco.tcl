@@ -15,7 +15,9 @@
 #
 # ECO_CORNER: SS swaps for setup, FF for hold, each writing ECO_OUT; with
 # ECO_REPORT = 1 a session only reports. Each corner is timed in a session
-# of its own.
+# of its own, as in the sign-off, so that port delays count from the
+# reference register that the sign-off picks at that corner. ECO_SDC names
+# the level's func constraints.
 set corner $::env(ECO_CORNER)
 set margin $::env(ECO_SETUP_MARGIN)
 set libraries [dict get [list SS $::env(SLOW_LIB_FILES) FF $::env(FAST_LIB_FILES)] $corner]
@@ -26,7 +28,7 @@ read_db $::env(ECO_IN)
 set bsf_mode func
 set clock_tree_built 1
 read_spef $::env(ECO_SPEF)
-read_sdc $::env(PROJECT_DIR)/constraints/bsf_top.func.sdc
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 proc worst {kind} {
