@@ -348,7 +348,7 @@ globally routed the synthesized partition in both outlines as a probe.
    * - R50
      - The requirements allow plain channels of at most 12 um, and the plan dropped that line. Channel 0's first SRAM column, stood on the keep-out at y = 52 um, leaves a plain channel of 13.1 um to channel 1's first column at the new outline (16.4 um in release 1.2), with 26 cells in it in release 1.2.
      - medium
-     - Channel 0's first column stands midway between the keep-out and channel 1's first column (flow/scripts/bsf_top_macros.tcl), 7.58 um from each; the specification lists every channel of the top with its width. The floorplan check does not measure channel widths.
+     - Channel 0's first column stands 11.92 um north of the keep-out and 3.24 um below channel 1's first column (flow/scripts/bsf_top_macros.tcl), where the SRAM grids' halos overlap; midway (7.58 um from each) left an M5 supply channel that pdngen could not repair. The specification lists every channel of the top with its width. The floorplan check does not measure channel widths.
      - the SRAM origins in this release's 2_2_floorplan_macro.odb (record 036)
      - open
    * - R51

@@ -949,15 +949,17 @@ starts 126.51 um west of the core's east edge, and at 3,346 sites it stands
 2.01 um east of the keep-out, outside the SRAM halo of 2 um, so that it
 stays at its band's middle. One site less would push it north, across the
 gap into channel 1's band. Channel 0's first column would reach into the
-keep-out, so it stands midway between the keep-out and channel 1's first
-column, from y = 57.58 to 143.74 um. The core_clk pin sits on the west edge
+keep-out, so it stands 11.92 um north of it, from y = 61.92 to 148.08 um,
+3.24 um below channel 1's first column. There the two SRAM grids' 2 um
+halos overlap: at 7.58 um apart they left an M5 supply channel between the
+halos that pdngen could not repair (PDN-0179, record 036). The core_clk pin sits on the west edge
 at y = 51 um, just north of the keep-out, and the position pins on the
 south edge from x = 52 to 92 um.
 
 Plain channels are at most 12 um wide. The top's channels are the 6.48 um
 gaps between partitions, the 2.16 um gaps between the two SRAMs of a
-column, the 4.32 um link strip, and the 7.58 um channels on either side of
-channel 0's first column. Release 1.2 stood that column on the keep-out at
+column, the 4.32 um link strip, the 11.92 um channel between the keep-out
+and channel 0's first column, and the 3.24 um gap above that column. Release 1.2 stood that column on the keep-out at
 y = 52 um, which left 16.4 um to channel 1's column, more than 12 um
 (design review, R50). The 14 um channels on the SRAMs' pin side hold every
 SRAM pin and the window registers, so they are not plain. Between the bands

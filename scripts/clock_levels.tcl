@@ -35,6 +35,7 @@ proc stage_of {inst} {
     clock_trunk_* trunk clock_band_feed_* feed clock_band_root_* band_root
     clock_root_* root clock_spine_* spine clock_rib_* rib clock_gate_buffer_* gate_buffer
     clock_branch_* branch clock_delay_* delay clock_leaf_* leaf clock_sram_leaf_* sram_leaf
+    clock_sram_pad_* sram_pad
     clock_partition_pin_* pin_buffer clock_sram_* sram_buffer
   } {
     if {[string match $pattern $name]} { return $stage }

@@ -24,6 +24,12 @@ export PLANNED_CELL_AREA = 3686.4
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 
+# REPAIR
+# Repair aims 20% under the slew limit, as at the top. The first 60.75 um
+# partition left a BUFx10 driving 127 loads at 0.367 ns extracted at SS
+# against 0.32 ns, which the global-route estimate had passed (record 036).
+export SLEW_MARGIN = 20
+
 # CLOCK TREE
 # core_clk gets the designed tree of clock_tree.tcl, lnk_clk the tree
 # builder's.

@@ -145,6 +145,12 @@ export CLOCK_TREE_BALANCE_OFFSET = -5
 # median at SS in the tree stage's estimate, against the plan's -110.
 export CLOCK_SRAM_CELLS =
 export CLOCK_SRAM_LEAF_CELL = BUFx12f_ASAP7_75t_SL
+# Channel 0's SRAM leaves take one more BUFx12f each. Its five SRAM pins
+# were the earliest against the plan in release 1.2 (-11.2 to -15.0 ps at
+# SS), and the partition's registers, whose median the offsets count from,
+# came 4.5 ps later at SS and 5.8 ps later at FF at the 60.75 um outline
+# (record 036), which would put them near the 20 ps tolerance.
+export CLOCK_SRAM_PAD_BANDS = 0
 # Leaf sinks farther than this from their buffer move to a nearer leaf.
 export CLOCK_SINK_REACH = 50
 # The test mode net reaches every reset bypass and is held low in the flow.

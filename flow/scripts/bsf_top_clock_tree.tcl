@@ -19,6 +19,7 @@ set trunk_step [clock_tree::setting CLOCK_TRUNK_STEP 110.0]
 set trunk_inset [clock_tree::setting CLOCK_TRUNK_INSET 8.0]
 set sram_cells [clock_tree::setting CLOCK_SRAM_CELLS {BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}]
 set sram_leaf_cell [clock_tree::setting CLOCK_SRAM_LEAF_CELL ""]
+set sram_pad_bands [clock_tree::setting CLOCK_SRAM_PAD_BANDS ""]
 set sram_feed [clock_tree::setting CLOCK_SRAM_FEED tap]
 set band_tree [clock_tree::setting CLOCK_BAND_TREE depth]
 set band_feed [clock_tree::setting CLOCK_BAND_FEED tap]
@@ -199,6 +200,9 @@ foreach tap $taps half $halves index {0 1 2 3} {
   set points [dict get $band_srams $index]
   if {$sram_leaf_cell ne ""} {
     set points [lmap point $points { clock_tree::drive [list $point] $sram_leaf_cell sram_leaf }]
+    if {$index in $sram_pad_bands} {
+      set points [lmap point $points { clock_tree::drive [list $point] $sram_leaf_cell sram_pad }]
+    }
   }
   foreach cell [lreverse $sram_cells] {
     set points [list [clock_tree::drive $points $cell sram]]

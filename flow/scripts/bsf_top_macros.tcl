@@ -86,13 +86,19 @@ dict for {channel members} $band {
     set x [expr {$partition_west - $sram_gap - (3 - $column) * $sram_width - (2 - $column) * $sram_gap}]
     set rows [expr {$column < 2 ? 2 : 1}]
     set bottom [expr {$middle - $rows * $sram_height / 2}]
-    # A column that the keep-out corner pushes north stands midway between
-    # the keep-out and the same column of the next band, so that neither
-    # plain channel is wider than 12 um.
+    # A column that the keep-out corner pushes north stands 11.92 um (on
+    # the M4 grid) above the keep-out, so that no plain channel is wider
+    # than 12 um. It then stands less than the two SRAM grids' halos (4 um)
+    # below the same column of the next band: a gap between the halos left
+    # an M5 supply channel that pdngen could not repair (PDN-0179).
     if {$x < $keepout_east + 2 && $bottom < $keepout_north + 2} {
       set next [expr {$bottom + $height + $gap}]
       set column_height [expr {$rows * $sram_height + ($rows - 1) * $row_gap}]
-      set bottom [expr {max($keepout_north + 2, ($keepout_north + $next - $column_height) / 2)}]
+      set bottom [expr {$keepout_north + 11.92}]
+      set clearance [expr {$next - $bottom - $column_height}]
+      if {$clearance < $row_gap || $clearance >= 4} {
+        utl::error FLW 912 "macro placement: [$sram getName] stands $clearance um below the next band's column"
+      }
     }
     set y [expr {$bottom + ($index % 2) * ($sram_height + $row_gap)}]
     place_macro -macro_name [$sram getName] -location [list $x $y] -orientation MY
