@@ -345,12 +345,14 @@ then builds the other clocks (``lnk_clk``, ``pos_clk``) alone.
   gate (ICGx4) or a branch buffer (BUFx24), then a leaf buffer (BUFx12f, at
   most 24 registers within 24 um). Roots take at most six loads within
   60 um and stand at the centre of them. Branches take at most eight leaves
-  within 40 um, and a module gate at most six leaves. A module gate with
-  more leaves is copied: each copy shares the gate's enable and test enable
-  and drives one cluster of its leaves, so that the ingest's beat gate,
-  whose 32 leaf buffers spread across the ingest, becomes the gate and
-  eleven copies (twelve clusters of up to six leaves within 40 um), each on
-  a root like any other gate. Release 1.1 had a third cell (a rib or a gate, then a
+  within 40 um, and a module gate at most four leaves (six up to release
+  1.2). A module gate with more leaves is copied: each copy shares the
+  gate's enable and test enable and drives one cluster of its leaves, so
+  that the ingest's beat gate, whose 32 leaf buffers spread across the
+  ingest, becomes the gate and its copies (eleven in release 1.2), each on
+  a root like any other gate. At release 1.3's outline a limit of six gave
+  the beat gate a copy of six leaves that came 10 ps after release 1.2's
+  latest copy and set the balance's aim (record 036). Release 1.1 had a third cell (a rib or a gate, then a
   branch) between the root and the leaf, and hung the beat gate and a gate
   buffer on the feed, whose leaves came about 20 ps after every other leaf.
   The branch and gate nets route at the default rule, since at twice the

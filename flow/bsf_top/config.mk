@@ -109,12 +109,15 @@ export CTS_ARGS = -sink_clustering_enable -buf_list {$(CTS_BUF_LIST)}
 # Band trees are sized to their loads: below the feed every register sees
 # a root, then a module gate (ICGx4) or a branch, then a leaf buffer. Roots
 # take at most six loads within 60 um. Branches take at most eight leaves
-# within 40 um, and a module gate drives at most six leaves itself. A gate
-# with more leaves is copied (the ingest's beat gate: eleven copies, each
-# with the gate's enable and test enable), so that no register sees a gate
-# buffer. Release 1.1 had a rib or gate and a branch between the root and
-# the leaf, and hung the beat gate and its gate buffer on the feed; its
-# registers came at 366.5 to 396.0 ps at SS.
+# within 40 um, and a module gate drives at most four leaves itself. A gate
+# with more leaves is copied (each copy with the gate's enable and test
+# enable), so that no register sees a gate buffer. Release 1.1 had a rib or
+# gate and a branch between the root and the leaf, and hung the beat gate
+# and its gate buffer on the feed; its registers came at 366.5 to 396.0 ps
+# at SS. At six leaves a gate, release 1.3's placement gave the beat gate a
+# copy of six leaves, 328.5 ps at SS on global routes (release 1.2's latest
+# copy: 318.7 ps), which set the balance's aim 4.8 ps later than release
+# 1.2's and took the top's registers to 362.2 ps (record 036).
 export CLOCK_BAND_TREE = fit
 export CLOCK_TREE_ROOT_SIZE = 6
 export CLOCK_BAND_ROOT_SPAN = 60
@@ -123,6 +126,7 @@ export CLOCK_TREE_BRANCH_SIZE = 8
 export CLOCK_TREE_GATE_BUFFER_SIZE = 10
 export CLOCK_TREE_BRANCH_LEVEL = 0
 export CLOCK_TREE_GATE_CLONE = 1
+export CLOCK_TREE_GATE_BRANCHES_FIT = 4
 export CLOCK_TREE_GATE_CELL = ICGx4_ASAP7_75t_SL
 # Early leaves get delay buffers up to 5 ps before the latest, so that the
 # port registers of one interface share one arrival and the earliest top
