@@ -324,13 +324,13 @@ globally routed the synthesized partition in both outlines as a probe.
    * - R46
      - The clock report's plan windows fail on the budget's own figures: the top's registers against 300 to 340 ps, and the partition registers behind a pin judged from the planned pin rather than the measured one.
      - low
-     - None in release 1.2: the windows are informational and leave the verdict alone. Record 033: top registers 307.9 to 347.3 ps against 300 to 340 (fails); partition registers within pin plan + 115 to 195 ps (passes). Record 035, release 1.2: 307.9 to 348.0 ps (fails); partition registers pass.
+     - None in release 1.2: the windows are informational and leave the verdict alone. Record 033: top registers 307.9 to 347.3 ps against 300 to 340 (fails); partition registers within pin plan + 115 to 195 ps (passes). Record 035, release 1.2: 307.9 to 348.0 ps (fails); partition registers pass. Record 038, release 1.3: 307.1 to 345.2 ps (fails); channel 1's registers 343.2 to 402.5 ps against 320 to 400 (fails), the other partitions pass.
      - ``make metrics-top`` PLAN lines
      - open
    * - R47
      - The partition pins are judged only to 20 ps of their plan, while every ps of a late pin adds to a hierarchy skew with 2 ps to its line in the first budget; a tap 10 ps late would pass the plan and take the hierarchy skew to about 98 ps.
      - low
-     - None in release 1.2. The pins match within 5.2 ps (206.2 to 211.4 ps, record 033), and the hierarchy skew reads 91.2 ps against the 100 ps limit; release 1.2 (record 035): within 6.2 ps (206.0 to 211.2 ps), hierarchy skew 91.1 ps.
+     - None in release 1.2. The pins match within 5.2 ps (206.2 to 211.4 ps, record 033), and the hierarchy skew reads 91.2 ps against the 100 ps limit; release 1.2 (record 035): within 6.2 ps (206.0 to 211.2 ps), hierarchy skew 91.1 ps; release 1.3 (record 038): within 7.7 ps (206.6 to 212.7 ps), hierarchy skew 95.4 ps, to which channel 1's late pin adds 1.5 ps.
      - ``make offset-table``; skew/hierarchy/core_clk in ``make metrics-top``
      - open
    * - R48
@@ -349,68 +349,68 @@ globally routed the synthesized partition in both outlines as a probe.
      - The requirements allow plain channels of at most 12 um, and the plan dropped that line. Channel 0's first SRAM column, stood on the keep-out at y = 52 um, leaves a plain channel of 13.1 um to channel 1's first column at the new outline (16.4 um in release 1.2), with 26 cells in it in release 1.2.
      - medium
      - Channel 0's first column stands 11.92 um north of the keep-out and 3.24 um below channel 1's first column (flow/scripts/bsf_top_macros.tcl), where the SRAM grids' halos overlap; midway (7.58 um from each) left an M5 supply channel that pdngen could not repair. The specification lists every channel of the top with its width. The floorplan check does not measure channel widths.
-     - the SRAM origins in this release's 2_2_floorplan_macro.odb (record 036)
-     - open
+     - record 036: channel 0's first column at 61.92 to 148.08 um, 11.92 um above the keep-out and 3.26 um below channel 1's column (151.344 um), the power grid built; record 038, release 1.3: both levels signed off on that floorplan
+     - closed
    * - R51
      - The partition's utilization window is nearly one-sided at the 61.02 um outline: release 1.2's cells sit 19.8 um2 above the window's lower edge and 51.4 um2 below its upper edge, and hold buffers, repair and the tree, which follow the placement, add about 290 um2 after placement.
      - medium
      - A 60.75 um outline (1,125 sites), 52.0% at release 1.2's cells, about 35 um2 either way; the top takes 3,346 sites and stays at about 53.0%.
-     - the utilization figure of ``make metrics-channel``: the 61.02 um partition read 51.73% (record 036)
-     - open
+     - the 61.02 um partition read 51.73% (record 036); release 1.3 at 60.75 um reads 52.07%, 40.3 um2 above the window's lower edge and 30.6 um2 below its upper edge (record 038)
+     - closed
    * - R52
      - The top's insertion margin, about 4.6 ps at SS by the plan (about 4.2 ps by the stage model of scripts/trunk_stage.py), is within the spread between placement estimate and extraction for a new placement: release 1.2's latest register comes 9.6 ps after a padded leaf, and padded leaves read 4 to 13 ps off between the estimate and extraction.
      - medium
      - A reading on global routes before detailed routing: the latest top register at most about 355 ps at SS (global routes read it 7.8 ps above extraction in records 032 and 033). A lower balance aim or the half buffers' stage (R43) as the fallback.
-     - ``make clock-levels`` on the top's 5_1_grt.odb (record 036), then ``make metrics-top``
-     - open
+     - record 036: tree A read 362.2 ps on global routes and was not routed; tree B (four leaves a gate) read 353.2 ps; record 038, release 1.3: 345.2 ps extracted, 4.8 ps inside the limit
+     - closed
    * - R53
      - The hierarchy skew, about 90 ps by the plan, rests on one sample of the partition's tree: the partition has not been placed again since record 021, and each ps that its latest group comes later adds a ps to the skew. The same tree sets the median of the SRAM offsets.
      - low
      - Read the routed partition's tree before the top's tree stage: a latest register no later than about 185.5 ps below the pin keeps the hierarchy skew near 91 ps.
-     - ``make metrics-channel`` on this release's partition (record 036), then ``make metrics-top``
-     - open
+     - record 036: the partition's latest register 185.9 ps below its pin, 0.4 ps over the reading; record 038: 186.4 ps, and the hierarchy skew 95.4 ps at SS, inside the 100 ps limit by 4.6 ps and 5.4 ps over the budget's 90 ps line
+     - closed
    * - R54
      - The plan gives no expected partition timing at 52%. Release 1.2's worst SS setup (+4.7 ps) is an input port path whose delay counts from a reference register 47.6 ps later than the capture register, and its worst FF hold (+2.5 ps) is inside the corner turn, the block that the outline compresses.
      - medium
      - State the expectation and judge at the tree and at global routes. The partition gets the top's timing ECO on its routed database (make channel-eco), since the flow repairs in one session of both corners, where a port delay's reference register is picked over both corners.
-     - the 61.02 um partition's sign-off: FF hold -1.2 ps on scan_in[10] to u_framer.fifo_word[85] (record 036); the partition's sign-off after make channel-eco
-     - open
+     - record 036: the 61.02 um partition's FF hold -1.2 ps, +3.1 ps after one swap by ``make channel-eco``; record 038: partition setup +12.6 ps at SS and hold +5.0 ps at FF, SIGNOFF PASS
+     - closed
    * - R55
      - Channel 0's five SRAM clock pins are the earliest against plan (-11.2 to -15.0 ps at SS, -7.4 to -10.8 ps at FF in release 1.2), 5 ps inside the 20 ps tolerance, and channel 0's geometry changes the most at the new outline.
      - low
      - None before the run. If the margin shrinks, channel 0's SRAM leaves take one balance step (about 14 ps), judged against the SRAM inputs' hold at FF.
-     - ``make offset-table`` at SS and FF on this release
-     - open
+     - record 036: the partition registers' median 4.5 ps (SS) and 5.8 ps (FF) later, so channel 0's SRAM leaves take one more buffer; record 038: 24 of 24 sinks, SRAM pins -14.0 to -0.3 ps from plan at SS and -11.0 to +1.2 ps at FF, channel 0's at -7.6 to -5.4 ps
+     - closed
    * - R56
      - The M8 pairs were said to stand 0.74 um from either partition; pdngen counts the offset to the first strap's centre, and release 1.2's pairs ran from 0.26 um over the southern partition to 1.74 um short of the northern one.
      - low
      - Text corrected. The offset of 5.06 um keeps release 1.2's relative place, which its deck passed.
-     - the top's sign-off drc on this release
-     - open
+     - record 038: the top's drc passes, three narrow M8 strips removed as in release 1.2
+     - closed
    * - R57
      - Sections outside Floorplan still gave release 1.2's outlines and grid (RTL freeze, Implementation's power paragraph, the hold estimate of 3,800 um2, the integration notes).
      - low
      - The specification corrected; the integration notes change with the release.
-     - none (text)
-     - open
+     - none (text); the integration notes carry release 1.3's outlines (record 038)
+     - closed
    * - R58
      - The floorplan text places the configuration decoder and status logic in the west strip and the interpolator at the south; on release 1.2's database the decoder and the status logic are centred near x = 85 um, the interpolator at mid-height, and only 190.7 um2 of the top's 3,411.8 um2 of cells lie in the west strip. The partition's configuration port budget gives the west strip as its reason.
      - low
      - Describe the placement as measured. The west strip's loss of 2.11 um carries little risk.
-     - the layout picture of this release's top
-     - open
+     - none (text); runs/bsf_top_routed.png of record 038
+     - closed
    * - R59
      - The partition's IR drop at the new outline was given as about 0.37%; release 1.2's 0.364% scaled by the core areas is 0.38%.
      - low
      - Text corrected.
-     - the partition's sign-off ir on this release
-     - open
+     - record 038: 0.32% VDD and 0.34% VSS
+     - closed
    * - R60
      - The plan expected about 2% shorter wire in the partition; a placement and global-route probe of both outlines gave 177,355 um at the new outline against 177,216 um at release 1.2's, with M2 at 41.7% (40.5%) and M3 at 42.0% (40.4%), no overflow.
      - low
      - Text corrected: wire about as long, usage about 1.5 points higher.
-     - the partition's 5_1_grt congestion report (record 036)
-     - open
+     - record 036: 38.76% on M2 and 40.27% on M3 at 60.75 um, no overflow
+     - closed
    * - R61
      - The rejected alternative at 120.96 um was given as 61.56 um wide with 19 um2 of room; 61.83 um gives 52.0% there, and its drawback is one wide to 1.956 high.
      - low
@@ -421,5 +421,5 @@ globally routed the synthesized partition in both outlines as a probe.
      - The band's middle, 61.56 um into the band, is 1,282.5 M4 tracks, so the two-SRAM columns' computed origins are half a track off and are snapped by the tool (in release 1.2, 43.8 became 43.824 um).
      - low
      - None: the tool snaps every SRAM onto the M4 grid, as in release 1.2.
-     - the SRAM origins in this release's 2_2_floorplan_macro.odb
-     - open
+     - record 036: every SRAM on the M4 grid (21.72 um became 21.744 um)
+     - closed

@@ -1,11 +1,11 @@
 Fils-BSF integration notes
 ==========================
 
-``bsf_top`` is a hard block of 184.68 x 524.88 um in ASAP7. It takes the
+``bsf_top`` is a hard block of 180.684 x 516.24 um in ASAP7. It takes the
 256-bit pixel stream of the blanking data chip at a 1.125 GHz core clock
 (888.9 ps) and sends four 128-bit blanker link streams. It contains 20 SRAMs
 (``fakeram_256x64``) and four copies of one hardened channel partition,
-``bsf_channel`` (62.64 x 125.28 um), which stand along the east edge, 4.32 um
+``bsf_channel`` (60.75 x 123.12 um), which stand along the east edge, 4.32 um
 in from it, with channel 0 at the south and gaps of 6.48 um. The top routes
 signals on M2 to M7 and carries power on M8 and M9. The partition routes on
 M2 to M6, with its supply pins on M6. The ports are defined in the interface
@@ -13,15 +13,19 @@ note, and the structure, clocks and floorplan in the specification.
 
 Both levels are signed off: SIGNOFF PASS in ``func`` and ``shift`` at SS, TT
 and FF for ``bsf_channel`` and ``bsf_top``, from ``make signoff`` in one
-piece from a clean clone of release 1.2 (commit ``3a4e22c``, record 035),
+piece from a clean clone of release 1.3 (commit ``8bfcaac``, record 038),
 and ``signoff run --release`` at both levels in the same clone (record
-035). Release 1.2 differs from release 1.1 (commit ``de1eb3d``, record
-031) only in the top's core_clk tree and the clock plan's rows, and meets
-every target of the specification, the top's core_clk insertion included
-(348.0 ps at SS against 350 ps within a level; 396.0 ps in release 1.1,
-442.9 ps in release 1.0). The views and the figures for the chip team are
-release 1.2's unless a row names another record. Every measured figure
-below names its record.
+038). Release 1.3 differs from release 1.2 (commit ``3a4e22c``, record
+035) in its outlines (52% and 53% utilization: 7,479.5 um2 for the
+partition, 93,276 um2 for the top, against 7,847.5 and 96,935 um2), the
+top's SRAM places and power grid at the new band pitch, the top's module
+gates at four leaves, channel 0's padded SRAM leaves, and the partition's
+slew margin and timing ECO. Its RTL, testbench and constraints are release
+1.2's, and its pins keep their edges and order at the new edge lengths. It
+meets every target of the specification (top core_clk insertion 345.2 ps
+at SS against 350 ps within a level). The views and the figures for the
+chip team are release 1.3's unless a row names another record. Every
+measured figure below names its record.
 
 Hand-off views
 --------------
@@ -61,9 +65,9 @@ There is no Liberty model of ``bsf_top``. The chip times the block from its
 logic netlist and SPEF, with each partition copy either as its Liberty model
 (as the top's flow and sign-off do) or flat from the partition's netlist and
 SPEF (as ``make flat-timing`` does). Record 020 gives what the model leaves
-out. ``make views`` wrote them from release 1.2's databases (record 035),
-as it did from release 1.1's (record 031) and release 1.0's (records 024
-and 025).
+out. ``make views`` wrote them from release 1.3's databases (record 038),
+as it did from release 1.2's (record 035), release 1.1's (record 031) and
+release 1.0's (records 024 and 025).
 
 The MANIFEST names the commit that the views were written from. When the
 checkout differs from that commit, the commit gets the suffix ``-dirty``
@@ -138,7 +142,9 @@ We read the pins from the LEF views that ``make views`` wrote from the routed
 databases of records 018 (partition) and 019 (top), and compared them pin by
 pin with the databases of records 021 and 022 (the partition's final
 database and the top at global routing). Every signal pin has the same layer
-and rectangle in both. The pins are placed by
+and rectangle in both. The positions below are release 1.3's, read from
+its routed databases (record 038); the pins keep release 1.2's edges and
+order, spread over the shorter edges. The pins are placed by
 ``flow/scripts/bsf_top_pins.tcl`` and ``flow/scripts/bsf_channel_pins.tcl``.
 Signal pins are 0.4 x 0.024 um on M4 at the west and east edges and 0.024 x
 0.4 um on M5 at the south edge. Positions are pin centres in um from the
@@ -155,19 +161,19 @@ Top, west edge (M4), south to north:
      - ``core_clk``, 1.2 um north of the 50 x 50 um keep-out
    * - 53.7, 55.1, 56.5
      - ``core_rst_n``, ``test_mode``, ``scan_en``
-   * - 57.9 to 146.3
+   * - 57.8 to 144.5
      - ``scan_in[63:0]``, bit 0 at the north end
-   * - 147.5 to 400.1
+   * - 145.7 to 393.8
      - ``ing_data[255:0]``, bit 0 at the north end
-   * - 401.2 to 406.1
+   * - 394.8 to 399.6
      - ``ing_valid``, ``ing_ready``, ``ing_cfg``, ``ing_last``, ``sts_valid``, ``sts_ready``
-   * - 407.1 to 437.8
+   * - 400.6 to 430.7
      - ``sts_data[31:0]``, bit 0 at the north end
-   * - 439.0 to 522.2
+   * - 431.9 to 513.6
      - ``scan_out[63:0]``, bit 0 at the north end
 
 Top, south edge (M5), west to east: ``pos_clk`` (x = 52.5), ``pos_rst_n``
-(53.4), ``pos_valid`` (54.4) and ``pos_sample[39:0]`` (55.3 to 91.6, bit 0 at
+(53.4), ``pos_valid`` (54.3) and ``pos_sample[39:0]`` (55.3 to 91.5, bit 0 at
 the east end).
 
 Top, east edge (M4). Each link group sits beside its own partition, with
@@ -183,33 +189,33 @@ Top, east edge (M4). Each link group sits beside its own partition, with
      - ``lnk_rst_nN``
      - ``lnk_clkN``
    * - 0
-     - 15.1 to 114.5
-     - 63.7
-     - 64.4
-     - 65.2
-     - 65.9
+     - 14.8 to 112.6
+     - 62.6
+     - 63.3
+     - 64.1
+     - 64.9
    * - 1
-     - 146.8 to 246.3
-     - 195.4
-     - 196.2
-     - 197.0
-     - 197.7
+     - 144.4 to 242.2
+     - 192.2
+     - 192.9
+     - 193.7
+     - 194.5
    * - 2
-     - 278.6 to 378.1
-     - 327.2
-     - 328.0
-     - 328.7
-     - 329.4
+     - 274.0 to 371.8
+     - 321.8
+     - 322.5
+     - 323.3
+     - 324.1
    * - 3
-     - 410.4 to 509.8
-     - 458.9
-     - 459.7
-     - 460.5
-     - 461.2
+     - 403.6 to 501.4
+     - 451.4
+     - 452.1
+     - 452.9
+     - 453.7
 
 The top's supply pins are its M9 straps, vertical and 2 um wide, from y =
-2.15 to 522.73 um. VDD has 22 straps starting at x = 8.16 + 8k um and VSS has
-23 starting at x = 5.16 + 8k um. The LEF obstructs M1 to M9 and Pad over the
+2.15 to 514.09 um. VDD has 22 straps starting at x = 8.16 + 8k um and VSS has
+22 starting at x = 5.16 + 8k um. The LEF obstructs M1 to M9 and Pad over the
 whole block, so no chip wire crosses it, and bumps over it reach the block
 only through these straps.
 
@@ -220,30 +226,30 @@ Partition, west edge (M4), south to north:
 
    * - y (um)
      - pins
-   * - 2.8 to 8.8
+   * - 2.7 to 8.6
      - ``scan_out[11:0]``, bit 0 at the south end
-   * - 9.3 to 15.2
+   * - 9.1 to 15.0
      - ``scan_in[11:0]``, bit 0 at the south end
-   * - 15.8 to 22.3
+   * - 15.5 to 21.9
      - ``test_mode``, ``scan_en``, ``rd_commit``, ``rd_frac[2:0]``, ``rd_shift[3:0]``, ``rd_half``, ``rd_first``, ``rd_valid``
-   * - 22.8 to 48.8
+   * - 22.4 to 48.0
      - ``rd_map[63:0]``, bit 0 at the south end
-   * - 49.2 to 102.5
-     - ``rd_tile[127:0]``, bit 0 at the south end, with ``core_rst_n`` (62.4) and ``core_clk`` (62.8) between bits 63 and 64
-   * - 102.9 to 105.7
+   * - 48.3 to 100.8
+     - ``rd_tile[127:0]``, bit 0 at the south end, with ``core_rst_n`` (61.4) and ``core_clk`` (61.7) between bits 63 and 64
+   * - 101.1 to 103.9
      - ``cfg_channel[1:0]``, ``cfg_valid``, ``cfg_write``, ``cfg_addr[7:0]``
-   * - 106.0 to 113.9
+   * - 104.1 to 111.9
      - ``cfg_wdata[31:0]``, bit 0 at the south end
-   * - 114.2, 114.4
+   * - 112.2, 112.4
      - ``evt_overflow``, ``cfg_rvalid``
-   * - 114.7 to 122.7
+   * - 112.7 to 120.5
      - ``cfg_rdata[31:0]``, bit 0 at the south end
 
-Partition, east edge (M4): ``lnk_data[127:0]`` from 12.9 to 112.4 um, bit 0
-at the south, with ``lnk_sof`` (61.5), ``lnk_valid`` (62.3), ``lnk_rst_n``
-(63.0) and ``lnk_clk`` (63.8) between bits 63 and 64. Its supply pins are
+Partition, east edge (M4): ``lnk_data[127:0]`` from 12.7 to 110.4 um, bit 0
+at the south, with ``lnk_sof`` (60.4), ``lnk_valid`` (61.2), ``lnk_rst_n``
+(61.9) and ``lnk_clk`` (62.7) between bits 63 and 64. Its supply pins are
 horizontal M6 stripes 0.288 um wide, 23 for each supply, every 5.4 um, from
-x = 1.08 to 61.56 um. The LEF obstructs M1 to M6 over the partition.
+x = 1.08 to 59.67 um. The LEF obstructs M1 to M6 over the partition.
 
 Clocks
 ------
@@ -294,7 +300,7 @@ the partitions' clock pins. Each half buffer drives a BUFx6f tap 3 um west
 of each of its two partitions' ``core_clk`` pins, which drives that pin
 alone, and two BUFx24 feeds for each of its two bands. A feed drives band
 roots, each root drives module gates (ICGx4, copied where a gate has more
-than six leaves) and branch buffers, and these drive the leaf buffers of
+than four leaves; six up to release 1.2) and branch buffers, and these drive the leaf buffers of
 the top's registers; a feed also drives one BUFx12f beside each of its
 SRAM clock pins.
 
@@ -323,11 +329,11 @@ SRAM clock pins.
      - core_clk median - 100 ps
      - core_clk median - 70 ps
 
-Release 1.2 meets the 350 ps insertion limit of a level at SS by 2.0 ps
-and misses the budget's own 340 ps line by 8.0 ps; its hierarchy skew meets
-the 100 ps limit by 8.9 ps and misses the budget's 90 ps line by 1.1 ps
-(specification, Clocking, core_clk budget). Measured with extracted
-parasitics (``make metrics``):
+Release 1.3 meets the 350 ps insertion limit of a level at SS by 4.8 ps
+and misses the budget's own 340 ps line by 5.2 ps; its hierarchy skew meets
+the 100 ps limit by 4.6 ps and misses the budget's 90 ps line by 5.4 ps
+(specification, Clocking, core_clk budget; release 1.2: 2.0, 8.0, 8.9 and
+1.1 ps). Measured with extracted parasitics (``make metrics``):
 
 .. list-table::
    :header-rows: 1
@@ -338,34 +344,39 @@ parasitics (``make metrics``):
      - layout
      - record
    * - top core_clk registers, core_clk pin to register
+     - 307.1 to 345.2 ps (skew 38.1 ps)
+     - 223.7 to 254.1 ps (skew 30.5 ps)
+     - release 1.3, one-piece run
+     - 038
+   * - partition ``core_clk`` pins
+     - 206.6 to 212.7 ps
+     - 153.6 to 159.6 ps
+     - release 1.3
+     - 038
+   * - core_clk skew across the hierarchy
+     - 95.4 ps
+     - 71.0 ps
+     - release 1.3
+     - 038
+   * - core_clk pin to any flop
+     - 402.5 ps
+     - 294.6 ps
+     - release 1.3
+     - 038
+   * - top pos_clk insertion, skew
+     - 196.0 ps, 21.8 ps
+     - 122.6 ps, 14.8 ps
+     - release 1.3
+     - 038
+   * - top lnk_clk pin to partition pin
+     - 14.6 ps
+     - 7.4 ps
+     - release 1.3
+     - 038
+   * - top core_clk registers, core_clk pin to register
      - 307.9 to 348.0 ps (skew 40.1 ps)
      - 223.6 to 255.9 ps (skew 32.3 ps)
      - release 1.2, one-piece run
-     - 035
-   * - partition ``core_clk`` pins
-     - 206.0 to 211.2 ps
-     - 152.8 to 157.9 ps
-     - release 1.2
-     - 035
-   * - core_clk skew across the hierarchy
-     - 91.1 ps
-     - 66.0 ps
-     - release 1.2
-     - 035
-   * - core_clk pin to any flop
-     - 399.0 ps
-     - 289.6 ps
-     - release 1.2
-     - 035
-   * - top pos_clk insertion, skew
-     - 199.0 ps, 20.6 ps
-     - 126.4 ps, 14.4 ps
-     - release 1.2
-     - 035
-   * - top lnk_clk pin to partition pin
-     - 15.2 ps
-     - 7.9 ps
-     - release 1.2
      - 035
    * - top core_clk registers, core_clk pin to register
      - 351.8 to 396.0 ps (skew 44.2 ps)
@@ -599,7 +610,11 @@ plan 100 ps) and 60.7 to 80.8 ps at FF (261.9 ps; plan 70 ps), within
 15.0 ps of plan at SS and 10.8 ps at FF, and the partition pins arrive at
 206.0 to 211.2 ps at SS (plan 205 ps) and 152.8 to 157.9 ps at FF (plan
 155 ps). Release 1.2's first candidate (record 033) read within 0.2 ps of
-these.
+these. On release 1.3 (record 038) all 24 sinks pass: the SRAM clock pins
+sit 100.3 to 114.0 ps ahead of the median at SS (368.0 ps; plan 100 ps)
+and 68.8 to 81.0 ps at FF (268.5 ps; plan 70 ps), and the partition pins
+arrive at 206.6 to 212.7 ps at SS and 153.6 to 159.6 ps at FF. Channel 0's
+SRAM clock pins have two BUFx12f in series, the others one.
 Each SRAM clock pin has its own BUFx12f, fed by its band's feed. On
 release 1.0's layout (record 023), against that release's plan, all 24
 sinks passed at both corners: the SRAM clock pins sat 102.9 to
@@ -700,7 +715,7 @@ The block has one supply pair, VDD and VSS. The top's grid:
    * - M7
      - 0.544 um every 10.8 um over the partitions, joining their M6 stripes to M8
    * - M8
-     - 2 um every 10.98 um (a twelfth of the partitions' pitch, so a pair lies in each gap between partitions)
+     - 2 um every 10.8 um (a twelfth of the partitions' pitch of 129.6 um, so a pair lies in each gap between partitions; 10.98 um up to release 1.2)
    * - M9
      - 2 um every 8 um, the block's supply pins
 
@@ -747,7 +762,9 @@ partition's sign-off feeds it at its M6 pins.
 
 Record 023's top: 1.65% on VDD and 1.33% on VSS at sign-off (1.81% and 1.65% in record 022).
 Release 1.1 (record 031): the top 1.36% on VDD and 1.30% on VSS, the
-partition 0.32% on VDD and 0.36% on VSS.
+partition 0.32% on VDD and 0.36% on VSS. Release 1.3 (record 038), on its
+smaller die: the top 1.31% on VDD and 1.46% on VSS (worst at channel 0's
+SRAMs), the partition 0.32% on VDD and 0.34% on VSS.
 
 Test
 ----

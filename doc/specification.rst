@@ -779,6 +779,22 @@ skew near its 90 ps line. Neither line is closed by wire alone: both need
 the half buffers' stage (R43) or the partition's latest group to come
 earlier, as above.
 
+Release 1.3 as built (record 038), SS (FF): the top's registers at 307.1
+to 345.2 ps (223.7 to 254.1 ps), skew 38.1 ps (30.5 ps); the hierarchy skew
+95.4 ps (71.0 ps); any register 402.5 ps (294.6 ps) from the pin; the
+partition's tree 134.0 to 186.4 ps below its pin (92.4 to 132.5 ps); the
+partition pins +1.6 to +7.7 ps from plan (-1.4 to +4.6 ps) and the SRAM
+pins -14.0 to -0.3 ps (-11.0 to +1.2 ps). The insertion came as expected.
+The hierarchy skew came 5.4 ps over its line, not near it: the partition's
+latest registers came 1.9 ps later below the pin rather than 1 ps earlier,
+channel 1's pin 1.5 ps later than release 1.2's latest pin, and the
+top's module gates at four leaves (record 036), which brought the latest
+top register under the limit, moved the balance's aim and the earliest
+register with it. The partition registers' median came 4.5 ps later at SS
+and 5.8 ps at FF, which would have moved every SRAM offset as far, so
+channel 0's SRAM leaves, the earliest in release 1.2, take one more
+BUFx12f each.
+
 Every input port is specified as driven by a ``BUFx4_ASAP7_75t_R`` and
 every output as loaded with 4 fF, at both levels. The partition's own port
 budgets follow its floorplan: read data 400 ps (it leaves the SRAMs at the

@@ -84,3 +84,12 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 034,1bf3e0c+CLOCK_SPLIT_WIDTH,bsf_top,6_final after top-eco on record 031's placement (split wide on M7 only; drc PASS; SIGNOFF FAIL on levels and record only),16.8,0,6.7,0,0,3413,
 035,3a4e22c,bsf_channel,6_final (make signoff in one piece from a clean clone; SIGNOFF PASS 26 passed; signoff run --release SIGNOFF PASS 27 passed),4.7,0,2.5,0,0,3646,24016
 035,3a4e22c,bsf_top,6_final after top-eco (make signoff in one piece from a clean clone with the split's rule; SIGNOFF PASS 28 passed; signoff run --release SIGNOFF PASS 29 passed; insertion 348.0 ps SS; make views; make pictures; bad-input targets),16.8,0,6.7,0,0,3413,24294
+036,080cd60,bsf_channel,6_final at 61.02 x 123.12 um (workspace; 51.73%; signoff run stopped after its timing groups: FF hold -1.2 ps on scan_in[10]; channel ECO on a copy: +3.1 ps after one swap),15.1,0,-1.2,0,0,3683,23996
+036,da93f89,bsf_channel,6_final at 60.75 x 123.12 um after channel-eco (workspace; 52.05%; signoff run: slew 0.367 ns on 64 loads of one BUFx10),18.2,0,2.3,0,0,3689,24074
+036,43d36d8,bsf_channel,6_final at 60.75 x 123.12 um with SLEW_MARGIN 20 after channel-eco (workspace; 52.07%; signoff run: every technical group passes; goals and record fail on release 1.2's rows),12.6,0,5.0,0,0,3690,
+036,43d36d8,bsf_top,5_1_grt tree A (gates of six leaves; registers 342.7 to 362.2 ps at SS on global routes; not routed),16.8,,20.0,0,,,
+036,43d36d8+CLOCK_TREE_GATE_BRANCHES_FIT=4,bsf_top,5_1_grt tree B (registers 333.1 to 353.2 ps at SS on global routes; 52.96%; release candidate),16.3,,20.0,0,,,
+037,4da55ab,both,make views on release 1.2's databases (VIEWS PASS 25 views; every SDC figure equals the sign-off's),4.7,0,2.5,,,,
+037,d756024,bsf_top,make clock-levels and make metrics-top on release 1.2's databases (SINKS lines equal the clock report and the offset table),16.8,0,6.7,,,,
+038,8bfcaac,bsf_channel,6_final after channel-eco (make signoff in one piece from a clean clone; SIGNOFF PASS 26 passed; signoff run --release SIGNOFF PASS 27 passed; 52.07%),12.6,0,5.0,0,0,3651,24077
+038,8bfcaac,bsf_top,6_final after top-eco (make signoff in one piece from a clean clone; SIGNOFF PASS 28 passed; signoff run --release SIGNOFF PASS 29 passed; insertion 345.2 ps SS; 52.96%; make views; pictures; bad-input targets),31.0,0,6.1,0,0,3406,24159
