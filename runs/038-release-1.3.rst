@@ -205,3 +205,42 @@ FAIL``, ``utilization_bsf_top 39.72 % 52.5..53.5 FAIL``). On release 1.2's
 own databases the partition fails both scripts (49.51%); the top's
 release 1.2 outline, 52.52%, lies inside the top's window, so neither
 script fails there (its die area fails the locked limit instead).
+
+Trunk table
+-----------
+
+``make trunk-table`` on the release's routed top and extraction::
+
+   TRUNK SS single-load buffered stages 91.9 ps over 303.8 um: 30.3 ps per 100 um
+   TRUNK FF single-load buffered stages 71.4 ps over 303.8 um: 23.5 ps per 100 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - release 1.3, length by layer
+     - SS / FF (ps)
+     - release 1.2 (record 035)
+   * - trunk root to repeater
+     - M3 7.8, M5 68.0, wide M7 75.4 um (153.1 um)
+     - 41.6 / 33.1
+     - wide M7 154.0 um, 39.0 / 30.5 ps
+   * - repeater to split
+     - M3 19.9, wide M6 94.2, wide M7 36.0 um (150.7 um)
+     - 50.3 / 38.3
+     - wide M6 96.4, wide M7 56.4 um, 52.0 / 39.7 ps
+   * - split to the half buffers
+     - wide M7 258.9 um, M6 9.1 um (270.4 um)
+     - 53.9 and 55.6 / 40.3 and 42.0
+     - 54.3 and 55.8 / 40.7 and 42.2 ps
+   * - half buffers to taps and feeds
+     - M6 and M7 at the default width, 318.1 and 332.1 um
+     - 33.4 to 61.3 / 25.2 to 48.9
+     - not compared
+
+The trunk is 5.7 um shorter than release 1.2's (303.8 against 309.5 um),
+but its first stage routes 68.0 um on M5 at the default width where
+release 1.2's ran on wide M7, and takes 2.6 ps more at SS. Why the router
+left M7 there was not traced (the same kind of move as the split's in
+release 1.1, design review R39); the trunk as a whole reads 0.9 ps slower
+than release 1.2's.

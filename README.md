@@ -90,6 +90,7 @@ every corner (record 037).
 | top routing, DRC, LVS | clean | clean (0 router violations) | sign-off |
 | top skew, core_clk | 80 ps in the level, 100 ps across the hierarchy | 38.1 ps SS, 30.5 ps FF (level); 95.4 / 71.0 ps (hierarchy) | `make metrics-top` |
 | insertion | 350 ps in the level, 600 ps to any flop | 345.2 ps SS, 254.1 ps FF (top registers 307.1 to 345.2 ps at SS); 402.5 ps to any flop | `make metrics-top` |
+| core_clk trunk | (plan: BUFx12f up to 200 um on wide M7, 25.3 ps per 100 um at SS, 19.4 at FF) | single-load stages 30.3 ps per 100 um at SS, 23.5 at FF; the first stage runs 68.0 um on M5 at the default width (41.6 ps at SS, release 1.2 39.0 ps); the split's net on wide M7 (258.9 um) at 53.9 and 55.6 ps at SS (40.3 and 42.0 at FF) | `make trunk-table` |
 | scheduled offsets | within 20 ps of plan, 150 ps of the median | 24 of 24 sinks at SS and FF: SRAM pins -14.0 to -0.3 ps (SS) and -11.0 to +1.2 ps (FF) from plan (median - 100 / - 70 ps), partition pins 206.6 to 212.7 / 153.6 to 159.6 ps (plan 205 / 155) | `make offset-table` |
 | top hold buffers | under 10% of cell area | 6.8% | `make metrics-top` |
 | flat timing, both levels | no violation | met in both modes: setup +31.0 ps (SS), hold +4.3 ps (FF, inside channel 1) | `make flat-timing` |
