@@ -244,3 +244,20 @@ release 1.2's ran on wide M7, and takes 2.6 ps more at SS. Why the router
 left M7 there was not traced (the same kind of move as the split's in
 release 1.1, design review R39); the trunk as a whole reads 0.9 ps slower
 than release 1.2's.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``3f8259a`` with an empty HOME::
+
+   PASS bench-c12 (15 s)
+   PASS fourstate (1 s)
+   PASS fourstate-bad (0 s)
+   PASS channel-flow (208 s)
+   PASS channel-floorplan (2 s)
+   PASS channel-floorplan-bad (5 s)
+   PASS top-synth (200 s)
+   10 passed, 0 failed
+
+in 570 s. The commits after it change only this record, the README and
+runs/.
