@@ -257,7 +257,10 @@ CI
    PASS channel-floorplan (2 s)
    PASS channel-floorplan-bad (5 s)
    PASS top-synth (200 s)
+   PASS channel-early (75 s)
+   PASS top-early (64 s)
+   PASS signoff-function (0 s after the flow)
    10 passed, 0 failed
 
-in 570 s. The commits after it change only this record, the README and
-runs/.
+in 570 s, and again on ``c1e6498`` (10 passed, 558 s). The commits after
+``3f8259a`` change only this record, the README and runs/.
