@@ -140,12 +140,14 @@ check-floorplan:
 check-floorplan-channel:
 	$(check) bsf_channel $(call results,bsf_channel)/$(CHECK_STAGE).odb
 
-# The check must fail on a placed channel with lnk_valid moved west, and
-# on one whose die and core are a third wider than the outline.
+# The check must fail on a placed channel with lnk_valid moved west, on
+# one whose die and core are a third wider than the outline, and on one
+# whose first spare cluster's ties drive nothing. The doctored copy keeps
+# the stage's file name, which the spare check reads.
 BAD := $(BUILD)/bsf_channel/check
 .PHONY: check-floorplan-bad
 check-floorplan-bad:
-	mkdir -p $(BAD)
+	mkdir -p $(BAD) $(BAD)/spare_ties
 	openroad -exit -no_init -no_splash \
 	  <(echo 'read_db $(call results,bsf_channel)/$(CHECK_STAGE).odb; write_def $(BAD)/placed.def')
 	python3 scripts/move_pin.py $(BAD)/placed.def $(BAD)/moved.def lnk_valid
@@ -158,6 +160,28 @@ check-floorplan-bad:
 	! $(check) bsf_channel $(BAD)/wide.odb > $(BAD)/wide.log 2>&1
 	cat $(BAD)/wide.log
 	grep -q "^FAIL utilization: .* window 51.5 to 52.5%" $(BAD)/wide.log
+	DOCTOR_IN=$(call results,bsf_channel)/$(CHECK_STAGE).odb DOCTOR_OUT=$(BAD)/spare_ties/$(CHECK_STAGE).odb \
+	  DOCTOR_DEFECT=spare_ties openroad -exit -no_init -no_splash scripts/metrics/doctor.tcl > $(BAD)/spare_ties.log 2>&1
+	grep "^DOCTOR" $(BAD)/spare_ties.log
+	! $(check) bsf_channel $(BAD)/spare_ties/$(CHECK_STAGE).odb > $(BAD)/spare_ties/check.log 2>&1
+	cat $(BAD)/spare_ties/check.log
+	grep -q "^FAIL spare pins: .* spare_00_.* on spare_00_tie_lo_0_net, which its tie does not drive" \
+	  $(BAD)/spare_ties/check.log
+
+# The top's check must fail with channel 0's first SRAM column stood on
+# the keep-out, as in release 1.2, which leaves about 13 um to channel 1's.
+BAD_TOP := $(BUILD)/bsf_top/check
+.PHONY: check-floorplan-bad-top
+check-floorplan-bad-top:
+	mkdir -p $(BAD_TOP)/sram_column
+	DOCTOR_IN=$(call results,bsf_top)/$(CHECK_STAGE).odb DOCTOR_OUT=$(BAD_TOP)/sram_column/$(CHECK_STAGE).odb \
+	  DOCTOR_DEFECT=sram_column DOCTOR_SRAM='g_window[0].u_window.u_sram_high_even.u_ram' \
+	  openroad -exit -no_init -no_splash scripts/metrics/doctor.tcl > $(BAD_TOP)/sram_column.log 2>&1
+	grep "^DOCTOR" $(BAD_TOP)/sram_column.log
+	! $(check) bsf_top $(BAD_TOP)/sram_column/$(CHECK_STAGE).odb > $(BAD_TOP)/sram_column/check.log 2>&1
+	cat $(BAD_TOP)/sram_column/check.log
+	grep -q "^FAIL plain channels: 1 of [0-9]* over 12 um: 1[2-9]\.[0-9]* um g_window\[0\]\.u_window\.u_sram_high_odd to g_window\[1\]" \
+	  $(BAD_TOP)/sram_column/check.log
 
 # CI: the channel through global placement, held to its constraints,
 # macros and supplies.

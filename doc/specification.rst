@@ -1122,7 +1122,8 @@ Scan uses the kit's SDFH flops, swapped at synthesis and stitched by the
 project's own odb script after the clock tree. Each chain stays in one clock
 domain and holds at most 500 flops. The first stages of the synchronizers
 keep the plain flop and lie in no chain, so no chain ends on one. Clock gates
-take ``scan_en`` on their test enable.
+take ``scan_en`` on their test enable. The SDFH spare cells are in the
+chains like every other scan flop (Implementation, Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -1134,7 +1135,7 @@ take ``scan_en`` on their test enable.
    * - ``bsf_channel``
      - 0 to 10
      - ``core_clk``
-     - 415 (chain 10: 409)
+     - 418 (chain 10: 411)
    * - ``bsf_channel``
      - 11
      - ``lnk_clk``
@@ -1146,7 +1147,7 @@ take ``scan_en`` on their test enable.
    * - ``bsf_top``
      - 48 to 62
      - ``core_clk``
-     - 236
+     - 242 (chain 62: 232)
    * - ``bsf_top``
      - 63
      - ``pos_clk``
@@ -1246,6 +1247,252 @@ link ports' buffers sit in that strip, beside the partition pins they serve.
 Without it they were placed west of the partitions, and their nets crossed
 each partition twice, where M2 to M6 are blocked (a global-route overflow of
 28,890 on M2 and M3).
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells in their base layers, so that a late
+functional fix can be made by a change of metal and vias only. We size the
+spares for the changes that are plausible after tape-out: a few gates on a
+control path, a register or two, a mux on a select or a compare bit for a
+status flag. Each such change is local, so the spares come in small
+clusters spread over each level's standard-cell area, and every cluster
+holds one of each kind of cell that such a change needs.
+
+Count. At least 1% of each level's placed standard cells, counted without
+taps, fill and decap. Release 1.3 routed 24,077 cells in the partition and
+24,159 at the top (21,796 and 19,273 after placement, before the tree and
+hold repair), which asks for at most 241 and 242 spares. Each cluster
+holds 16 spares, so the partition takes 16 clusters (256 spares, 1.06% of
+its routed cells). The top needs more clusters than its count asks for,
+because its standard cells lie in long strips over a core of 176.7 x
+511.9 um and the distance rule below sets the number. It takes 40 clusters
+(640 spares, 2.6%).
+
+Mix. Each cluster holds these cells, all in the L flavor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+     - area (um2)
+     - use
+   * - SDFHx1
+     - 2
+     - 0.729
+     - a register, already in a scan chain
+   * - DFFASRHQNx1
+     - 1
+     - 0.379
+     - a register with asynchronous reset or set, or a synchronizer's first stage
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 0.350
+     - inverting two-input gates
+   * - AND2x2, OR2x2
+     - 1 each
+     - 0.175
+     - non-inverting two-input gates
+   * - INVx2
+     - 2
+     - 0.117
+     - polarity, and the select inverse of a mux
+   * - INVx4, BUFx4f
+     - 1 each
+     - 0.204
+     - drivers for a long wire
+   * - AO22x1
+     - 1
+     - 0.131
+     - a two-input mux with an INVx2 on the select
+   * - AOI22x1
+     - 1
+     - 0.146
+     - an inverting mux, or an AND-OR term
+   * - XNOR2x2
+     - 1
+     - 0.160
+     - a compare bit
+   * - TIELOx1, TIEHIx1
+     - 2 and 1
+     - 0.131
+     - ties for the spares' inputs
+
+A cluster takes 2.39 um2 of spares and 2.52 um2 with its ties. The design's
+registers are SDFH scan flops with synchronous reset in their logic, and
+only the reset synchronizers use asynchronous reset, so two of a cluster's
+three flops are scan flops and one is DFFASRHQNx1. A new two-flop data
+synchronizer takes a cluster's DFFASRHQNx1 as its first stage, which must
+stay out of the chains, and an SDFH as its second. A new reset
+synchronizer needs two asynchronous flops and takes those of two clusters.
+The two drivers carry a signal across a partition: 123 um of M3 (19 fF and
+4.5 kohm) gives the BUFx4f about 44 ps of its own and about 40 ps of wire
+at SS. Every spare is of the L flavor, as every register of the design is.
+The flavor is drawn in an implant layer, so it is fixed at tape-out, and a
+change cannot swap a spare for its SLVT twin. The spares count as standard
+cells in the SLVT share, which is SLVT cells over standard cells by count
+without taps, fill and decap, so they lower it slightly.
+
+Distance. A change that puts a spare into a path between registers runs a
+wire from the path to the cluster and another back, and the path pays for
+both. We allow a change about a tenth of the period, 89 ps at SS, for the
+spare and its detour. At SS a NAND2x1 takes 17 ps with a light load and
+5.1 ps for each further fF (rising), and M3 is 36.3 ohm and 0.154 fF a
+micron. With the cluster 35 um away, each of the two runs is 5.4 fF and
+1.3 kohm, 6.0 fF with the pin it drives. The path's own driver (a drive-1
+cell) then adds about 31 ps, the spare about 48 ps, and the two wires'
+own delay 7 ps, 85 ps in all (95 ps at 40 um). So no register may lie more
+than 35 um (Manhattan) from a cluster at either level. A change on a path
+with less slack than that uses the cluster's BUFx4f or INVx4 (1.0 to
+1.3 ps per fF) for the longer run.
+
+Placement. The flow places the clusters once global placement has placed
+the registers (flow/scripts/spares.tcl). The sites are picked among the
+level's registers by farthest-first traversal: the first is the register
+nearest the registers' centroid, and each next one is the register nearest
+the one farthest from every site picked so far. This bounds the distance
+from any register to its nearest cluster with few clusters, and every site
+lies on a register, so inside the standard-cell area and never on an SRAM
+or in the keep-out. At the top a site keeps 2 um from every SRAM's pins, so
+that no cluster stands on an SRAM's pin access. Only 72 of the top's 3,568
+registers in release 1.3 lie that close, and the registers there still
+count for the distance. On release 1.3's global placement the rule gives
+these worst distances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - partition, worst (median)
+     - top, worst
+   * - 8
+     - 36.9 um (17.4)
+     - 84.4 um
+   * - 16
+     - 22.9 um (11.7)
+     - 52.1 um
+   * - 24
+     - 19.5 um (9.2)
+     - 40.0 um
+   * - 32
+     - 16.1 um (7.8)
+     - 34.0 um
+   * - 40
+     - 14.4 um (6.6)
+     - 29.7 um
+
+The partition's 16 clusters cover the corner turns and the crossbar with
+the rest, since their registers are among those the sites are picked from.
+At the top the clusters fall in the west strip, the SRAM channels, the
+open areas between the bands and the strip west of the partitions, where
+the registers of the paths to the partition pins lie. A cluster is about
+2.5 um2, a few rows a few microns long, and adds no more cells to a region
+than its registers' own logic does. The detailed placement of the
+placement step legalizes the spares around their site, and from the tree
+step on they are FIRM, so the tree, repair, routing and every ECO leave
+them in place.
+
+Ties. Every spare input is tied: a cluster's two TIELO cells take every
+data, select and reset input, and its TIEHI takes the DFFASRHQNx1's SETN,
+so that the spare flop sits in reset with no set and reset against each
+other. Outputs are left open. A later change cuts a tie connection and
+reconnects it in metal, and no base layer changes. The supplies are
+connected before the spare gates, the ties and the tie nets are made
+don't-touch, so repair neither sizes, buffers nor removes them. The flops
+are not don't-touch, since the tree builder refuses a don't-touch sink,
+and nothing else changes a register that has no timing path. Equivalence
+and the RTL check see the spares as cells with no path to any output in
+``func``. LVS sees them as ordinary cells in the netlist, the database and
+the GDS. The hand-off views list every spare, with its cell, location and
+tie connections, and a map of the clusters (integration, Spare cells).
+
+Spare flops. The three flops of each cluster have their clock pins on
+core_clk, as ungated registers, so that a flop taken into use needs no new
+clock branch. The partition's designed tree takes them below its spines
+and ribs (48 more ungated registers, 203 against 155), and the top's band
+trees below their roots and branches (120). They are counted as sinks in
+the clock plan: 3,664 top registers and 4,615 registers a partition.
+Because they are ungated and spread like the other registers, they join
+the existing leaf clusters of at most 24 registers or make new ones, and
+the balance still aims at the latest leaf. The spares themselves arrive
+inside the window of the other registers, but every new placement moves
+the tree's latest branches by a few ps, and the hierarchy skew has 4.6 ps
+of margin, so the release record measures both levels' windows again.
+
+The SDFH spares are in the scan chains: D is tied, SE is on the level's
+scan enable, and the stitch puts SI and QN in a chain like every other
+scan flop. A spare is then tested at production test before any change
+uses it, and a register that a change takes into use is already scanned,
+with no change to the chains. The partition's core_clk chains grow from
+415 to 418 flops, and the top's from 236 to 242. The DFFASRHQNx1 spares
+stay out of the chains, as the design's own asynchronous flops do, since
+no scan flop has an asynchronous reset. A register in the lnk_clk or
+pos_clk logic has no spare flop of its own. A change that needs one moves
+a DFFASRHQNx1's clock pin in metal to the nearest leaf net of that clock,
+which adds a load to that leaf and must be timed again. An SDFH spare
+cannot serve there without also leaving its core_clk chain, whose SI and
+QN neighbours are then joined in metal, since every chain keeps to one
+clock.
+
+Area. The spares count as standard cells in the utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ``bsf_channel``
+     - value
+   * - release 1.3's routed cells with taps (52.07% of 7,087.0 um2)
+     - 3,690.2 um2
+   * - 16 clusters
+     - 40.4 um2
+   * - at release 1.3's outline
+     - 52.64%, over the window's 52.5%
+   * - first build at 61.074 um with release 1.3's core margins (record 039)
+     - 3,744.8 um2 on 7,126.2 um2, 52.55% on global routes
+   * - outline, six sites wider
+     - 61.074 x 123.12 um, 7,519.4 um2 (the lock allows 7,520)
+   * - core, 1.08 um margin west and east, 0.54 um north and south
+     - 58.914 x 122.04 um, 7,189.9 um2
+   * - utilization at the first build's cells
+     - 52.08%
+   * - cells that the window holds
+     - 3,702.8 to 3,774.7 um2
+
+The spares do not fit the present outline, and the partition grows by the
+six sites the lock leaves. A seventh would make 7,526 um2. The height
+stays, so the top's bands and pins do not move. The top grows by the same
+six sites, so that everything west of the partitions stays in place. The
+first build at the wider outline came out 14.3 um2 over release 1.3's
+cells and the spares (10.9 um2 of hold buffers, most of them on scan
+inputs, and 4.0 um2 of clock buffers), 52.55% and over the window. The
+core therefore comes 0.54 um nearer the die's north and south edges. The
+top's rows stop 2 um short of every partition (the kit's row halo round a
+macro), so the partition's cells still stand at least 2.54 um from the
+top's, and the pins stay on the west and east edges with their 1.08 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top ``bsf_top``
+     - value
+   * - 20 SRAMs
+     - 14,044.8 um2
+   * - four partitions
+     - 30,077.7 um2
+   * - release 1.3's routed top cells with taps
+     - 3,851.8 um2
+   * - 40 clusters
+     - 100.9 um2
+   * - outline
+     - 181.008 x 516.24 um (3,352 sites), 93,443.6 um2 (the lock allows 93,700)
+   * - core
+     - 176.688 x 511.92 um, 90,450.1 um2
+   * - utilization with the spares
+     - 53.15%
+   * - top cells that the window holds
+     - 3,363.8 to 4,268.3 um2
+
 
 RTL freeze
 ----------

@@ -32,7 +32,9 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+# Spare cells join each level once global placement has placed its
+# registers (flow/scripts/spares.tcl); SPARE_CLUSTERS is set by level.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

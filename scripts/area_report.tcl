@@ -44,10 +44,11 @@ guarded AREA {
       incr holds
       dict incr hold_masters $name
     }
-    if {[$master getType] eq "CORE_WELLTAP"} {
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
       incr taps
       continue
     }
+    if {[regexp {^(FILLER|DECAP)} $name]} continue
     incr counted
     if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
   }
@@ -73,6 +74,7 @@ guarded AREA {
     "(hold<N> and eco_hold* over standard-cell area with taps)"
 
   # SLVT
+  # SLVT standard cells over all standard cells, by count, without fill, decap and tap cells
   note "standard cells without fill, decap and taps: $counted ($taps taps), SLVT $slvt"
   at_most slvt_share_$level [expr {100.0 * $slvt / $counted}] % [dict get $limit slvt] \
     "(cells with masters *_ASAP7_75t_SL)"

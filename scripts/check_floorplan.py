@@ -1,6 +1,7 @@
 import fnmatch
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 import odb
@@ -18,6 +19,21 @@ SIDES = {
     "bsf_channel": [("lnk_*", "east"), ("*", "west")],
     "bsf_top": [("lnk_*", "east"), ("pos_*", "south"), ("*", "west")],
 }
+
+# Widest plain channel (specification, Floorplan, Outlines)
+CHANNEL_LIMIT = 12.0
+
+# SPARE CELLS
+# The mix of one cluster, as flow/scripts/spares.tcl makes it: tag, cell and number.
+SPARE_MIX = {
+    "sdfh": ("SDFHx1", 2), "dffasr": ("DFFASRHQNx1", 1), "nand2": ("NAND2x1", 2), "nor2": ("NOR2x1", 2),
+    "and2": ("AND2x2", 1), "or2": ("OR2x2", 1), "inv": ("INVx2", 2), "invx4": ("INVx4", 1),
+    "buf": ("BUFx4f", 1), "ao22": ("AO22x1", 1), "aoi22": ("AOI22x1", 1), "xnor2": ("XNOR2x2", 1),
+}
+SPARE_TIES = {"lo_0": "TIELOx1", "lo_1": "TIELOx1", "hi": "TIEHIx1"}
+SPARE_SHARE = 1.0
+SPARE_REACH = 35.0
+SPARE_SPREAD = 10.0
 
 failures = []
 
@@ -158,11 +174,24 @@ def check_layers(block, level, target):
     report("signal layers", not high, f"above {target}: {sorted(high)[:5]}" if high else f"nothing above {target}")
 
 
+def is_standard_cell(inst):
+    """Not a macro, fill, decap or tap cell."""
+    master = inst.getMaster()
+    name = master.getName()
+    if master.getType() in ("BLOCK", "CORE_SPACER", "CORE_WELLTAP"):
+        return False
+    return not name.startswith(("FILLER", "DECAP", "TAPCELL"))
+
+
 def check_threshold(block):
-    cells = [inst.getMaster().getName() for inst in block.getInsts()
-             if inst.getMaster().getType() != "BLOCK" and not inst.getMaster().getName().startswith("TAPCELL")]
-    share = 100.0 * sum(name.endswith("_SL") for name in cells) / max(len(cells), 1)
-    report("SLVT share", share < 35.0, f"{share:.1f}% of {len(cells)} cells, under 35% wanted")
+    # SLVT standard cells over all standard cells, by count, without fill, decap and tap cells
+    cells = [inst.getMaster().getName() for inst in block.getInsts() if is_standard_cell(inst)]
+    if not cells:
+        report("SLVT share", False, "no standard cells")
+        return
+    share = 100.0 * sum(name.endswith("_SL") for name in cells) / len(cells)
+    report("SLVT share", share < 35.0, f"{share:.1f}% of {len(cells)} standard cells "
+           "(without fill, decap and taps), under 35% wanted")
 
 
 def clock_port(net):
@@ -343,6 +372,342 @@ def check_top(block, keepout):
            f"{len(bands)} partitions; " + ("; ".join(problems[:4]) or "on the east edge, channel 0 south, links beside"))
 
 
+def short_name(inst):
+    return inst.getName().replace("\\", "").removesuffix(".u_ram")
+
+
+def blockers(block, keepout):
+    """Macros, the keep-out and the core's edges: (name, kind, box, pin edge)."""
+    core = block.getCoreArea()
+    found = []
+    for inst in block.getInsts():
+        if not is_macro(inst):
+            continue
+        sram = inst.getMaster().getName().startswith("fakeram")
+        found.append((short_name(inst), "SRAM" if sram else "partition", rect(inst.getBBox()),
+                      pin_facing(inst) if sram else None))
+    if keepout:
+        dbu = block.getDbUnitsPerMicron()
+        box = odb.Rect(*[int(round(value * dbu)) for value in keepout])
+        box = odb.Rect(max(box.xMin(), core.xMin()), max(box.yMin(), core.yMin()),
+                       min(box.xMax(), core.xMax()), min(box.yMax(), core.yMax()))
+        found.append(("keep-out", "keep-out", box, None))
+    found += [
+        ("core west edge", "edge", odb.Rect(core.xMin(), core.yMin(), core.xMin(), core.yMax()), None),
+        ("core east edge", "edge", odb.Rect(core.xMax(), core.yMin(), core.xMax(), core.yMax()), None),
+        ("core south edge", "edge", odb.Rect(core.xMin(), core.yMin(), core.xMax(), core.yMin()), None),
+        ("core north edge", "edge", odb.Rect(core.xMin(), core.yMax(), core.xMax(), core.yMax()), None),
+    ]
+    return found
+
+
+def gaps(found):
+    """Every stretch of a blocker's east and north face with the blocker that it faces there.
+
+    Each face is split where nearer blockers hide part of it, so a gap is
+    the strip between two faces with nothing in it.
+    """
+    result = []
+    for direction in ("east", "north"):
+        if direction == "east":
+            near, far, low, high = (lambda b: b.xMax()), (lambda b: b.xMin()), (lambda b: b.yMin()), (lambda b: b.yMax())
+        else:
+            near, far, low, high = (lambda b: b.yMax()), (lambda b: b.yMin()), (lambda b: b.xMin()), (lambda b: b.xMax())
+        for a in found:
+            if a[0] in ("core east edge", "core north edge"):
+                continue
+            face = near(a[2])
+            ahead = sorted((b for b in found if b is not a and far(b[2]) >= face
+                            and low(b[2]) < high(a[2]) and low(a[2]) < high(b[2])), key=lambda b: far(b[2]))
+            open_spans = [(low(a[2]), high(a[2]))]
+            for b in ahead:
+                kept = []
+                for start, end in open_spans:
+                    seen_start, seen_end = max(start, low(b[2])), min(end, high(b[2]))
+                    if seen_start >= seen_end:
+                        kept.append((start, end))
+                        continue
+                    if far(b[2]) > face:
+                        result.append((a, b, direction, face, far(b[2]), seen_start, seen_end))
+                    if start < seen_start:
+                        kept.append((start, seen_start))
+                    if seen_end < end:
+                        kept.append((seen_end, end))
+                open_spans = kept
+                if not open_spans:
+                    break
+    return result
+
+
+def pin_side(gap):
+    a, b, direction = gap[:3]
+    return a[3] == direction or b[3] == ("west" if direction == "east" else "south")
+
+
+def kind_of(gap):
+    """Plain, or why not: pin side, west strip, open area."""
+    a, b, direction, near, far, start, end = gap
+    if far - near > end - start:
+        return "open area"
+    if pin_side(gap):
+        return "pin side"
+    if a[0] == "core west edge":
+        return "west strip"
+    return "plain"
+
+
+def check_channels(block, level, keepout):
+    """Plain channels at most 12 um wide (specification, Floorplan, Outlines).
+
+    A channel is the strip of rows between two facing blockers (SRAM,
+    partition, keep-out, core edge), narrower than it is long. It is not
+    plain on an SRAM's pin side, which holds the SRAM pins and the window
+    registers (14 um), nor between the core's west edge and the first SRAM
+    column, which is the west strip. Wider than long, it is an open area
+    such as those between the bands.
+    """
+    found = blockers(block, keepout)
+    macros = [item for item in found if item[1] in ("SRAM", "partition")]
+    if not macros:
+        report("plain channels", level == "bsf_channel",
+               f"no macros in {level}, no channel to measure")
+        return
+    dbu = block.getDbUnitsPerMicron()
+    rows = []
+    for gap in gaps(found):
+        a, b, direction, near, far, start, end = gap
+        kind = kind_of(gap)
+        width = (far - near) / dbu
+        if direction == "east":
+            where = f"x {near / dbu:.2f} to {far / dbu:.2f}, y {start / dbu:.2f} to {end / dbu:.2f} um"
+        else:
+            where = f"x {start / dbu:.2f} to {end / dbu:.2f}, y {near / dbu:.2f} to {far / dbu:.2f} um"
+        if kind == "open area" and pin_side(gap):
+            kind = "open area on a pin side"
+        rows.append((kind, width, f"{a[0]} to {b[0]} ({direction})", where, (direction, near, start)))
+    order = {"plain": 0, "pin side": 1, "west strip": 2}
+    for kind, width, between, where, _ in sorted(rows, key=lambda row: (order.get(row[0], 3), row[4])):
+        if kind in order:
+            print(f"CHANNEL {kind} {width:.2f} um: {between}, {where}")
+    open_areas = [row for row in rows if row[0].startswith("open area")]
+    beside = [row for row in open_areas if row[0] == "open area"]
+    if beside:
+        narrowest = min(beside, key=lambda row: row[1])
+        print(f"OPEN AREAS {len(open_areas)} wider than long, not channels; narrowest off the pin sides "
+              f"{narrowest[1]:.2f} um: {narrowest[2]}, {narrowest[3]}")
+    plain = [row for row in rows if row[0] == "plain"]
+    wide = [row for row in plain if row[1] > CHANNEL_LIMIT + 1e-6]
+    widest = max(plain, key=lambda row: row[1], default=None)
+    if wide:
+        detail = f"{len(wide)} of {len(plain)} over {CHANNEL_LIMIT:g} um: " + "; ".join(
+            f"{row[1]:.2f} um {row[2]}" for row in sorted(wide, key=lambda row: -row[1])[:3])
+    elif widest:
+        detail = f"{len(plain)} channels, widest {widest[1]:.2f} um {widest[2]}, at most {CHANNEL_LIMIT:g} um"
+    else:
+        detail = "no plain channel found among the macros"
+    report("plain channels", bool(plain) and not wide, detail)
+
+
+def source(net, through):
+    """The port name or the cell pin that drives a net through cells whose masters start with through."""
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if not master.startswith(through):
+            return drivers[0]
+        net = inst.findITerm("CLK" if master.startswith("ICG") else "A").getNet()
+    return None
+
+
+def driving_port(net, through):
+    found = source(net, through)
+    return found if isinstance(found, str) else None
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def stage_of(database):
+    """The flow stage that names a database (3 for 3_3_place_gp.odb), else None."""
+    match = re.match(r"(\d+)_", Path(database).name)
+    return int(match.group(1)) if match else None
+
+
+def spare_inputs(inst, cluster, tag, ties):
+    """What is wrong with one spare's pins."""
+    wrong = []
+    flop = tag in ("sdfh", "dffasr")
+    qn = inst.findITerm("QN")
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        pin = iterm.getMTerm().getName()
+        net = iterm.getNet()
+        where = f"{inst.getName()}/{pin}"
+        if iterm.isOutputSignal():
+            if net is not None and not (tag == "sdfh" and pin == "QN"):
+                wrong.append(f"{where} drives {net.getName()}")
+            continue
+        if not iterm.isInputSignal():
+            continue
+        if net is None:
+            wrong.append(f"{where} open")
+        elif flop and pin == "CLK":
+            port = driving_port(net, ("BUF", "HB", "CLKBUF", "ICG"))
+            if port != "core_clk":
+                wrong.append(f"{where} clocked from {port}, not core_clk")
+        elif tag == "sdfh" and pin == "SE":
+            if driving_port(net, ("BUF", "HB")) != "scan_en":
+                wrong.append(f"{where} on {net.getName()}, not the scan enable")
+        elif tag == "sdfh" and pin == "SI":
+            own = qn is not None and qn.getNet() is not None and qn.getNet().getName() == net.getName()
+            # Hold buffers may stand on the shift path after the tree.
+            found = source(net, ("BUF", "HB"))
+            chained = found.startswith("scan_in") if isinstance(found, str) else (
+                found is not None and found.getInst().getMaster().getName().startswith("SDFH"))
+            if not (own or chained):
+                wrong.append(f"{where} on {net.getName()}, neither a chain nor its own QN")
+        elif net.getName() not in ties:
+            wrong.append(f"{where} on {net.getName()}, not a tie net of cluster {cluster}")
+        elif (pin == "SETN") != net.getName().endswith("_tie_hi_net"):
+            wrong.append(f"{where} on {net.getName()}, tied the wrong way")
+        elif not ties[net.getName()]:
+            wrong.append(f"{where} on {net.getName()}, which its tie does not drive")
+    return wrong
+
+
+def check_spares(block, level, database):
+    """Spare clusters (specification, Implementation, Spare cells), on a placed or later database."""
+    spares, ties, unknown = {}, {}, []
+    for inst in block.getInsts():
+        name = inst.getName()
+        if not name.startswith("spare_"):
+            continue
+        tie = re.fullmatch(r"spare_(\d\d)_tie_(lo_0|lo_1|hi)", name)
+        gate = re.fullmatch(r"spare_(\d\d)_([a-z0-9]+)_(\d+)", name)
+        if tie:
+            ties.setdefault(tie.group(1), {})[tie.group(2)] = inst
+        elif gate and gate.group(2) in SPARE_MIX:
+            spares.setdefault(gate.group(1), []).append((gate.group(2), inst))
+        else:
+            unknown.append(name)
+    count = sum(len(members) for members in spares.values())
+    if not count:
+        report("spare cells", False, f"no spare cells in {level}")
+        return
+
+    # COUNTS
+    by_type = Counter(inst.getMaster().getName() for members in spares.values() for _, inst in members)
+    tie_types = Counter(inst.getMaster().getName() for kinds in ties.values() for inst in kinds.values())
+    print(f"SPARES {level}: " + ", ".join(f"{name} {number}" for name, number in sorted(by_type.items()))
+          + "; ties " + ", ".join(f"{name} {number}" for name, number in sorted(tie_types.items())))
+    others = sum(1 for inst in block.getInsts()
+                 if is_standard_cell(inst) and not inst.getName().startswith("spare_"))
+    share = 100.0 * count / max(others, 1)
+    report("spare cells", others > 0 and share >= SPARE_SHARE,
+           f"{count} spare cells, {share:.2f}% of {others} other standard cells, at least {SPARE_SHARE:g}% wanted")
+
+    # CLUSTERS AND MIX
+    planned = setting(level, "SPARE_CLUSTERS")
+    wanted = int(planned) if planned and planned.isdigit() else None
+    problems = [f"SPARE_CLUSTERS is {planned}"] if wanted is None else []
+    names = sorted(set(spares) | set(ties))
+    if wanted is not None and names != [f"{index:02d}" for index in range(wanted)]:
+        problems.append(f"{len(names)} clusters, {wanted} planned")
+    for cluster in names:
+        have = Counter(tag for tag, _ in spares.get(cluster, []))
+        short = [f"{tag} {have[tag]} of {number}" for tag, (_, number) in SPARE_MIX.items() if have[tag] != number]
+        cells = [inst.getName() for tag, inst in spares.get(cluster, [])
+                 if not inst.getMaster().getName().startswith(SPARE_MIX[tag][0] + "_")]
+        missing = [kind for kind, cell in SPARE_TIES.items()
+                   if kind not in ties.get(cluster, {})
+                   or not ties[cluster][kind].getMaster().getName().startswith(cell + "_")]
+        if short or cells or missing:
+            problems.append(f"cluster {cluster}: " + ", ".join(short + [f"{name} of another cell" for name in cells]
+                                                                + [f"tie {kind} missing" for kind in missing]))
+    problems += [f"{name} in no cluster" for name in unknown[:3]]
+    report("spare mix", not problems, "; ".join(problems[:4]) or
+           f"{len(names)} clusters, each {sum(number for _, number in SPARE_MIX.values())} spare cells and 3 ties")
+
+    # CONNECTIONS
+    wrong = []
+    for cluster in names:
+        driven = {}
+        for kind, tie in ties.get(cluster, {}).items():
+            net_name = f"spare_{cluster}_tie_{kind}_net"
+            outputs = [iterm for iterm in tie.getITerms() if iterm.isOutputSignal()]
+            net = block.findNet(net_name)
+            drivers = [] if net is None else [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            driven[net_name] = (len(drivers) == 1 and drivers[0].getInst().getName() == tie.getName()
+                                and bool(outputs) and outputs[0].getNet() is not None)
+        for tag, inst in spares.get(cluster, []):
+            wrong += spare_inputs(inst, cluster, tag, driven)
+    report("spare pins", not wrong, f"{len(wrong)} wrong: " + "; ".join(wrong[:4]) if wrong else
+           "inputs on their own cluster's ties but clock, scan enable and scan in; outputs open but scan QN")
+
+    # DISTANCES
+    dbu = block.getDbUnitsPerMicron()
+    centroids = {}
+    spread, spread_name = 0.0, None
+    for cluster in names:
+        members = [inst for _, inst in spares.get(cluster, [])] + list(ties.get(cluster, {}).values())
+        points = [centre(inst) for _, inst in spares.get(cluster, [])] or [centre(inst) for inst in members]
+        cx, cy = sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)
+        centroids[cluster] = (cx, cy)
+        for inst in members:
+            x, y = centre(inst)
+            distance = (abs(x - cx) + abs(y - cy)) / dbu
+            if distance > spread:
+                spread, spread_name = distance, inst.getName()
+    report("spare spread", spread <= SPARE_SPREAD,
+           f"farthest {spread:.1f} um from its cluster's centroid ({spread_name or 'every cell on it'}), "
+           f"at most {SPARE_SPREAD:g} um")
+    worst, worst_name, worst_cluster = -1.0, None, None
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_") or not re.match(r"(DFF|SDF|DHL|DLL)", inst.getMaster().getName()):
+            continue
+        x, y = centre(inst)
+        cluster, (cx, cy) = min(centroids.items(), key=lambda item: abs(x - item[1][0]) + abs(y - item[1][1]))
+        distance = (abs(x - cx) + abs(y - cy)) / dbu
+        if distance > worst:
+            worst, worst_name, worst_cluster = distance, inst.getName(), cluster
+    report("spare reach", worst_name is not None and worst <= SPARE_REACH,
+           f"worst register {worst_name} {worst:.1f} um from cluster {worst_cluster}, at most {SPARE_REACH:g} um"
+           if worst_name else "no register")
+
+    # DON'T-TOUCH AND FIRM
+    # The spare flops stay free of don't-touch, since the tree builder refuses a don't-touch sink.
+    held = [inst for tag, inst in (item for members in spares.values() for item in members)
+            if tag not in ("sdfh", "dffasr")] + [inst for kinds in ties.values() for inst in kinds.values()]
+    nets = [block.findNet(f"spare_{cluster}_tie_{kind}_net") for cluster in ties for kind in ties[cluster]]
+    loose = [inst.getName() for inst in held if not inst.isDoNotTouch()] + \
+            [net.getName() for net in nets if net is not None and not net.isDoNotTouch()]
+    report("spare don't-touch", not loose, f"{len(held) + len(nets) - len(loose)} of {len(held) + len(nets)} "
+           "spare gates, ties and tie nets" + (f", not: {loose[:3]}" if loose else ""))
+    every = [inst for members in spares.values() for _, inst in members] + \
+            [inst for kinds in ties.values() for inst in kinds.values()]
+    firm = [inst for inst in every if inst.getPlacementStatus() == "FIRM"]
+    stage = stage_of(database)
+    if stage is None:
+        report("spare placement", False, f"no stage in the name {Path(database).name}, FIRM not judged")
+    elif stage >= 4:
+        loose = [inst.getName() for inst in every if inst.getPlacementStatus() != "FIRM"]
+        report("spare placement", not loose, f"{len(firm)} of {len(every)} spares and ties FIRM"
+               + (f", not: {loose[:3]}" if loose else ""))
+    else:
+        report("spare placement", True, f"{len(firm)} of {len(every)} spares and ties FIRM, "
+               f"judged from the tree on (stage {stage})")
+
+
 def main():
     level, database, *lefs = sys.argv[1:]
     block, owners = load(database, lefs)
@@ -357,6 +722,8 @@ def main():
         check_channel(block)
     else:
         check_top(block, targets["keepout"])
+    check_channels(block, level, targets.get("keepout"))
+    check_spares(block, level, database)
     print(f"CHECK {'FAIL' if failures else 'PASS'}: {len(failures)} failed")
     sys.exit(1 if failures else 0)
 

@@ -22,15 +22,18 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/bsf_top.flow.sdc
 # 4.32 um in from it for the link ports' buffers, three SRAM columns with
 # their pin-side channels, and a west strip of 19.13 um. Band offsets are
 # multiples of 2.16 um, which keeps rows and the partitions' M4 pins on the
-# top's grid. The width is 3,346 sites, the fewest that keep the middle SRAM
-# column of channel 0 2 um clear of the keep-out, where it stays in its band.
-# With the SRAMs and partitions as macros the core holds about 53.0%
-# (specification, Floorplan); release 1.2's 184.68 x 524.88 um gave 52.5%.
-export DIE_AREA = 0 0 180.684 516.24
-export CORE_AREA = 2.16 2.16 178.524 514.08
-# Standard cells with taps that the outline is sized for, as routed in
-# release 1.2 (record 035). The floorplan check judges placed databases by it.
-export PLANNED_CELL_AREA = 3873.6
+# top's grid. The width is 3,352 sites: release 1.3's 3,346, the fewest
+# that keep the middle SRAM column of channel 0 2 um clear of the keep-out,
+# and the six that the partition grew for its spare cells. Everything west
+# of the partitions stays where it was. With the SRAMs and partitions as
+# macros the core holds about 53.1% (specification, Floorplan); release
+# 1.3's 180.684 x 516.24 um gave 52.96%.
+export DIE_AREA = 0 0 181.008 516.24
+export CORE_AREA = 2.16 2.16 178.848 514.08
+# Standard cells with taps that the outline is sized for: release 1.3's
+# routed top cells (3,851.8 um2, record 038) and 40 spare clusters of
+# 2.52 um2. The floorplan check judges placed databases by it.
+export PLANNED_CELL_AREA = 3952.7
 export CHANNEL_GAP = 6.48
 export LINK_STRIP = 4.32
 # The pin-side channels between SRAM columns hold the window registers and
@@ -43,6 +46,14 @@ export MACRO_PLACE_HALO = 2 2
 export MAX_ROUTING_LAYER = M7
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/bsf_top_post_pdn.tcl
 export PLACE_DENSITY = 0.60
+
+# SPARE CELLS
+# 40 clusters of 16 spare cells (640, 2.6% of release 1.3's 24,159 cells),
+# which keep every register within 35 um of one across the west strip, the
+# SRAM channels and the partition strip. No site stands within 2 um of an
+# SRAM's pins (specification, Implementation, Spare cells).
+export SPARE_CLUSTERS = 40
+export SPARE_PIN_CLEARANCE = 2
 
 # SCAN
 export SCAN_CHAINS = core_clk 15 pos_clk 1

@@ -108,18 +108,29 @@ set root [clock_tree::buffer $clock_tree::root_cell trunk_root $west $pin_y]
 set path [list [list $west $pin_y] [list $west $split_y] [list $spine_x $split_y]]
 set length [expr {abs($split_y - $pin_y) + abs($spine_x - $west)}]
 set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+# A repeater on the west column stands so that its input lines up with its
+# driver's output. Release 1.3's repeater stood at the core edge like the
+# root, 1.56 um west of the root's output, and the global route jogged into
+# the column over an M5 strap pair, whose via pads on M7 sent the router
+# down to M5 at the default width for 68 um (record 039).
+proc pin_x {master pin} {
+  set box [[$master findMTerm $pin] getBBox]
+  clock_tree::microns [expr {([$box xMin] + [$box xMax]) / 2}]
+}
 set driver $root
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set along [expr {$length * $stage / $stages}]
   set rise [expr {abs($split_y - $pin_y)}]
+  set cell [expr {$stage == $stages ? $fork_cell : $trunk_cell}]
   if {$along <= $rise} {
-    set x $west
+    lassign [$driver getLocation] driver_x
+    set x [expr {[clock_tree::microns $driver_x] + [pin_x [$driver getMaster] Y] \
+      - [pin_x [clock_tree::master $cell] A]}]
     set y [expr {$pin_y + ($split_y > $pin_y ? $along : -$along)}]
   } else {
     set x [expr {$west + $along - $rise}]
     set y $split_y
   }
-  set cell [expr {$stage == $stages ? $fork_cell : $trunk_cell}]
   set repeater [clock_tree::buffer $cell trunk $x $y]
   connect_to $driver [list [input_of $repeater]]
   set driver $repeater

@@ -1,3 +1,15 @@
+# SPARE CELLS
+# Spares stay where detailed placement legalized them, through the tree,
+# repair and routing (flow/scripts/spares.tcl).
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+utl::info FLW 986 "spares: $held spare and tie cells held FIRM"
+
 # SMALL GATED CLOCKS
 # An inferred clock gate drives its few registers itself. A tree of its
 # own would add two buffer levels to every gated register, and delay

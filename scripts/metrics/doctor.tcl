@@ -3,6 +3,12 @@ set target $::env(DOCTOR_OUT)
 set defect $::env(DOCTOR_DEFECT)
 read_db $source
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+proc environment {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
 
 proc master {name} {
   set found [[ord::get_db] findMaster $name]
@@ -226,6 +232,86 @@ switch $defect {
     $pin disconnect
     $pin connect $net
     puts "DOCTOR SRAM clock pin [$chosen getName]/clk moved from [$old_net getName] to [$net getName] of [$leaf getName] ($most registers)"
+  }
+  sram_column {
+    # The column of the chosen SRAM (DOCTOR_SRAM, else the first by name)
+    # moves south to stand 2 um above the placement blockage below it, as
+    # release 1.2 stood channel 0's first column on the keep-out, which
+    # widens the channel above the column by as much.
+    set chosen [chosen_sram]
+    set prefix [regsub {\.u_sram_[a-z_]+\.u_ram$} [string map {\\ {}} [$chosen getName]] {}]
+    set column {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+      if {[[$inst getBBox] xMin] != [[$chosen getBBox] xMin]} continue
+      if {[string first "$prefix." [string map {\\ {}} [$inst getName]]] == 0} { lappend column $inst }
+    }
+    set bottom [tcl::mathfunc::min {*}[lmap inst $column { [$inst getBBox] yMin }]]
+    set floor ""
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box yMax] > $bottom || [$box xMax] <= [[$chosen getBBox] xMin]
+          || [$box xMin] >= [[$chosen getBBox] xMax]} continue
+      if {$floor eq "" || [$box yMax] > $floor} { set floor [$box yMax] }
+    }
+    if {$floor eq ""} { error "no placement blockage below the column of [$chosen getName]" }
+    set shift [expr {$floor + 2 * $micron - $bottom}]
+    foreach inst $column {
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {$y + $shift}]
+      $inst setPlacementStatus $status
+    }
+    puts [format "DOCTOR SRAM column %s (%d SRAMs) moved by %.3f um to stand 2 um above the blockage at y = %.3f um" \
+      $prefix [llength $column] [expr {double($shift) / $micron}] [expr {double($floor) / $micron}]]
+  }
+  spare_ties {
+    # The tie cells of cluster DOCTOR_CLUSTER (else 00) let go of their
+    # nets, which leaves the cluster's spare inputs undriven.
+    set cluster [environment DOCTOR_CLUSTER 00]
+    set freed 0
+    foreach kind {lo_0 lo_1 hi} {
+      set tie [$block findInst spare_${cluster}_tie_$kind]
+      if {$tie eq "NULL"} { error "no spare_${cluster}_tie_$kind" }
+      # Don't-touch cells and nets refuse a disconnect.
+      $tie setDoNotTouch 0
+      foreach term [$tie getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          set net [$term getNet]
+          $net setDoNotTouch 0
+          $term disconnect
+          $net setDoNotTouch 1
+          incr freed
+        }
+      }
+      $tie setDoNotTouch 1
+    }
+    puts "DOCTOR spare cluster $cluster: $freed tie outputs disconnected"
+  }
+  spare_cluster {
+    # Cluster DOCTOR_CLUSTER (else 00) is deleted with its ties and their nets.
+    set cluster [environment DOCTOR_CLUSTER 00]
+    set nets {}
+    set deleted 0
+    foreach inst [$block getInsts] {
+      if {![string match spare_${cluster}_* [$inst getName]]} continue
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [string match spare_${cluster}_* [$net getName]]} {
+          lappend nets [$net getName]
+          $net setDoNotTouch 0
+        }
+      }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      incr deleted
+    }
+    if {!$deleted} { error "no spare cluster $cluster" }
+    foreach name [lsort -unique $nets] {
+      odb::dbNet_destroy [$block findNet $name]
+    }
+    puts "DOCTOR spare cluster $cluster deleted: $deleted cells, [llength [lsort -unique $nets]] nets"
   }
   default {
     error "unknown defect $defect"
