@@ -498,6 +498,18 @@ pictures:
 	  -rd lefs="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(CHANNEL_VIEWS)/bsf_channel.lef" \
 	  -rd out=runs/bsf_top_routed.png -rd width=240 -rd height=690
 
+# SPARE PICTURE
+# The routed partition with its spare and tie cells marked.
+SPARE_PICTURE_DB ?= $(call results,bsf_channel)/6_final.odb
+SPARE_PICTURE ?= runs/bsf_channel_spares.png
+
+.PHONY: spare-picture
+spare-picture:
+	openroad -exit -no_init -no_splash \
+	  <(echo 'read_db $(SPARE_PICTURE_DB); write_def $(BUILD)/bsf_channel/spare_picture.def')
+	klayout -zz -r scripts/spare_picture.py -rd design=$(BUILD)/bsf_channel/spare_picture.def \
+	  -rd lefs="$(CELL_LEFS)" -rd out=$(SPARE_PICTURE) -rd width=240 -rd height=484
+
 # CONGESTION PICTURE
 # The global router's congestion of a level's 5_1_grt.odb as a heat map.
 # make congestion-picture LEVEL=bsf_top PICTURE_OUT=runs/bsf_top_grt.png

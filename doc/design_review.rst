@@ -21,6 +21,11 @@ outline (specification, Floorplan and Clocking) were reviewed by a reader
 who had no part in them, at SS and FF, before the release's full run
 (R50 to R62). The reader measured release 1.2's databases and placed and
 globally routed the synthesized partition in both outlines as a probe.
+Release 1.4's spare cells (specification, Implementation, Spare cells)
+were reviewed by a reader who had no part in the plan, with the
+requirements, Floorplan, Clocking and the new part, while the first
+partition build with spares ran (R63 to R71). The reader measured that
+build's databases up to global routing and release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -422,4 +427,58 @@ globally routed the synthesized partition in both outlines as a probe.
      - low
      - None: the tool snaps every SRAM onto the M4 grid, as in release 1.2.
      - record 036: every SRAM on the M4 grid (21.72 um became 21.744 um)
+     - closed
+   * - R63
+     - The spare gates and ties were made don't-touch before the flow's global_connect, which skips don't-touch cells: 512 VDD and VSS pins of the first partition build's 3_3_place_gp.odb were open, all on spares (ODB-0383 256 times a stage).
+     - high
+     - The spare script connects the supplies, then sets don't-touch.
+     - record 039: no ODB-0383, the CI flow check's supply pins pass on the partition's 3_3_place_gp.odb; sign-off lvs at both levels (record 041)
+     - open
+   * - R64
+     - The plan left the partition 10.7 um2 under the window's upper edge; the first build came 14.7 um2 over release 1.3's cells and the spares (149 more hold buffers, 13 more leaf buffers) and read 52.55% on global routes.
+     - high
+     - The core comes 0.54 um nearer the partition's north and south edges (the top's rows stop 2 um short of every partition), 7,189.9 um2.
+     - record 039: 51.86% routed
+     - closed
+   * - R65
+     - The first build's latest partition register came 4.9 ps later than release 1.3's on the placement estimate at SS (205.1 against 200.2 ps), which would take the hierarchy skew to about 100.3 ps against its 100 ps limit.
+     - high
+     - Measure both levels' windows again on extraction. The next build read 200.5 ps on the same estimate, so the shift came with the placement, not with the spares (all 48 spare flops read 186.8 to 194.8 ps).
+     - record 039 (partition window), record 041 (hierarchy skew)
+     - open
+   * - R66
+     - The plan let a later change swap a spare for its SLVT twin; the flavor is drawn in an implant layer (98/0 for LVT, 97/0 for SLVT), a base layer.
+     - medium
+     - Text corrected: the spares' flavor is fixed at tape-out, and a tight path uses the cluster's BUFx4f or INVx4.
+     - none (text)
+     - closed
+   * - R67
+     - At the top, 21 of 32 sites fell in the 14 um SRAM pin channels, 17 of them 1.1 to 3.8 um from the pin edge, where every SRAM pin is reached.
+     - medium
+     - No site within 2 um of a macro's signal pins; 40 clusters keep the distance rule (29.7 um on release 1.3's placement).
+     - record 039: the top's global routes without overflow and its detailed routing clean; record 041
+     - open
+   * - R68
+     - A spare scan flop moved to the lnk_clk or pos_clk logic would put a flop of another clock in a core_clk chain.
+     - medium
+     - Text corrected: such a change uses the cluster's DFFASRHQNx1, which is in no chain, or takes the SDFH out of its chain by joining its neighbours in metal.
+     - none (text)
+     - closed
+   * - R69
+     - The distance rule's own figures give about 96 ps at 40 um against the 89 ps allowance; its RC figures were the platform's average, not M3's, and the long-run buffer's figure left out the wire's 32 ps.
+     - low
+     - The rule is 35 um (85 ps) on M3's 36.3 ohm and 0.154 fF a micron; the long run reads 44 ps of cell and about 40 ps of wire. The floorplan check judges 35 um.
+     - record 041: the floorplan check's spare reach on both routed databases
+     - open
+   * - R70
+     - Floorplan, Outlines and RTL freeze still gave release 1.3's outlines; the plan and the flow sized the partition from different releases' cells; top chain 62's length and the flavor of the logic were misstated; the cluster's size was given as nine rows of one micron.
+     - low
+     - Text corrected; both levels' planned cells are release 1.3's routed cells and the spares.
+     - none (text)
+     - closed
+   * - R71
+     - One asynchronous flop a cluster cannot make a two-flop reset synchronizer.
+     - low
+     - Text corrected: a reset synchronizer takes the asynchronous flops of two clusters, and a data synchronizer takes a cluster's DFFASRHQNx1 as its first stage and an SDFH as its second.
+     - none (text)
      - closed

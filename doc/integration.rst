@@ -816,6 +816,136 @@ In ``shift`` every clock runs at 10 ns on its own pin, so the chip must supply
 ``lnk_clkN`` and ``pos_clk`` as well as ``core_clk`` for their chains. The
 sign-off times ``func`` with both test pins low.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for later metal-only changes. The
+partition has 16 clusters (256 spares) and the top 40 (640). The flow adds
+them once global placement has placed the registers, at sites picked
+farthest first among the registers, so that every register has a cluster
+near it. Detailed placement legalizes them, and they stay FIRM through the
+clock tree, repair and routing. The specification gives the count, mix and
+distance rule (Implementation, Spare cells).
+
+A cell is named ``spare_NN_<tag>_<n>``, where NN is the cluster in two
+digits. Each cluster also has two TIELOx1 cells, ``spare_NN_tie_lo_0`` and
+``spare_NN_tie_lo_1``, and one TIEHIx1, ``spare_NN_tie_hi``, on the nets
+``spare_NN_tie_lo_0_net``, ``spare_NN_tie_lo_1_net`` and
+``spare_NN_tie_hi_net``. Gate inputs alternate between the two low ties.
+Every spare is the kit's L flavor, and every output is open except the scan
+flops' QN. One cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag
+     - cell
+     - per cluster
+     - inputs
+   * - ``sdfh``
+     - SDFHx1
+     - 2
+     - D tied low, SE on the scan-enable net, SI from its scan chain, CLK on core_clk's tree. QN drives the next flop of the chain.
+   * - ``dffasr``
+     - DFFASRHQNx1
+     - 1
+     - D and RESETN tied low, SETN tied high, CLK on core_clk's tree
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 2 each
+     - tied low
+   * - ``and2``, ``or2``
+     - AND2x2, OR2x2
+     - 1 each
+     - tied low
+   * - ``inv``, ``invx4``
+     - INVx2, INVx4
+     - 2, 1
+     - tied low
+   * - ``buf``
+     - BUFx4f
+     - 1
+     - tied low
+   * - ``ao22``, ``aoi22``, ``xnor2``
+     - AO22x1, AOI22x1, XNOR2x2
+     - 1 each
+     - tied low
+
+The spare gates, the tie cells and the tie nets are don't-touch in the
+database, so that repair neither sizes, buffers nor removes them. The
+spare flops are not, since the tree builder refuses a don't-touch sink. An
+edit in OpenROAD must clear the flag on the instance and on its tie net
+before it can disconnect a pin, or it stops with ODB-0370.
+
+Listing in the views
+~~~~~~~~~~~~~~~~~~~~
+
+``make views`` lists each level's spares before it writes the other views
+(Hand-off views, above), and adds the files to the MANIFEST.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``bsf_channel_spares.csv``, ``bsf_top_spares.csv``
+     - one row a spare or tie cell, with its cluster, cell, place (x and y of the lower-left corner in um, as in DEF, and the orientation), placement status, whether a change has used it, each input's net with the tie cell or the clock or scan source that drives it, and each output
+   * - ``bsf_channel_spare_clusters.csv``, ``bsf_top_spare_clusters.csv``
+     - one row a cluster, with its spare and tie cells, how many are used, the centroid of its cells' centres and the largest Manhattan distance from the centroid to a cell
+   * - ``bsf_channel_spares.png``, ``bsf_top_spares.png``
+     - the level's outline and macros, with each cluster marked at its centroid and numbered
+
+The listing stops the views with a ``SPARES ERROR`` line when a database
+holds no spare cell. It also stops when a spare input is on neither its own
+cluster's tie of the right level nor, for a flop, core_clk's tree, the net
+from the ``scan_en`` port or a scan chain. Clock and scan nets are traced
+back through the buffers, inverters and clock gates that the flow adds. A
+spare flop whose SI is its own QN has not been stitched, and fails.
+
+Using a spare
+~~~~~~~~~~~~~
+
+We make a metal-only change in these steps.
+
+1. Find the nearest cluster. Take the place of the logic to change, read the
+   centroids in the level's cluster file (or the map), and take the nearest
+   cluster that still has unused cells of the kinds needed. The listing
+   gives each cell's place and inputs.
+2. For each input that the change uses, cut its connection to the tie net
+   and connect the pin by metal to its new driver. Connect the output to its
+   loads.
+3. Leave every input that the change does not use on its tie net, and leave
+   unused spares as they are, so that no input floats.
+4. A scan spare is already in a chain, with SE on the scan-enable net, CLK
+   on core_clk's tree and QN driving the next flop's SI. Cut D from its tie
+   and connect it, and take the new loads from QN beside the chain, which
+   keeps its order and length. SDFH has only an inverting output, so the
+   new logic reads QN as the inverse of the stored bit.
+5. The asynchronous flop is held in reset, with RESETN tied low and SETN
+   tied high, and is in no scan chain. Cut D and connect it. Connect RESETN
+   to the reset that the new register needs, or move it to the cluster's
+   TIEHI net if it needs none. SETN stays on the TIEHI net unless the
+   register needs a set.
+6. Every spare flop is clocked by core_clk. A register in the ``lnk_clk``
+   or ``pos_clk`` logic takes a spare flop and moves its CLK in metal to
+   the nearest leaf net of that clock, which must then be timed again.
+7. Name the used spares, one a line, in a file given to ``make views`` as
+   ``SPARES_USED``. The listing then gives their new connections without
+   checking them, and the cluster file counts them as used.
+8. Run the timing views and the sign-off again on the changed database.
+   ``make views`` writes the netlists, SPEF, SDC and listings again, and the
+   sign-off checks timing, DRC and LVS at both levels. A change in the
+   partition also needs its abstract written again from the changed
+   database, and the top timed on it.
+
+A used spare that misses setup or hold can take its twin in another
+flavor, as the timing ECO does (specification, Implementation, Spare
+cells). The twin has the same footprint and pins, so the wiring stays. The
+kit draws the flavors on their own threshold layers, though (98/0 for L,
+97/0 for SL and none for R in its GDS), so a swap changes a base layer and
+is not metal-only. We take a twin only in a change that also makes new
+base layers.
+
 SRAM model
 ----------
 

@@ -795,6 +795,22 @@ and 5.8 ps at FF, which would have moved every SRAM offset as far, so
 channel 0's SRAM leaves, the earliest in release 1.2, take one more
 BUFx12f each.
 
+A tree judged on global routes must allow for the estimate's own error
+(record 040). The estimate charges every M6 and M7 net with the platform's
+layer capacitance, 0.161 fF/um on the twice-spaced clock nets where
+extraction finds 0.116 fF/um, since those nets have almost no neighbours
+once routed. Each half buffer therefore reads about 6 ps late at SS, each
+feed 5 ps, each band root 3 ps and each branch 2 ps, while a partition pin
+sees only the near end of a half buffer's net and a 3 um tap. The error
+differs from register to register, and the balance, which reads the
+placement estimate with the same error, pads the leaves that read latest,
+so the registers that extraction puts earliest are those the estimate
+reads latest. On release 1.3 the correction at SS (FF) was: hierarchy skew
+13 ps (7 ps) more than the global-route reading, the top's skew 6 ps
+(2 ps) more, and the latest top register 8 ps earlier (the same). Scaling
+the M6 and M7 capacitance in the estimate does not remove it: at 0.72 it
+moved every sink about 20 ps earlier and left the top's spread at 32.1 ps.
+
 Every input port is specified as driven by a ``BUFx4_ASAP7_75t_R`` and
 every output as loaded with 4 fF, at both levels. The partition's own port
 budgets follow its floorplan: read data 400 ps (it leaves the SRAMs at the
@@ -840,6 +856,14 @@ is shared as 2.5% for the top and 0.5% for the partition.
 
 Outlines
 ~~~~~~~~
+
+Release 1.4 widens both outlines by six sites and brings the partition's
+core 0.54 um nearer its north and south edges, for the spare cells
+(Implementation, Spare cells). The partition is 61.074 x 123.12 um
+(7,519.4 um2, core 58.914 x 122.04 um) and the top 181.008 x 516.24 um
+(93,443.6 um2), and everything west of the partitions stays where release
+1.3 placed it. The rest of this part derives release 1.3's outlines, on
+which release 1.4's stand.
 
 Both outlines are sized from release 1.2's routed cells (record 035) to the
 target utilization, counted as the area report counts it: standard cells
@@ -1538,7 +1562,8 @@ um, so 53% gives a die of 184.68 x 524.88 um, on which the top is built
 from the second pass on (record 017), up to release 1.2. The first pass used
 182.52 um. Release 1.3 replaces both outlines with those of Floorplan,
 Outlines (60.75 x 123.12 um and 180.684 x 516.24 um), and the RTL stays
-frozen. Both
+frozen. Release 1.4 widens both by six sites for the spare cells (61.074
+x 123.12 um and 181.008 x 516.24 um). Both
 outlines are larger than the plan's
 estimates (56 x 112 um and 166 x 470 um), because the partition's cells are
 larger (0.15 um2 against 0.14 um2 each, and 25,058 against 20,000 of them),

@@ -61,6 +61,25 @@ fi
 rm -rf "$stage" "$run"
 mkdir -p "$stage" "$run"
 
+# SPARE CELLS
+# The listing goes first, so that a database without its spares stops the
+# views in seconds rather than after the extraction. SPARES_USED names a
+# file of the spares that a metal-only change has wired.
+for level in bsf_channel bsf_top; do
+  database=$CHANNEL_DB
+  [ "$level" = bsf_top ] && database=$TOP_DB
+  log=$run/$level.spares.log
+  if ! openroad -python -exit -no_splash scripts/spare_list.py "$level" "$database" \
+      --list "$stage/${level}_spares.csv" --clusters "$stage/${level}_spare_clusters.csv" \
+      --geometry "$run/${level}_spares.json" ${SPARES_USED:+--used "$SPARES_USED"} > "$log" 2>&1; then
+    grep "^SPARES " "$log" || tail -n 20 "$log"
+    fail "$level spare listing failed, log $log"
+  fi
+  grep "^SPARES " "$log"
+  "$python" scripts/spare_map.py "$run/${level}_spares.json" "$stage/${level}_spares.png" \
+    || fail "$level spare map"
+done
+
 # GDS
 "$python" scripts/views_gds.py --top "$TOP_GDS" --partition "$CHANNEL_GDS" \
   --allow-empty "$SRAM_CELL" --out-top "$stage/bsf_top.gds" \
@@ -112,6 +131,7 @@ cp "${abstract[@]}" "$stage/"
 files=()
 for level in bsf_channel bsf_top; do
   files+=("$level.gds" "$level.lef" "$level.spef" "${level}_logic.v" "${level}_physical.v")
+  files+=("${level}_spares.csv" "${level}_spare_clusters.csv" "${level}_spares.png")
   for mode in "${modes[@]}"; do
     for corner in "${corners[@]}"; do
       files+=("${level}_${mode}_$corner.sdc")
@@ -134,6 +154,9 @@ view() {
     *_func_??.sdc) echo "SDC func at ${1: -6:2} only, propagated clocks" ;;
     *_shift_??.sdc) echo "SDC shift at ${1: -6:2} only, propagated clocks" ;;
     *_SS.lib | *_TT.lib | *_FF.lib) echo "Liberty ${1: -6:2}" ;;
+    *_spares.csv) echo "spare cells, place and inputs" ;;
+    *_spare_clusters.csv) echo "spare clusters, centroid and cell count" ;;
+    *_spares.png) echo "map of the spare clusters" ;;
   esac
 }
 
@@ -166,6 +189,15 @@ view() {
   echo "# The partition's SDC is its own sign-off set, with drivers on its inputs."
   echo "# The partition's LEF and Liberty are copies of the abstract that make channel-views"
   echo "# wrote from the partition's database, one corner a session."
+  echo "# The spare listings name every spare and tie cell of a level with its place"
+  echo "# (x and y of the lower-left corner, as in DEF) and each input's net and source."
+  echo "# Every input was found tied to its own cluster's tie cell, or on core_clk's tree,"
+  echo "# the scan-enable net or a scan chain for the flops."
+  if [ -n "${SPARES_USED:-}" ]; then
+    echo "# The spares named in $SPARES_USED, which a change has wired, were listed unchecked."
+  fi
+  echo "# The cluster files give each cluster's centroid over its cells' centres, and the"
+  echo "# maps number the clusters."
   while read -r note; do
     echo "# GDS: $note."
   done < "$run/gds_notes.txt"

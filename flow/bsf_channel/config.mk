@@ -40,6 +40,12 @@ export SLEW_MARGIN = 20
 # core_clk gets the designed tree of clock_tree.tcl, lnk_clk the tree
 # builder's.
 export PRE_CTS_LEVEL_TCL = $(FLOW_SCRIPTS)/bsf_channel_clock_tree.tcl
+# The inferred clock gates below the module gates take the SLVT cell. At
+# the wider outline the corner turns' latest registers came 4.2 ps later
+# than release 1.3's extracted (190.6 ps below the pin at SS, over the
+# plan's 190), behind an ICGx2 at the far end of a 16-gate branch; the
+# SLVT gate is about 5 ps faster there (record 039).
+export CLOCK_TREE_INFERRED_GATE_CELL = ICGx2_ASAP7_75t_SL
 
 # SPARE CELLS
 # Sixteen clusters of 16 spare cells (256, 1.1% of release 1.3's 24,077

@@ -30,6 +30,9 @@ namespace eval clock_tree {
   variable branch_cell [setting CLOCK_TREE_BRANCH_CELL BUFx24_ASAP7_75t_SL]
   variable leaf_cell [setting CLOCK_TREE_LEAF_CELL BUFx12f_ASAP7_75t_SL]
   variable gate_cell [setting CLOCK_TREE_GATE_CELL ICGx2_ASAP7_75t_SL]
+  # Inferred clock gates below a module gate stand in for leaf buffers;
+  # where set, they take this cell.
+  variable inferred_gate_cell [setting CLOCK_TREE_INFERRED_GATE_CELL ""]
   variable leaf_size [setting CLOCK_TREE_LEAF_SIZE 24]
   variable leaf_span [setting CLOCK_TREE_LEAF_SPAN 24.0]
   variable branch_size [setting CLOCK_TREE_BRANCH_SIZE 16]
@@ -137,9 +140,15 @@ namespace eval clock_tree {
     variable leaves
     set registers {}
     set inputs {}
+    variable inferred_gate_cell
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      if {[is_gate $iterm]} { lappend inputs [point $iterm] } else { lappend registers [point $iterm] }
+      if {[is_gate $iterm]} {
+        if {$inferred_gate_cell ne ""} { [$iterm getInst] swapMaster [master $inferred_gate_cell] }
+        lappend inputs [point $iterm]
+      } else {
+        lappend registers [point $iterm]
+      }
     }
     if {[llength $registers]} {
       foreach cluster [clusters $registers $leaf_size $leaf_span] {
