@@ -45,8 +45,9 @@ guarded "OFFSET ARRIVALS" {
   set output_nets {}
   foreach pin [sta::all_registers -clock_pins] {
     set nets [lmap output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+      # An open output, as on a spare flop, gives NULL rather than nothing.
       set net [get_nets -quiet -of_objects $output]
-      expr {$net eq "" ? [continue] : [get_full_name $net]}
+      expr {$net eq "" || $net eq "NULL" ? [continue] : [get_full_name $net]}
     }]
     dict set output_nets [get_full_name $pin] [join $nets ,]
   }
