@@ -432,8 +432,8 @@ build's databases up to global routing and release 1.3's.
      - The spare gates and ties were made don't-touch before the flow's global_connect, which skips don't-touch cells: 512 VDD and VSS pins of the first partition build's 3_3_place_gp.odb were open, all on spares (ODB-0383 256 times a stage).
      - high
      - The spare script connects the supplies, then sets don't-touch.
-     - record 039: no ODB-0383, the CI flow check's supply pins pass on the partition's 3_3_place_gp.odb; sign-off lvs at both levels (record 041)
-     - open
+     - record 039: no ODB-0383 left; record 041: sign-off lvs passes at both levels
+     - closed
    * - R64
      - The plan left the partition 10.7 um2 under the window's upper edge; the first build came 14.7 um2 over release 1.3's cells and the spares (149 more hold buffers, 13 more leaf buffers) and read 52.55% on global routes.
      - high
@@ -443,9 +443,9 @@ build's databases up to global routing and release 1.3's.
    * - R65
      - The first build's latest partition register came 4.9 ps later than release 1.3's on the placement estimate at SS (205.1 against 200.2 ps), which would take the hierarchy skew to about 100.3 ps against its 100 ps limit.
      - high
-     - Measure both levels' windows again on extraction. The next build read 200.5 ps on the same estimate, so the shift came with the placement, not with the spares (all 48 spare flops read 186.8 to 194.8 ps).
-     - record 039 (partition window), record 041 (hierarchy skew)
-     - open
+     - Measure both levels' windows on extraction. The staged build read 200.5 ps on the same estimate but 4.2 ps over release 1.3's extracted, at corner-turn registers behind far inferred gates (the spare flops arrive inside the window), so the partition's inferred gates take the SLVT ICGx2.
+     - record 039: the staged partition read 4.2 ps later extracted (190.6 ps), taken back by the SLVT inferred gates; record 041: 183.3 ps below the pin, hierarchy skew 90.1 ps
+     - closed
    * - R66
      - The plan let a later change swap a spare for its SLVT twin; the flavor is drawn in an implant layer (98/0 for LVT, 97/0 for SLVT), a base layer.
      - medium
@@ -456,8 +456,8 @@ build's databases up to global routing and release 1.3's.
      - At the top, 21 of 32 sites fell in the 14 um SRAM pin channels, 17 of them 1.1 to 3.8 um from the pin edge, where every SRAM pin is reached.
      - medium
      - No site within 2 um of a macro's signal pins; 40 clusters keep the distance rule (29.7 um on release 1.3's placement).
-     - record 039: the top's global routes without overflow and its detailed routing clean; record 041
-     - open
+     - records 039 and 041: the top's global routes without overflow, no router violation, sign-off drc passes
+     - closed
    * - R68
      - A spare scan flop moved to the lnk_clk or pos_clk logic would put a flop of another clock in a core_clk chain.
      - medium
@@ -468,8 +468,8 @@ build's databases up to global routing and release 1.3's.
      - The distance rule's own figures give about 96 ps at 40 um against the 89 ps allowance; its RC figures were the platform's average, not M3's, and the long-run buffer's figure left out the wire's 32 ps.
      - low
      - The rule is 35 um (85 ps) on M3's 36.3 ohm and 0.154 fF a micron; the long run reads 44 ps of cell and about 40 ps of wire. The floorplan check judges 35 um.
-     - record 041: the floorplan check's spare reach on both routed databases
-     - open
+     - record 041: spare reach 22.1 um (partition) and 26.5 um (top) on the routed databases
+     - closed
    * - R70
      - Floorplan, Outlines and RTL freeze still gave release 1.3's outlines; the plan and the flow sized the partition from different releases' cells; top chain 62's length and the flavor of the logic were misstated; the cluster's size was given as nine rows of one micron.
      - low

@@ -927,8 +927,11 @@ We make a metal-only change in these steps.
    TIEHI net if it needs none. SETN stays on the TIEHI net unless the
    register needs a set.
 6. Every spare flop is clocked by core_clk. A register in the ``lnk_clk``
-   or ``pos_clk`` logic takes a spare flop and moves its CLK in metal to
-   the nearest leaf net of that clock, which must then be timed again.
+   or ``pos_clk`` logic takes the cluster's DFFASRHQNx1, which is in no
+   chain, and moves its CLK in metal to the nearest leaf net of that clock,
+   which must then be timed again. An SDFH spare there would also have to
+   leave its core_clk chain, whose neighbours are then joined in metal,
+   since every chain keeps to one clock.
 7. Name the used spares, one a line, in a file given to ``make views`` as
    ``SPARES_USED``. The listing then gives their new connections without
    checking them, and the cluster file counts them as used.
@@ -938,13 +941,11 @@ We make a metal-only change in these steps.
    partition also needs its abstract written again from the changed
    database, and the top timed on it.
 
-A used spare that misses setup or hold can take its twin in another
-flavor, as the timing ECO does (specification, Implementation, Spare
-cells). The twin has the same footprint and pins, so the wiring stays. The
-kit draws the flavors on their own threshold layers, though (98/0 for L,
-97/0 for SL and none for R in its GDS), so a swap changes a base layer and
-is not metal-only. We take a twin only in a change that also makes new
-base layers.
+A spare's flavor is fixed at tape-out. Its twin in another flavor has the
+same footprint and pins, but the kit draws the flavors on their own
+implant layers (98/0 for L and 97/0 for SL in its GDS), so a swap changes
+a base layer and is not metal-only. A path that a spare leaves short uses
+the cluster's BUFx4f or INVx4 for its longer run.
 
 SRAM model
 ----------

@@ -93,3 +93,8 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 037,d756024,bsf_top,make clock-levels and make metrics-top on release 1.2's databases (SINKS lines equal the clock report and the offset table),16.8,0,6.7,,,,
 038,8bfcaac,bsf_channel,6_final after channel-eco (make signoff in one piece from a clean clone; SIGNOFF PASS 26 passed; signoff run --release SIGNOFF PASS 27 passed; 52.07%),12.6,0,5.0,0,0,3651,24077
 038,8bfcaac,bsf_top,6_final after top-eco (make signoff in one piece from a clean clone; SIGNOFF PASS 28 passed; signoff run --release SIGNOFF PASS 29 passed; insertion 345.2 ps SS; 52.96%; make views; pictures; bad-input targets),31.0,0,6.1,0,0,3406,24159
+039,0ee4777-pre,bsf_channel,5_1_grt first build with spares at 61.074 um and 1.08 um core margins (52.55%; spare supplies open; stopped in detailed routing),,,,0,,3745,
+039,0ee4777,bsf_channel,6_final after channel-eco (staged; SIGNOFF PASS 27 passed at SIGNOFF_CORES=3; 51.86%; tree 135.7 to 190.6 ps at SS below the pin; IR 0.50% VDD),16.8,0,1.2,0,0,3689,24319
+039,0ee4777+CTS study,bsf_channel,4_1_cts tree studies on the staged 3_place (latest on the placement estimate: staged 200.5 ps; branch span 25 um 223.4; ten branches a gate buffer 210.9; SLVT inferred gates 195.8),,,,,,,
+039,0ee4777,bsf_top,6_final after top-eco (staged on the staged partition; not signed off; insertion 335.6 ps SS; hierarchy skew 97.6 ps; 53.18%),27.4,0,6.5,0,0,,
+040,8bfcaac,bsf_top,record 038's 5_1_grt against 6_final extraction (the top's tree stage by stage; hierarchy skew reads 13.1 ps low on global routes at SS and 7.1 ps at FF),,,,,,,
