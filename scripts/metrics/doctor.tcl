@@ -142,6 +142,8 @@ switch $defect {
       set name [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
       if {[string match {TAPCELL*} $name] || [string match {FILLER*} $name] || [string match {DECAP*} $name]} continue
+      # Don't-touch cells, the spares and their ties, refuse a new master.
+      if {[$inst isDoNotTouch]} continue
       $inst swapMaster [master ${stem}SL]
       incr swapped
     }
