@@ -98,3 +98,6 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 039,0ee4777+CTS study,bsf_channel,4_1_cts tree studies on the staged 3_place (latest on the placement estimate: staged 200.5 ps; branch span 25 um 223.4; ten branches a gate buffer 210.9; SLVT inferred gates 195.8),,,,,,,
 039,0ee4777,bsf_top,6_final after top-eco (staged on the staged partition; not signed off; insertion 335.6 ps SS; hierarchy skew 97.6 ps; 53.18%),27.4,0,6.5,0,0,,
 040,8bfcaac,bsf_top,record 038's 5_1_grt against 6_final extraction (the top's tree stage by stage; hierarchy skew reads 13.1 ps low on global routes at SS and 7.1 ps at FF),,,,,,,
+041,2fbda29,both,make signoff in one piece from a clean clone (SIGNOFF PASS 26 and 28; offset-table failed on the spares' open QN: 9 passed 1 failed; exit 2 after 6458 s),,,,,,,
+041,00fc1bb,bsf_channel,6_final after channel-eco (make signoff in one piece from a clean clone; SIGNOFF PASS 26 passed; signoff run --release SIGNOFF PASS 27 passed; 51.85%; 256 spares),11.4,0,2.7,0,0,3688,24310
+041,00fc1bb,bsf_top,6_final after top-eco (make signoff in one piece from a clean clone; SIGNOFF PASS 28 passed; signoff run --release; insertion 336.8 ps SS; hierarchy 90.1 ps; 53.19%; 640 spares; make views; pictures; bad-input targets),24.5,0,2.9,0,0,3536,25026
