@@ -221,6 +221,41 @@ the clusters of each level. The listing reads every register within 21.9 um (par
 26.5 um; the two scripts take their centroids differently, and the
 difference was not traced.
 
+Checks on bad inputs
+--------------------
+
+After the views, the clone was moved to ``58a9c0e``, which changes only
+records and the doctored SLVT copy (at ``2fbda29`` that copy could not be
+written, since the spare cells are don't-touch and refuse a new master,
+ODB-0368, so ``make metrics-bad-channel`` and ``metrics-bad-top`` failed
+there). On the release databases every target fails its checks as it
+should::
+
+   PASS check-floorplan-bad (6 s)
+   PASS check-floorplan-bad-top (3 s)
+   PASS scan-flush-bad (9 s)
+   PASS metrics-bad-channel (55 s)
+   PASS metrics-bad-top (368 s)
+   PASS flat-timing-bad (22 s)
+   PASS offset-table-bad (153 s)
+   PASS abstract-compare-bad (1 s)
+   PASS views-bad (0 s)
+
+Among them the new lines::
+
+   FAIL spare pins: 31 wrong: spare_00_invx4_0/A on spare_00_tie_lo_0_net, which its tie does not drive; ...
+   FAIL plain channels: 1 of 18 over 12 um: 13.18 um g_window[0].u_window.u_sram_high_odd to g_window[1].u_window.u_sram_high_even (north)
+   SEEN channel_area_slvt: FIGURE slvt_share_bsf_channel 98.9 % <=35 FAIL (cells with masters *_ASAP7_75t_SL) (good input: 9.5 PASS)
+
+and on release 1.2's own top (``3a4e22c``), ``FAIL plain channels: 1 of
+18 over 12 um: 16.37 um`` between the same two SRAMs.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``00fc1bb`` with an empty HOME: 10 passed,
+0 failed, 735 s.
+
 Not checked
 -----------
 
