@@ -253,8 +253,8 @@ and on release 1.2's own top (``3a4e22c``), ``FAIL plain channels: 1 of
 CI
 --
 
-``.ci/run`` on a clean clone of ``00fc1bb`` with an empty HOME: 10 passed,
-0 failed, 735 s.
+``.ci/run`` on a clean clone with an empty HOME: 10 passed, 0 failed on
+``00fc1bb`` (735 s) and on ``4c06dc2`` (476 s).
 
 Not checked
 -----------
