@@ -108,7 +108,8 @@
       "+test=resets_core",
       "+test=resets_link",
       "+test=status",
-      "+test=stripe"
+      "+test=stripe",
+      "+test=underrun"
     ]
   },
   "spec": "doc/specification.rst",

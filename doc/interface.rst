@@ -667,8 +667,8 @@ Global registers ignore the channel field.
      - ID
      - global
      - RO
-     - 0xB5F00001
-     - block identifier
+     - 0xB5F00002
+     - block identifier (0xB5F00001 in releases 1.0 to 1.4)
    * - 0x01
      - VELOCITY
      - global
@@ -692,7 +692,7 @@ Global registers ignore the channel field.
      - channel
      - RO
      - 0
-     - ``[1:0]`` 0 stopped, 1 running, 2 draining; ``[2]`` first read issued; ``[3]`` settings pending
+     - ``[1:0]`` 0 stopped, 1 running, 2 draining; ``[2]`` first read issued since the last START, 0 while stopped; ``[3]`` settings pending; ``[4]`` underrun seen since the last accepted START
    * - 0x20
      - DOSE_LO
      - channel
@@ -717,6 +717,14 @@ Global registers ignore the channel field.
      - RO
      - 0
      - ``[15:0]`` frames whose header was formed since the first read after the last start
+
+STATE ``[4]`` (underrun seen) is set in the cycle in which the channel's
+underrun event is raised, which is the cycle that sets the event's pending
+flag in the status queue, and reads 1 from the next cycle on. It is held
+until the next accepted START of the channel clears it, and is 0 after a
+core reset. STOP, STRIPE_END, a refused START and the end of a drain leave
+it as it is. Events coalesce while ``sts_ready`` is low, so this bit is the
+way to learn from a READ whether a stripe underran.
 
 Unused bits read as 0. Registers 0x20 to 0x23 live in the partition at
 partition addresses 0x00 to 0x03. Partition address 0x0F (COMMIT) is written
@@ -812,6 +820,8 @@ Where requests meet
      - ``lnk_valid`` low
    * - START, STOP or STRIPE_END on a channel in the wrong state
      - bad-command event for START and STRIPE_END; STOP of a stopped channel does nothing
+   * - underrun event raised in the cycle in which a START of the same channel is accepted
+     - STATE ``[4]`` is set: the underrun wins over the clear, so that the flag never loses an underrun; the event word tells which stripe it belongs to
 
 Resets
 ------

@@ -21,6 +21,8 @@ module bsf_config
   input  logic [CHANNELS-1:0]        cmd_stop,
   input  logic [CHANNELS-1:0]        drain_stop,     // the channel stopped after draining
   input  logic [CHANNELS-1:0]        commit_issued,  // a committing read is issued in this cycle
+  input  logic [CHANNELS-1:0]        cmd_start,      // START of the channel, accepted only while stopped
+  input  logic [CHANNELS-1:0]        chan_underrun,  // the channel's underrun event is raised
 
   // Position settings
   output logic [31:0]                velocity,
@@ -97,6 +99,8 @@ module bsf_config
 
   logic [31:0]                local_data;
   logic [CHANNELS-1:0]        chan_first_running;
+  logic [CHANNELS-1:0]        start_accepted;
+  logic [CHANNELS-1:0]        underrun_seen_q;  // STATE[4]: an underrun since the last accepted START
 
   // DECODE
   assign channel_hot = 4'b0001 << cmd_channel;
@@ -111,6 +115,7 @@ module bsf_config
       stopped[c] = (chan_state[c] == 2'd0);
       chan_first_running[c] = chan_first[c] & !stopped[c];
       stopping[c] = (cmd_stop[c] & !stopped[c]) | drain_stop[c];
+      start_accepted[c] = cmd_start[c] & stopped[c];
     end
   end
 
@@ -126,6 +131,20 @@ module bsf_config
       if (cmd_write && (cmd_addr == ADDR_CORRECTION)) begin
         correction_q <= cmd_wdata;
       end
+    end
+  end
+
+  // UNDERRUN SEEN
+  // Set at the edge that sets the channel's underrun event flag in the
+  // status queue, and cleared at the edge that accepts the channel's next
+  // START. An underrun raised in the cycle of an accepted START sets it, so
+  // that no underrun is lost to the flag (specification, Change request
+  // 1.5). STOP, STRIPE_END, a refused START and the drain leave it alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      underrun_seen_q <= '0;
+    end else begin
+      underrun_seen_q <= chan_underrun | (underrun_seen_q & ~start_accepted);
     end
   end
 
@@ -300,7 +319,8 @@ module bsf_config
       ADDR_VELOCITY: local_data = velocity_q;
       ADDR_CORRECTION: local_data = correction_q;
       ADDR_OFFSET: local_data = {11'd0, offset_now[cmd_channel]};
-      ADDR_STATE: local_data = {28'd0, chan_pending[cmd_channel], chan_first_running[cmd_channel], chan_state[cmd_channel]};
+      ADDR_STATE: local_data = {27'd0, underrun_seen_q[cmd_channel], chan_pending[cmd_channel],
+                                chan_first_running[cmd_channel], chan_state[cmd_channel]};
       default: local_data = bypass_word;
     endcase
   end

@@ -15,7 +15,7 @@ package bsf_pkg;
   localparam int CORNER_DELAY = 16;        // rows
   localparam int SCAN_CHAINS_CHANNEL = 12;
   localparam int SCAN_CHAINS_TOP = 16;
-  localparam logic [31:0] BLOCK_ID = 32'hB5F0_0001;
+  localparam logic [31:0] BLOCK_ID = 32'hB5F0_0002;
   localparam logic [31:0] SYNC_PATTERN = 32'h1ACF_FC1D;
 
 endpackage

@@ -190,6 +190,8 @@ module bsf_top
     .cmd_stop(cmd_stop),
     .drain_stop(drain_stop),
     .commit_issued(commit_issued),
+    .cmd_start(cmd_start),
+    .chan_underrun(window_underrun),
     .velocity(velocity),
     .correction(correction),
     .offset_force(offset_force),

@@ -29,6 +29,7 @@ function_job=$!
 # BENCH AT 12 COLUMNS AND FOUR-STATE RESET
 step bench-c12 make bench-c12
 step fourstate make fourstate
+step mutants-change make mutants-change
 step fourstate-bad make fourstate-bad
 
 # PARTITION THROUGH GLOBAL PLACEMENT

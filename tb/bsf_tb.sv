@@ -335,6 +335,30 @@ module bsf_tb;
     return int'(stim[i][351:344]);
   endfunction
 
+  // READ RESPONSES
+  // The ID value and the unused bits of STATE are fixed by the register
+  // table, so they are checked on every response whatever the case says.
+  bit          response_data = 1'b0;
+  logic [31:0] response_head;
+  string       status_label = "";
+
+  task automatic response_check(input logic [31:0] word);
+    status_label = "";
+    if (!response_data) begin
+      if (word[31:28] == 4'h1) begin
+        response_head = word;
+        response_data = 1'b1;
+      end
+      return;
+    end
+    response_data = 1'b0;
+    status_label = $sformatf(" (READ of %02h, channel %0d)", response_head[7:0], response_head[9:8]);
+    if (response_head[7:0] == 8'h00 && word !== 32'hB5F0_0002)
+      error($sformatf("ID reads %08h, not B5F00002", word));
+    if (response_head[7:0] == 8'h11 && word[31:5] !== 27'd0)
+      error($sformatf("STATE of channel %0d reads %08h, bits [31:5] not 0", response_head[9:8], word));
+  endtask
+
   task automatic status_reset();
     // words still expected in the segment that the reset ends must be optional
     while (status_expected[status_index][39:36] != 4'h8 && status_expected[status_index][39:36] != 4'hF) begin
@@ -359,7 +383,7 @@ module bsf_tb;
           status_index++;
           continue;
         end
-        error($sformatf("status word %0d: expected %08h, got %08h", status_words,
+        error($sformatf("status word %0d%s: expected %08h, got %08h", status_words, status_label,
                         status_expected[status_index][31:0], word));
         status_index++;
         return;
@@ -415,6 +439,7 @@ module bsf_tb;
       if (status_resets_seen != core_resets_seen) begin
         status_resets_seen = core_resets_seen;
         status_waiting = 1'b0;
+        response_data = 1'b0;
         status_reset();
       end
 
@@ -453,6 +478,7 @@ module bsf_tb;
       status_waiting = 1'b0;
       if (sts_valid === 1'b1 && core_rst_n) begin
         if (sts_ready) begin
+          response_check(sts_data);
           status_check(sts_data);
           status_words++;
         end else begin

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import os
 import random
 import sys
@@ -274,6 +275,23 @@ def write_lines(path, lines):
 def underruns(case, before=None):
     return [t for t in case.sim.block.triggers
             if t[2] == m.EV_UNDERRUN and (before is None or t[0] < before)]
+
+
+def next_underruns(sim, channels, limit=4000):
+    """Tick in which each channel raises its next underrun, from a copy of
+    the simulation run on with the beats queued so far."""
+    ahead = copy.deepcopy(sim)
+    seen = len(ahead.block.triggers)
+    found = {}
+    while len(found) < len(channels):
+        if ahead.tick - sim.tick > limit:
+            raise AssertionError("no underrun of channels %s" % sorted(set(channels) - set(found)))
+        ahead.step()
+        for tick, channel, code, _, _ in ahead.block.triggers[seen:]:
+            if code == m.EV_UNDERRUN and channel in channels:
+                found.setdefault(channel, tick)
+        seen = len(ahead.block.triggers)
+    return found
 
 
 # RUNS
@@ -738,6 +756,126 @@ def run_stripe(columns):
     return case
 
 
+def run_underrun(columns):
+    """STATE[4] of every channel: set by an underrun, held across a refused
+    START, further underruns, STOP, STRIPE_END and the end of a drain,
+    cleared by an accepted START and a core reset, and set by an underrun
+    raised in the cycle of an accepted START."""
+    case = Case("underrun", columns, 19)
+    sim = case.sim
+    case.boot()
+    case.load_maps(range(4))
+    leads = {0: (6, 3, 1), 1: (11, 9, 4), 2: (16, 1, 6), 3: (21, 12, 2)}
+    stream_setup(case, range(4), leads)
+    beats_per_frame = 4096 // columns
+    checks = []
+
+    def state(channel, seen, **options):
+        checks.append((sim.read(m.REG_STATE, channel, **options), channel, seen))
+
+    def states(seen, **options):
+        for channel in range(4):
+            state(channel, seen[channel], **options)
+
+    def gap():
+        sim.run_idle()
+        due = next_underruns(sim, range(4))
+        ticks = [due[channel] for channel in range(4)]
+        if any(later - earlier < 8 for earlier, later in zip(ticks, ticks[1:])):
+            raise AssertionError("underruns too close: %s" % ticks)
+        return ticks
+
+    def recover():
+        # VELOCITY 0 holds every reader while the writers pass it, then the
+        # stream goes on at full speed with the leads of the start
+        sim.write(m.REG_VELOCITY, 0)
+        sim.run_idle()
+        held = sim.tick + 4
+        while any(channel.last_read_tick is None or channel.last_read_tick < held
+                  for channel in sim.block.channels):
+            sim.pixels(8)
+            sim.run_idle()
+        sim.pixels(40)
+        sim.write(m.REG_VELOCITY, case.velocity)
+        sim.pixels(beats_per_frame)
+
+    # before any underrun
+    sim.pixels(beats_per_frame)
+    states((False,) * 4)
+    sim.pixels(beats_per_frame)
+
+    # first underruns, a read in the cycle of the raise, a read of channel
+    # 1 after channel 0 is set, then refused STARTs
+    due = gap()
+    state(0, False, earliest=due[0] - 1)
+    state(1, False, earliest=due[0] + 5)
+    state(0, True, earliest=due[0] + 6)
+    states((True,) * 4, earliest=due[3] + 6)
+    for channel in range(4):
+        sim.cmd(m.OP_START, channel, gap=10)
+        state(channel, True, gap=10)
+
+    # further underruns
+    recover()
+    due = gap()
+    states((True,) * 4, earliest=due[3] + 6)
+
+    # STOP in the cycle before the raise and an accepted START in it
+    recover()
+    due = gap()
+    for channel in range(4):
+        sim.cmd(m.OP_STOP, channel, earliest=due[channel] - 2)
+        sim.cmd(m.OP_START, channel, earliest=due[channel] - 1)
+    states((True,) * 4, earliest=due[3] + 6)
+    sim.run_idle()
+    executed = {(r["tick"] + 1, r["beat"].data) for r in sim.records if r["beat"].cfg}
+    raised = {(t[0], t[1]) for t in underruns(case)}
+    for channel, tick in enumerate(due):
+        if (tick, m.command(m.OP_START, channel)) not in executed or (tick, channel) not in raised:
+            raise AssertionError("channel %d: START and underrun not both in tick %d" % (channel, tick))
+
+    # STOP, then accepted STARTs with new leads
+    for channel in range(4):
+        sim.cmd(m.OP_STOP, channel, gap=2)
+    states((True,) * 4, gap=4)
+    stream_setup(case, range(4), {0: (8, 5, 2), 1: (13, 2, 7), 2: (18, 14, 0), 3: (23, 7, 5)},
+                 doses=False)
+    states((False,) * 4)
+
+    # STRIPE_END before the underrun on channels 2 and 3 and after it on
+    # channels 0 and 1, each drain to its end
+    sim.pixels(beats_per_frame)
+    due = gap()
+    sim.cmd(m.OP_STRIPE_END, 2)
+    sim.cmd(m.OP_STRIPE_END, 3)
+    sim.cmd(m.OP_STRIPE_END, 0, earliest=due[0] + 1)
+    sim.cmd(m.OP_STRIPE_END, 1, earliest=due[1] + 1)
+    sim.run_idle()
+    sim.run_until(lambda s: len(s.block.stripe_ends) == 4)
+    sim.run_for(60)
+    states((True, True, False, False), gap=4)
+    if underruns(case)[-1][:2] != (due[1], 1):
+        raise AssertionError("underruns after the STRIPE_ENDs: %s" % underruns(case)[-3:])
+
+    # every channel set, then a core reset
+    stream_setup(case, range(4), leads, doses=False)
+    sim.pixels(beats_per_frame)
+    due = gap()
+    states((True,) * 4, earliest=due[3] + 6)
+    sim.run_idle()
+    release_tick = case.core_reset(sim.tick + 60, 12)
+    states((False,) * 4, earliest=release_tick + 8)
+    case.finish(300)
+
+    responses = {(tick, first): value for tick, first, value, _ in sim.block.responses}
+    for action, channel, seen in checks:
+        value = responses[(action["tick"] + 1, (1 << 28) | (channel << 8) | m.REG_STATE)]
+        if (value >> 4) != int(seen):
+            raise AssertionError("STATE of channel %d read %#x at tick %d, underrun seen should be %d"
+                                 % (channel, value, action["tick"] + 1, seen))
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -747,6 +885,7 @@ RUNS = {
     "resets_link": run_resets_link,
     "status": run_status,
     "stripe": run_stripe,
+    "underrun": run_underrun,
 }
 
 

@@ -2,18 +2,19 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# COLUMNS picks the define and the cases in tests/cases/cCOLUMNS; runs named
-# on the command line, or all
+# COLUMNS picks the define and the cases in tests/cases/cCOLUMNS, RTL_DIR
+# the sources; runs named on the command line, or all
 columns=${COLUMNS:-16}
+rtl=${RTL_DIR:-rtl}
 build=${BUILD_DIR:-build/bench}/c${columns}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(workload latency seams settings resets_core resets_link status stripe)
+    runs=(workload latency seams settings resets_core resets_link status stripe underrun)
 fi
 
-sources=(rtl/bsf_pkg.sv)
-for file in rtl/*.sv; do
-    [ "$file" = rtl/bsf_pkg.sv ] || sources+=("$file")
+sources=("$rtl/bsf_pkg.sv")
+for file in "$rtl"/*.sv; do
+    [ "$file" = "$rtl/bsf_pkg.sv" ] || sources+=("$file")
 done
 sources+=(tests/models/*.sv tb/*.sv)
 

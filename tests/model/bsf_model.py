@@ -10,7 +10,7 @@ MASK40 = (1 << 40) - 1
 MASK64 = (1 << 64) - 1
 
 SYNC_PATTERN = 0x1ACFFC1D
-BLOCK_ID = 0xB5F00001
+BLOCK_ID = 0xB5F00002
 DOSE_LO_RESET = 0x76543210
 DOSE_HI_RESET = 0xFEDCBA98
 
@@ -192,6 +192,8 @@ class Channel:
         self.fill_counter = 0
         self.ring = [[None] * 512, [None] * 512]
         self.current = {}
+        self.underrun_ticks = []
+        self.start_tick = -INFINITY
         self.clear_reader()
 
     def clear_reader(self):
@@ -452,11 +454,19 @@ class Channel:
             self.pending_from = tick_accept + 2
         self.pending[address] = value
 
-    def read(self, address):
+    def underrun_seen(self, tick):
+        """STATE[4] in a cycle. An underrun raised in a cycle sets it at the
+        edge that ends that cycle, also when a START is accepted there."""
+        return any(self.start_tick <= raised < tick for raised in self.underrun_ticks)
+
+    def read(self, address, tick):
         if address == REG_OFFSET:
             return self.offset
         if address == REG_STATE:
-            return self.state | (int(self.first_read) << 2) | (int(self.pending is not None) << 3)
+            # first read issued, 0 while stopped
+            first_read = self.first_read and self.state != STOPPED
+            return (self.state | (int(first_read) << 2) | (int(self.pending is not None) << 3)
+                    | (int(self.underrun_seen(tick)) << 4))
         if address == REG_DOSE_LO:
             return self.dose_lo
         if address == REG_DOSE_HI:
@@ -467,8 +477,9 @@ class Channel:
             return self.run_frames & 0xFFFF
         raise AssertionError("read of address %x" % address)
 
-    def start(self):
+    def start(self, tick):
         self.state = RUNNING
+        self.start_tick = tick
         self.clear_reader()
 
     def stop(self, tick):
@@ -591,6 +602,8 @@ class Block:
 
     def event(self, tick, channel, code, late=False):
         self.triggers.append((tick, channel, code, late, self.segment))
+        if code == EV_UNDERRUN:
+            self.channels[channel].underrun_ticks.append(tick)
         for variant in self.variants:
             variant.add_trigger(tick, channel, code, late)
 
@@ -706,7 +719,7 @@ class Block:
             elif address == REG_CORRECTION:
                 value = self.correction & MASK32
             else:
-                value = channel.read(address)
+                value = channel.read(address, tick)
             first = (0x1 << 28) | (channel_index << 8) | address
             self.reads_waiting -= 1
             self.responses.append((tick, first, value & MASK32, self.segment))
@@ -716,7 +729,7 @@ class Block:
             pass
         elif opcode == OP_START:
             if channel.state == STOPPED:
-                channel.start()
+                channel.start(tick)
             else:
                 self.event(tick, channel_index, EV_BAD_COMMAND)
         elif opcode == OP_STOP:
