@@ -268,15 +268,15 @@ base-check-bad:
 	rm -rf $(BUILD)/base-bad
 	mkdir -p $(BUILD)/base-bad/bsf_top/results/asap7/bsf_top/base \
 	  $(BUILD)/base-bad/bsf_channel/results/asap7/bsf_channel/base
-	cp $(BASE_BUILD)/bsf_channel/results/asap7/bsf_channel/base/6_final.{def,gds} \
+	cp $(BASE_BUILD)/bsf_channel/results/asap7/bsf_channel/base/6_final.{odb,def,gds} \
 	  $(BUILD)/base-bad/bsf_channel/results/asap7/bsf_channel/base
-	cp $(BASE_BUILD)/bsf_top/results/asap7/bsf_top/base/6_final.{def,gds} \
+	cp $(BASE_BUILD)/bsf_top/results/asap7/bsf_top/base/6_final.{odb,def,gds} \
 	  $(BUILD)/base-bad/bsf_top/results/asap7/bsf_top/base
 	echo "# doctored" >> $(BUILD)/base-bad/bsf_top/results/asap7/bsf_top/base/6_final.def
 	! $(BASE_CHECK) $(BUILD)/base-bad > $(BUILD)/base-bad/check.log 2>&1
 	cat $(BUILD)/base-bad/check.log
 	grep -q "^FAIL bsf_top/results/asap7/bsf_top/base/6_final.def" $(BUILD)/base-bad/check.log
-	tail -1 $(BUILD)/base-bad/check.log | grep -q "^BASE CHECK FAIL (1 of 4 files differ)"
+	tail -1 $(BUILD)/base-bad/check.log | grep -q "^BASE CHECK FAIL (1 of 6 files differ)"
 
 # The partition of release 1.5 is the base's, and the top starts from the
 # base's routed top.
@@ -545,7 +545,9 @@ views:
 	VIEWS=$(VIEWS) VIEWS_RUN=$(VIEWS)-run VIEWS_CORES=$(VIEWS_CORES) FLOW_HOME=$(FLOW_HOME) \
 	  PYTHON_EXE=$(PYTHON_EXE) CHANNEL_DB=$(CHANNEL_DB) TOP_DB=$(TOP_DB) \
 	  CHANNEL_GDS=$(CHANNEL_GDS) TOP_GDS=$(TOP_GDS) CHANNEL_VIEWS=$(CHANNEL_VIEWS) \
-	  SRAM_CELL=$(SRAM_CELL) SRAM_LIB=$(SRAM_LIB) SPARES_USED=$(TOP_SPARES_USED) scripts/views.sh
+	  SRAM_CELL=$(SRAM_CELL) SRAM_LIB=$(SRAM_LIB) SPARES_USED=$(TOP_SPARES_USED) \
+	  CHANGE_BASE=$(BASE_BUILD)/bsf_top/results/asap7/bsf_top/base/6_final.odb \
+	  CHANGE_REPORT=$(BUILD)/signoff/bsf_top/report.json scripts/views.sh
 
 # The views must fail on a partition abstract that lacks its FF view.
 VIEWS_BAD := $(BUILD)/views-bad

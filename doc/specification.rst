@@ -1535,14 +1535,83 @@ top's, and the pins stay on the west and east edges with their 1.08 um.
      - 3,363.8 to 4,268.3 um2
 
 
+Change request 1.5
+------------------
+
+A channel's underrun is reported only as an event word, and events
+coalesce while ``sts_ready`` is low (Fils-BSF interface, Status stream),
+so firmware cannot learn from a READ whether a stripe underran. Release
+1.5 adds STATE ``[4]``, underrun seen, one per channel, and moves ID to
+0xB5F00002 so that firmware can tell the revisions apart (Fils-BSF
+interface, Registers, and Where requests meet). It is made after the base
+layers are fixed: release 1.4's routed top keeps every cell where it
+stands, and the change is wired on its spare cells with new metal and vias
+alone. The partition does not change.
+
+RTL. ``bsf_config`` holds a flag for each channel. The flag is set at the
+edge that sets the channel's underrun event flag in the status queue, and
+cleared at the edge that accepts the channel's next START (START while
+the channel is stopped). An underrun raised in the cycle of an accepted
+START sets the flag, so that the flag never loses an underrun. A core
+reset clears it. The STATE read returns the selected channel's flag in
+bit 4, and the ID constant changes in bits 0 and 1.
+
+Cones. The change touches the next state of the four new registers and
+bits 0, 1 and 4 of the read data, which feed the sixteen status entries.
+The read data are not single nets in the routed top, so each change is
+made at a gate input that is constant at the address in question:
+
+- bit 4 is the AND of two OR3s, and at STATE (0x11) one of them is 0, so
+  the selected flag joins that OR3 through one input;
+- bit 1 gains the ID decode through one input of its OR3;
+- bit 0 loses its ID term, which is the AO221's first product, by an AND
+  with the inverted ID decode.
+
+The ID decode uses the existing pair decode of 0x00 and 0x02 and address
+bit 1. The STATE decode uses the existing decode of 0x10 and 0x11 and
+address bit 0. The channel select uses the existing buffered copies of
+``cmd_channel``. Every source is an existing net that is routed on M1 to
+M4 only, except the underrun register of channel 3, whose only output net
+reaches M5.
+
+Spares. Each flag is a spare SDFHx1 of a cluster within about 16 um of its
+channel's state, START and underrun registers: clusters 15, 30, 34 and 23
+for channels 0 to 3. Its next state takes four gates of the same cluster
+(NOR2 for an accepted START, OR2 and NAND2 for hold and set, AND2 for the
+reset), and channel 1 an inverter for its START. The flag's SDFH keeps its
+place in its scan chain, so the chains keep their order and length and
+the flag is scan-tested like any other register. The read select and the
+ID change take two clusters beside the read-data logic, 36 and 00: two
+AO22, an AOI22 and an inverter for the select, a NAND2, an inverter and
+an AND2 for the STATE gate, an OR2 into the OR3, and a NAND2, two NOR2,
+two inverters and an AND2 for the ID. That is 35 spares of 640 in six
+clusters.
+The list is written by ``flow/scripts/change_eco.tcl`` and marked in the
+hand-off views.
+
+Layout. ``make base`` rebuilds release 1.4 from its commit (``00fc1bb``)
+with its own flow at 12 threads, and the base must match the committed
+checksums of its top and partition DEF and GDS (flow/base/checksums.txt,
+GDS dates zeroed) before anything uses it. ``make top-change`` restarts
+from the base's routed top, wires the spares, reroutes only the nets whose
+pins changed, with global routing held to M2 to M4, and writes the final
+report and GDS. No cell is added, removed, moved or resized. The sign-off
+configurations freeze the partition (netlist, base layers, pins, outline
+and every metal and via layer) and the top (base layers, pins, outline,
+clock tree, and M5 to M9 with V4 to V8), and the top's equivalence
+compares the patched layout with the changed RTL synthesized on its own.
+
+
 RTL freeze
 ----------
 
-The RTL is frozen at the first full pass, as of commit ``f4dbce5``, the last
-commit that changed rtl/. The pass called for no RTL change: its misses lie
-in the clock trees and the top's floorplan (records 014 to 016). Later RTL
-changes need a reason from a report, a review or a failing test, written in
-the commit message.
+The RTL is frozen at the first full pass, as of commit ``f4dbce5``. The
+pass called for no RTL change: its misses lie in the clock trees and the
+top's floorplan (records 014 to 016). Later RTL changes need a reason from
+a report, a review or a failing test, written in the commit message. The
+only one since is change request 1.5 (Change request 1.5), which adds
+STATE ``[4]`` and the new ID to ``bsf_config``, ``bsf_top`` and
+``bsf_pkg`` for firmware's view of underruns.
 
 The routed cell area (standard cells and taps, without fill) gives the
 outlines:

@@ -1,4 +1,5 @@
 import fnmatch
+import os
 import re
 import sys
 from collections import Counter
@@ -585,9 +586,38 @@ def spare_inputs(inst, cluster, tag, ties):
     return wrong
 
 
+def used_spares():
+    """Spares that a metal-only change has wired, from the file that SPARES_USED names."""
+    path = os.environ.get("SPARES_USED")
+    if not path:
+        return set()
+    with open(path) as stream:
+        return {line.strip() for line in stream if line.strip() and not line.startswith("#")}
+
+
+def used_inputs(inst, ties):
+    """What is wrong with a spare that a change has wired: a pin still on a tie, or none wired."""
+    wrong, wired = [], 0
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND") or not iterm.isInputSignal():
+            continue
+        pin = iterm.getMTerm().getName()
+        net = iterm.getNet()
+        if net is None:
+            wrong.append(f"{inst.getName()}/{pin} open")
+        elif net.getName() in ties:
+            wrong.append(f"{inst.getName()}/{pin} still on {net.getName()}, though named as used")
+        elif pin not in ("CLK", "SE", "SI"):
+            wired += 1
+    if not wired:
+        wrong.append(f"{inst.getName()} named as used but no data input is wired")
+    return wrong
+
+
 def check_spares(block, level, database):
     """Spare clusters (specification, Implementation, Spare cells), on a placed or later database."""
     spares, ties, unknown = {}, {}, []
+    used = used_spares()
     for inst in block.getInsts():
         name = inst.getName()
         if not name.startswith("spare_"):
@@ -639,7 +669,8 @@ def check_spares(block, level, database):
            f"{len(names)} clusters, each {sum(number for _, number in SPARE_MIX.values())} spare cells and 3 ties")
 
     # CONNECTIONS
-    wrong = []
+    every_spare = {inst.getName() for members in spares.values() for _, inst in members}
+    wrong = [f"{name} named as used but not a spare" for name in sorted(used - every_spare)]
     for cluster in names:
         driven = {}
         for kind, tie in ties.get(cluster, {}).items():
@@ -650,9 +681,13 @@ def check_spares(block, level, database):
             driven[net_name] = (len(drivers) == 1 and drivers[0].getInst().getName() == tie.getName()
                                 and bool(outputs) and outputs[0].getNet() is not None)
         for tag, inst in spares.get(cluster, []):
-            wrong += spare_inputs(inst, cluster, tag, driven)
+            if inst.getName() in used:
+                wrong += used_inputs(inst, driven)
+            else:
+                wrong += spare_inputs(inst, cluster, tag, driven)
     report("spare pins", not wrong, f"{len(wrong)} wrong: " + "; ".join(wrong[:4]) if wrong else
-           "inputs on their own cluster's ties but clock, scan enable and scan in; outputs open but scan QN")
+           "inputs on their own cluster's ties but clock, scan enable and scan in; outputs open but scan QN"
+           + (f"; {len(used)} named as used are wired and off their ties" if used else ""))
 
     # DISTANCES
     dbu = block.getDbUnitsPerMicron()
@@ -687,7 +722,8 @@ def check_spares(block, level, database):
     # DON'T-TOUCH AND FIRM
     # The spare flops stay free of don't-touch, since the tree builder refuses a don't-touch sink.
     held = [inst for tag, inst in (item for members in spares.values() for item in members)
-            if tag not in ("sdfh", "dffasr")] + [inst for kinds in ties.values() for inst in kinds.values()]
+            if tag not in ("sdfh", "dffasr") and inst.getName() not in used] + \
+        [inst for kinds in ties.values() for inst in kinds.values()]
     nets = [block.findNet(f"spare_{cluster}_tie_{kind}_net") for cluster in ties for kind in ties[cluster]]
     loose = [inst.getName() for inst in held if not inst.isDoNotTouch()] + \
             [net.getName() for net in nets if net is not None and not net.isDoNotTouch()]

@@ -64,14 +64,18 @@ mkdir -p "$stage" "$run"
 # SPARE CELLS
 # The listing goes first, so that a database without its spares stops the
 # views in seconds rather than after the extraction. SPARES_USED names a
-# file of the spares that a metal-only change has wired.
+# file of the top's spares that a metal-only change has wired.
 for level in bsf_channel bsf_top; do
   database=$CHANNEL_DB
-  [ "$level" = bsf_top ] && database=$TOP_DB
+  used=
+  if [ "$level" = bsf_top ]; then
+    database=$TOP_DB
+    used=${SPARES_USED:-}
+  fi
   log=$run/$level.spares.log
   if ! openroad -python -exit -no_splash scripts/spare_list.py "$level" "$database" \
       --list "$stage/${level}_spares.csv" --clusters "$stage/${level}_spare_clusters.csv" \
-      --geometry "$run/${level}_spares.json" ${SPARES_USED:+--used "$SPARES_USED"} > "$log" 2>&1; then
+      --geometry "$run/${level}_spares.json" ${used:+--used "$used"} > "$log" 2>&1; then
     grep "^SPARES " "$log" || tail -n 20 "$log"
     fail "$level spare listing failed, log $log"
   fi
@@ -79,6 +83,19 @@ for level in bsf_channel bsf_top; do
   "$python" scripts/spare_map.py "$run/${level}_spares.json" "$stage/${level}_spares.png" \
     || fail "$level spare map"
 done
+
+# CHANGE
+# With a metal-only change, its summary: the sign-off's frozen figures, the
+# masks that differ from the base and the spares used.
+if [ -n "${SPARES_USED:-}" ]; then
+  [ -s "${CHANGE_BASE:-}" ] || fail "CHANGE_BASE names no base database"
+  [ -s "${CHANGE_REPORT:-}" ] || fail "CHANGE_REPORT names no sign-off report"
+  openroad -python -exit -no_splash scripts/mask_diff.py "$CHANGE_BASE" "$TOP_DB" > "$run/masks.log" 2>&1 \
+    || fail "mask comparison, log $run/masks.log"
+  python3 scripts/change_summary.py "$CHANGE_REPORT" "$stage/bsf_top_spares.csv" "$run/masks.log" \
+    > "$stage/bsf_top_change.txt" || fail "change summary"
+  grep "^masks changed" "$stage/bsf_top_change.txt"
+fi
 
 # GDS
 "$python" scripts/views_gds.py --top "$TOP_GDS" --partition "$CHANNEL_GDS" \
@@ -139,6 +156,7 @@ for level in bsf_channel bsf_top; do
   done
 done
 files+=(bsf_channel_SS.lib bsf_channel_TT.lib bsf_channel_FF.lib)
+[ -z "${SPARES_USED:-}" ] || files+=(bsf_top_change.txt)
 [ "$(ls "$stage" | wc -l)" -eq ${#files[@]} ] || fail "the views folder holds $(ls "$stage" | tr '\n' ' ')"
 for file in "${files[@]}"; do
   [ -s "$stage/$file" ] || fail "missing or empty view $file"
@@ -157,6 +175,7 @@ view() {
     *_spares.csv) echo "spare cells, place and inputs" ;;
     *_spare_clusters.csv) echo "spare clusters, centroid and cell count" ;;
     *_spares.png) echo "map of the spare clusters" ;;
+    *_change.txt) echo "metal-only change: frozen figures, masks changed, spares used" ;;
   esac
 }
 
@@ -194,7 +213,8 @@ view() {
   echo "# Every input was found tied to its own cluster's tie cell, or on core_clk's tree,"
   echo "# the scan-enable net or a scan chain for the flops."
   if [ -n "${SPARES_USED:-}" ]; then
-    echo "# The spares named in $SPARES_USED, which a change has wired, were listed unchecked."
+    echo "# The top's spares named in $(basename "$SPARES_USED"), which a change has wired, are marked"
+    echo "# used and were listed without the tie check."
   fi
   echo "# The cluster files give each cluster's centroid over its cells' centres, and the"
   echo "# maps number the clusters."
