@@ -1574,9 +1574,11 @@ address bit 0. The channel select uses the existing buffered copies of
 M4 only, except the underrun register of channel 3, whose only output net
 reaches M5.
 
-Spares. Each flag is a spare SDFHx1 of a cluster within about 16 um of its
-channel's state, START and underrun registers: clusters 15, 30, 34 and 23
-for channels 0 to 3. Its next state takes four gates of the same cluster
+Spares. Each flag is a spare SDFHx1 of a cluster near its channel's state,
+START and underrun registers: clusters 15, 30, 34 and 23 for channels 0 to
+3. The flags stand 8.1 to 27.4 um from those registers, except channel 3's,
+whose registers span 45 um in y: its START register is 61.9 um away, and
+the flag taps a buffered copy of it 17 um away. Its next state takes four gates of the same cluster
 (NOR2 for an accepted START, OR2 and NAND2 for hold and set, AND2 for the
 reset), and channel 1 an inverter for its START. The flag's SDFH keeps its
 place in its scan chain, so the chains keep their order and length and
@@ -1591,14 +1593,21 @@ hand-off views.
 
 Layout. ``make base`` rebuilds release 1.4 from its commit (``00fc1bb``)
 with its own flow at 12 threads, and the base must match the committed
-checksums of its top and partition DEF and GDS (flow/base/checksums.txt,
-GDS dates zeroed) before anything uses it. ``make top-change`` restarts
-from the base's routed top, wires the spares, reroutes only the nets whose
-pins changed, with global routing held to M2 to M4, and writes the final
-report and GDS. No cell is added, removed, moved or resized. The sign-off
-configurations freeze the partition (netlist, base layers, pins, outline
-and every metal and via layer) and the top (base layers, pins, outline,
-clock tree, and M5 to M9 with V4 to V8), and the top's equivalence
+checksums of its top and partition ODB, DEF and GDS
+(flow/base/checksums.txt, GDS dates zeroed) before anything uses it.
+``make top-change`` restarts from the base's routed top, wires the spares,
+reroutes the nets whose pins changed, with global routing held to M2 to
+M4, and writes the final report and GDS. One more net is rerouted: the
+scan-enable branch net6607, whose pin at u_config.velocity[30], 11 um from
+cluster 36, lost its access point beside the new wires while the net kept
+its old ones (DRT-1231). No cell is added, removed, moved or resized. The
+sign-off configurations freeze the partition (netlist, base layers, pins,
+outline and every metal and via layer) and the top (base layers, pins,
+outline, clock tree, and M6 to M9 with V5 to V8). M5 and V4 are not
+frozen at the top, because channel 3's underrun has no copy other than its
+register's output net, which has a 1.49 um M5 jog in the base that the
+reroute on M2 to M4 removes. ``scripts/mask_diff.py`` lists every layer
+that differs from the base and the nets behind it. The top's equivalence
 compares the patched layout with the changed RTL synthesized on its own.
 
 

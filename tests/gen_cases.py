@@ -760,7 +760,9 @@ def run_underrun(columns):
     """STATE[4] of every channel: set by an underrun, held across a refused
     START, further underruns, STOP, STRIPE_END and the end of a drain,
     cleared by an accepted START and a core reset, and set by an underrun
-    raised in the cycle of an accepted START."""
+    raised in the cycle of an accepted START. The first underruns come one
+    channel at a time with every channel read after each, so that any two
+    channels read different flags at least once."""
     case = Case("underrun", columns, 19)
     sim = case.sim
     case.boot()
@@ -770,8 +772,18 @@ def run_underrun(columns):
     beats_per_frame = 4096 // columns
     checks = []
 
-    def state(channel, seen, **options):
-        checks.append((sim.read(m.REG_STATE, channel, **options), channel, seen))
+    # A read that executes in the cycle after the raise already reads 1, but
+    # the model sets the event's pending flag 1, 2 or 4 cycles after the
+    # raise, and a response queued before it goes ahead of the event word,
+    # so the order of the two words would depend on the timing. The first
+    # read expected to show the flag executes once every timing has it.
+    settled = max(variant.event_delay for variant in sim.block.variants)
+
+    def state(channel, seen, at=None, **options):
+        # at: the tick in which the read must execute
+        if at is not None:
+            options["earliest"] = at - 1
+        checks.append((sim.read(m.REG_STATE, channel, **options), channel, seen, at))
 
     def states(seen, **options):
         for channel in range(4):
@@ -804,12 +816,16 @@ def run_underrun(columns):
     states((False,) * 4)
     sim.pixels(beats_per_frame)
 
-    # first underruns, a read in the cycle of the raise, a read of channel
-    # 1 after channel 0 is set, then refused STARTs
+    # first underruns, one channel at a time: a read in the raise cycle,
+    # then each channel read once the status order is fixed, the raised
+    # one first; then refused STARTs
     due = gap()
-    state(0, False, earliest=due[0] - 1)
-    state(1, False, earliest=due[0] + 5)
-    state(0, True, earliest=due[0] + 6)
+    state(0, False, at=due[0])
+    for channel in range(4):
+        state(channel, True, at=due[channel] + settled)
+        for other in range(4):
+            if other != channel:
+                state(other, other < channel)
     states((True,) * 4, earliest=due[3] + 6)
     for channel in range(4):
         sim.cmd(m.OP_START, channel, gap=10)
@@ -868,7 +884,10 @@ def run_underrun(columns):
     case.finish(300)
 
     responses = {(tick, first): value for tick, first, value, _ in sim.block.responses}
-    for action, channel, seen in checks:
+    for action, channel, seen, at in checks:
+        if at is not None and action["tick"] + 1 != at:
+            raise AssertionError("STATE read of channel %d executes in tick %d, not %d"
+                                 % (channel, action["tick"] + 1, at))
         value = responses[(action["tick"] + 1, (1 << 28) | (channel << 8) | m.REG_STATE)]
         if (value >> 4) != int(seen):
             raise AssertionError("STATE of channel %d read %#x at tick %d, underrun seen should be %d"
