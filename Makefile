@@ -303,7 +303,8 @@ top-change:
 	rm -f $(BUILD)/bsf_top/logs/asap7/bsf_top/base/8_*_change*.log
 	$(call orfs,bsf_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/change_eco.tcl RUN_LOG_NAME_STEM=8_1_change \
 	  CHANGE_IN=$(BASE_BUILD)/bsf_top/results/asap7/bsf_top/base/6_final.odb \
-	  CHANGE_OUT=$(TOP_RESULTS)/6_1_fill.odb CHANGE_USED=$(TOP_SPARES_USED)
+	  CHANGE_OUT=$(TOP_RESULTS)/6_1_fill.odb CHANGE_USED=$(TOP_SPARES_USED) \
+	  CHANGE_DRC=$(BUILD)/bsf_top/reports/asap7/bsf_top/base/8_1_change_drc.rpt
 	$(call orfs,bsf_top) do-6_report do-gds
 	$(eco_run) RUN_LOG_NAME_STEM=8_2_change_report_SS ECO_CORNER=SS ECO_REPORT=1 ECO_IN=$(TOP_RESULTS)/6_final.odb
 	$(eco_run) RUN_LOG_NAME_STEM=8_3_change_report_FF ECO_CORNER=FF ECO_REPORT=1 ECO_IN=$(TOP_RESULTS)/6_final.odb

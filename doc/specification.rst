@@ -1578,7 +1578,10 @@ Spares. Each flag is a spare SDFHx1 of a cluster near its channel's state,
 START and underrun registers: clusters 15, 30, 34 and 23 for channels 0 to
 3. The flags stand 8.1 to 27.4 um from those registers, except channel 3's,
 whose registers span 45 um in y: its START register is 61.9 um away, and
-the flag taps a buffered copy of it 17 um away. Its next state takes four gates of the same cluster
+the flag taps a buffered copy of it 17 um away. Channels 0 and 2 take
+their underrun from the hold buffers on its register's scan link
+(hold8146 and hold9927), which therefore carry function, and a later hold
+fix on those links must keep them. Its next state takes four gates of the same cluster
 (NOR2 for an accepted START, OR2 and NAND2 for hold and set, AND2 for the
 reset), and channel 1 an inverter for its START. The flag's SDFH keeps its
 place in its scan chain, so the chains keep their order and length and

@@ -10,6 +10,7 @@ read_db $::env(CHANGE_IN)
 set block [ord::get_db_block]
 set touched {}
 set used {}
+set changed_gates {}
 
 proc instance {name} {
   set inst [$::block findInst $name]
@@ -59,6 +60,7 @@ proc gate {cluster kind inputs output} {
 
 # A load moved from its old net onto a new one.
 proc move {name pin output} {
+  lappend ::changed_gates $name
   set inst [instance $name]
   set old [[$inst findITerm $pin] getNet]
   attach $inst $pin $output
@@ -147,9 +149,70 @@ if {[info exists ::env(CHANGE_NETLIST_ONLY)] && $::env(CHANGE_NETLIST_ONLY)} {
 # ROUTING
 # Only the touched nets are rerouted, on M2 to M4. The router found no
 # access to the scan enable pin of u_config.velocity[30] beside the new
-# wires while its net kept its old wires, so that net is routed again too.
+# wires while its net kept its old wires, so that net is routed again too,
+# and so are the other signal nets on the wired cells' pins (the flags'
+# scan enable and scan in), which otherwise hold the router to their old
+# pin access. Clock nets and nets with wires above M4 keep their wires.
 lappend touched net6607
+proc high_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > 4} { return 1 }
+  }
+  return 0
+}
+foreach name [concat $used $changed_gates] {
+  foreach iterm [[instance $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[lsearch -exact $touched [$net getName]] >= 0} continue
+    if {[$net getSigType] eq "CLOCK" || [string match "clock_*" [$net getName]] || [high_wire $net]} {
+      puts "CHANGE keeps wires of [$net getName] on $name"
+      continue
+    }
+    lappend touched [$net getName]
+  }
+}
+# The router reroutes only nets with guides and takes the others' wires as
+# fixed. Around the wired cells that left metal spacing violations on M1
+# and M2 that no iteration removed, so the signal nets of every cell within
+# CHANGE_MARGIN of a wired cell are rerouted too, on the same terms.
+set margin [expr {[info exists ::env(CHANGE_MARGIN)] ? $::env(CHANGE_MARGIN) : 2.0}]
+set margin [expr {round($margin * [$block getDbUnitsPerMicron])}]
+set areas {}
+foreach name [concat $used $changed_gates] {
+  set box [[instance $name] getBBox]
+  lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[lsearch -exact $touched [$net getName]] >= 0} continue
+    if {[string match "clock_*" [$net getName]] || [string match "clknet*" [$net getName]] || [high_wire $net]} continue
+    lappend touched [$net getName]
+    incr neighbours
+  }
+}
+puts "CHANGE neighbouring nets rerouted: $neighbours"
 set touched [lsort -unique $touched]
+puts "CHANGE nets rerouted: [llength $touched]"
 set_thread_count $::env(NUM_CORES)
 pin_access
 set_routing_layers -signal M2-M4
@@ -176,5 +239,8 @@ puts "CHANGE nets with new guides: $rerouted"
 # The detailed router takes its top layer from here, and must see the
 # ports on M5 to M7 as within it.
 set_routing_layers -signal M2-M7
-detailed_route -verbose 1
+set drc_args {}
+if {[info exists ::env(CHANGE_DRC)]} { lappend drc_args -output_drc $::env(CHANGE_DRC) }
+if {[info exists ::env(CHANGE_DRT_END)]} { lappend drc_args -droute_end_iter $::env(CHANGE_DRT_END) }
+detailed_route -verbose 1 {*}$drc_args
 write_db $::env(CHANGE_OUT)
