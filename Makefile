@@ -292,6 +292,10 @@ base-copy:
 # again on its own, as the netlist that equivalence compares the layout
 # with.
 CHANGE := $(BUILD)/bsf_top_change
+# The router's count stops falling by the third iteration: what it keeps
+# counting are markers between kept shapes, which the sign-off's own
+# checker judges (record 042).
+CHANGE_DRT_END ?= 6
 TOP_SPARES_USED := $(TOP_RESULTS)/spares_used.txt
 
 .PHONY: change-synth top-change
@@ -304,7 +308,7 @@ top-change:
 	$(call orfs,bsf_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/change_eco.tcl RUN_LOG_NAME_STEM=8_1_change \
 	  CHANGE_IN=$(BASE_BUILD)/bsf_top/results/asap7/bsf_top/base/6_final.odb \
 	  CHANGE_OUT=$(TOP_RESULTS)/6_1_fill.odb CHANGE_USED=$(TOP_SPARES_USED) \
-	  CHANGE_DRC=$(BUILD)/bsf_top/reports/asap7/bsf_top/base/8_1_change_drc.rpt
+	  CHANGE_DRC=$(BUILD)/bsf_top/reports/asap7/bsf_top/base/8_1_change_drc.rpt CHANGE_DRT_END=$(CHANGE_DRT_END)
 	$(call orfs,bsf_top) do-6_report do-gds
 	$(eco_run) RUN_LOG_NAME_STEM=8_2_change_report_SS ECO_CORNER=SS ECO_REPORT=1 ECO_IN=$(TOP_RESULTS)/6_final.odb
 	$(eco_run) RUN_LOG_NAME_STEM=8_3_change_report_FF ECO_CORNER=FF ECO_REPORT=1 ECO_IN=$(TOP_RESULTS)/6_final.odb

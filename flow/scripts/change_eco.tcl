@@ -206,11 +206,9 @@ puts "CHANGE nets with new guides: $rerouted"
 # ports on M5 to M7 as within it.
 set_routing_layers -signal M2-M7
 # The router checks the wires that it keeps against their nets'
-# non-default rules, and the clock tree's wires, routed under those rules,
-# gave the same 125 M1 and M2 spacing markers in every trial, all between
-# kept shapes (record 042). The sign-off checks the technology rules, so
-# the rules are lifted from the kept nets while the router runs and are
-# put back before the database is written.
+# non-default rules, while the sign-off checks the technology rules, so the
+# rules are lifted from the kept nets while the router runs and are put
+# back before the database is written.
 set lifted {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
