@@ -72,6 +72,19 @@ proc flop_output {cluster} {
   return [[[$inst findITerm QN] getNet] getName]
 }
 
+# ROUTING SET-UP
+# The global router reroutes, at the end of its incremental session, the
+# nets whose pins change within it, so the session starts before the
+# spares are wired. A first release trial that wired them before it left
+# every new net without guides and unrouted (31 opens, record 042).
+set netlist_only [expr {[info exists ::env(CHANGE_NETLIST_ONLY)] && $::env(CHANGE_NETLIST_ONLY)}]
+if {!$netlist_only} {
+  set_thread_count $::env(NUM_CORES)
+  pin_access
+  set_routing_layers -signal M2-M4
+  global_route -start_incremental
+}
+
 # UNDERRUN SEEN
 # next = rst_n & (underrun | (seen & !(start & stopped))) on a spare SDFH
 # already on core_clk's tree and in a scan chain, whose QN (seen, inverted)
@@ -141,7 +154,7 @@ if {[info exists ::env(CHANGE_USED)]} {
   puts $stream [join $used "\n"]
   close $stream
 }
-if {[info exists ::env(CHANGE_NETLIST_ONLY)] && $::env(CHANGE_NETLIST_ONLY)} {
+if {$netlist_only} {
   write_db $::env(CHANGE_OUT)
   exit
 }
@@ -179,10 +192,6 @@ foreach name [concat $used $changed_gates] {
 }
 set touched [lsort -unique $touched]
 puts "CHANGE nets rerouted: [llength $touched]"
-set_thread_count $::env(NUM_CORES)
-pin_access
-set_routing_layers -signal M2-M4
-global_route -start_incremental
 foreach name $touched {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
