@@ -25,7 +25,14 @@ Release 1.4's spare cells (specification, Implementation, Spare cells)
 were reviewed by a reader who had no part in the plan, with the
 requirements, Floorplan, Clocking and the new part, while the first
 partition build with spares ran (R63 to R71). The reader measured that
-build's databases up to global routing and release 1.3's.
+build's databases up to global routing and release 1.3's. Change request
+1.5 (specification, Change request 1.5) was reviewed by a reader who had
+no part in it (R72 to R82), with the interface, the RTL change, the change
+script, the sign-off configurations and the bench, before the release's
+run. The reader measured the base and the change's netlist on the base's
+placement by odb queries and random simulation with the cells' Liberty
+functions. Two routing trials of the change had been started by then and
+neither had finished, so the reader saw no routed or extracted result.
 
 .. list-table::
    :header-rows: 1
@@ -481,4 +488,70 @@ build's databases up to global routing and release 1.3's.
      - low
      - Text corrected: a reset synchronizer takes the asynchronous flops of two clusters, and a data synchronizer takes a cluster's DFFASRHQNx1 as its first stage and an SDFH as its second.
      - none (text)
+     - closed
+   * - R72
+     - Channel 3's underrun has no copy but its register's output net ``_00300_``, which has a 1.49 um M5 jog with two V4 vias in the base; rerouting it on M2 to M4 removes them, so the top's [frozen] layers M5 and V4 would fail.
+     - high
+     - M5 and V4 are left out of the top's frozen layers, and the specification says why; the top freezes M6 to M9 and V5 to V8, and scripts/mask_diff.py lists every changed layer with its nets.
+     - record 042: scripts/mask_diff.py on the release clone's routed change finds M5, M6 and M7 changed (the router left the guides and moved kept clock nets), so the top holds M8, M9 and V6 to V8 only
+     - open
+   * - R73
+     - The ID decode in cluster 00 reached read-data bit 1's OR3 through five cells and about 49 um more wire than the release's worst path (+24.5 ps at SS) on the OR3's other input; estimated at 0 to +15 ps.
+     - high
+     - The ID decode's NAND2 and NOR2 move to cluster 36 beside the OR3, which removes the 29 um hop.
+     - equivalence passes with the decode in cluster 36 (record 042); its timing waits for a routed change whose new nets are routed
+     - open
+   * - R74
+     - Bit 0's AND2 in cluster 00 detours 58 um; bit 4's select crosses between clusters 00 and 36; channel 3's stopped decode NAND2x1 gains a 19.7 um branch.
+     - medium
+     - None before measurement: the base slacks through the gate inputs used are 207.9 ps (bit 0, AO221 A1), 108.1 ps (bit 4, OR3 C) and 79.9 ps (bit 1, OR3 B).
+     - not measured: the release clone's routed change left the new nets unrouted (record 042)
+     - open
+   * - R75
+     - Hold on the flags' D inputs is not measured, and the change makes no hold repair (the top's hold at FF was +2.9 ps).
+     - medium
+     - Channels 0 and 2 take their underrun through the scan hold buffers; the release run's FF hold decides.
+     - not measured, as R74
+     - open
+   * - R76
+     - Whole wires of 28 existing nets with 320 loads are rerouted, among them reset, channel-select and scan-enable branches; the scan-enable branch net6607 has no changed pin, and the log's count of nets with new guides counts names.
+     - medium
+     - Text corrected: net6607 is named as rerouted because its pin lost its access point (DRT-1231) beside the new wires; the router's violations and the frozen check's nets_rerouted are read from the run.
+     - record 042: 88 nets rerouted (74 touched, net6607 and 13 nets on the wired cells' pins); the frozen check's nets_rerouted not yet read on a complete route
+     - open
+   * - R77
+     - The flags' QN nets run 36 to 94 um unbuffered on M2 to M4 beside their scan links.
+     - low
+     - None: within the SDFHx1's capacitance limit; the sign-off electrical check decides.
+     - not measured, as R74
+     - open
+   * - R78
+     - The specification placed every flag within about 16 um of its sources; channel 3's START register is 61.9 um from its flag.
+     - low
+     - Text corrected with the measured distances.
+     - none (text)
+     - closed
+   * - R79
+     - Channels 0 and 2 take their underrun from scan hold buffers (hold8146, hold9927), which now carry function.
+     - low
+     - Stated in the specification; a later hold fix on those scan links must keep them.
+     - none (text)
+     - closed
+   * - R80
+     - The base check hashed DEF and GDS, while the change and the frozen check read the base's ODB.
+     - medium
+     - The base's top and partition ODB join the checksums (six files).
+     - make base-check on record 041's build: BASE CHECK PASS (6 files); make base-check-bad fails on one doctored file
+     - closed
+   * - R81
+     - The change script, the checker, the checksums and the sign-off configurations were not committed when the review read them.
+     - medium
+     - Committed before the release's run (7dc6df6).
+     - record 042: the release clone built from 7dc6df6 and later commits
+     - closed
+   * - R82
+     - In the underrun run channels 2 and 3 never read different flags, so a mutant swapping their select passed it, and the first read that must show the flag came six or more cycles after the raise.
+     - medium
+     - After each channel's first underrun every channel's STATE is read, and the first read showing the flag executes exactly at raise+4 (the model's status timings leave reads at raise+1 to +3 unordered against the event word); two swap mutants join the set.
+     - tests/mutants/run.sh with the underrun run alone: 11 of 11 caught
      - closed

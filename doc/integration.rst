@@ -947,6 +947,27 @@ implant layers (98/0 for L and 97/0 for SL in its GDS), so a swap changes
 a base layer and is not metal-only. A path that a spare leaves short uses
 the cluster's BUFx4f or INVx4 for its longer run.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with change request 1.5 (specification, Change
+request 1.5) made in metal on the top's spare cells. For integration only
+the register map changes:
+
+- STATE (0x11) bit 4 reads 1 once the channel has underrun since its last
+  accepted START (Fils-BSF interface, Registers);
+- ID (0x00) reads 0xB5F00002, where releases 1.0 to 1.4 read 0xB5F00001.
+
+No port, pin, outline, timing model or partition view changes. The
+partition is release 1.4's, and its LEF, Liberty, GDS and netlist are the
+same files as release 1.4's, rebuilt from its commit and checked against its
+checksums. The top's cells stand where release 1.4 put them, and only its
+routing on the lower metal layers differs. The hand-off views mark the 35
+spares that the change used (``used`` is ``yes`` in bsf_top_spares.csv),
+and bsf_top_change.txt gives the sign-off's frozen figures (cells added,
+removed, resized and moved, and nets rerouted), the masks that differ from
+release 1.4 and the spares used.
+
 SRAM model
 ----------
 

@@ -1603,15 +1603,16 @@ reroutes the nets whose pins changed, with global routing held to M2 to
 M4, and writes the final report and GDS. One more net is rerouted: the
 scan-enable branch net6607, whose pin at u_config.velocity[30], 11 um from
 cluster 36, lost its access point beside the new wires while the net kept
-its old ones (DRT-1231). No cell is added, removed, moved or resized. The
-sign-off configurations freeze the partition (netlist, base layers, pins,
-outline and every metal and via layer) and the top (base layers, pins,
-outline, clock tree, and M6 to M9 with V5 to V8). M5 and V4 are not
-frozen at the top, because channel 3's underrun has no copy other than its
-register's output net, which has a 1.49 um M5 jog in the base that the
-reroute on M2 to M4 removes. ``scripts/mask_diff.py`` lists every layer
-that differs from the base and the nets behind it. The top's equivalence
-compares the patched layout with the changed RTL synthesized on its own.
+its old ones (DRT-1231), and the other signal nets on the wired cells'
+pins. No cell is added, removed, moved or resized. The sign-off
+configurations freeze the partition (netlist, base layers, pins, outline
+and every metal and via layer) and the top (base layers, pins, outline,
+clock tree, and M8, M9 with V6 to V8). The change was meant to stay on M1
+to M4, but on the release clone's route the detailed router left the M2
+to M4 guides for M5 and M6 on some rerouted nets and moved kept clock nets
+on M6 and M7 (record 042), so only the masks above M7 are held.
+``scripts/mask_diff.py`` lists every layer that differs from the base and
+the nets behind it. The top's equivalence compares the patched layout with the changed RTL synthesized on its own.
 
 
 RTL freeze

@@ -101,3 +101,15 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 041,2fbda29,both,make signoff in one piece from a clean clone (SIGNOFF PASS 26 and 28; offset-table failed on the spares' open QN: 9 passed 1 failed; exit 2 after 6458 s),,,,,,,
 041,00fc1bb,bsf_channel,6_final after channel-eco (make signoff in one piece from a clean clone; SIGNOFF PASS 26 passed; signoff run --release SIGNOFF PASS 27 passed; 51.85%; 256 spares),11.4,0,2.7,0,0,3688,24310
 041,00fc1bb,bsf_top,6_final after top-eco (make signoff in one piece from a clean clone; SIGNOFF PASS 28 passed; signoff run --release; insertion 336.8 ps SS; hierarchy 90.1 ps; 53.19%; 640 spares; make views; pictures; bad-input targets),24.5,0,2.9,0,0,3536,25026
+042,3137190-dirty,bsf_top,netlist patch on record 041's 6_final.odb (sign-off equiv PASS 3620 of 3620 registers; unpatched base FAIL 48 entry bits),,,,,,,
+042,3137190-dirty,bsf_top,change routing trial 1 (DRT-0415 with M4 as top layer; then DRT-1231 at u_config.velocity[30]/SE),,,,,,,
+042,3137190-dirty,bsf_top,change routing trial 2 (75 nets; ID decode in cluster 00; 804 then 141 router markers; stopped),,,,,141,,
+042,7dc6df6-dirty,bsf_top,change routing trial 3 (75 nets; 125 router markers from iteration 3 to 12; stopped),,,,,125,,
+042,7dc6df6-dirty,bsf_top,change routing trial 4 (88 nets; killed out of memory),,,,,,,
+042,c257099-dirty,bsf_top,change routing trial 5 (246 nets; two iterations; report: 125 markers between kept clock nets and rails),,,,,160,,
+042,7dc6df6,both,make signoff in a clean clone: base rebuilt BASE CHECK PASS (6 files); change stopped,,,,,,,
+042,c257099,bsf_top,change trial 6 in the release clone (1203 nets; 125 router markers; stopped at iteration 12),,,,,125,,
+042,08126da,bsf_top,change trial 7 in the release clone (non-default rules lifted; 125 markers; stopped),,,,,125,,
+042,086b49e,bsf_top,change trial 8 in the release clone (6 iterations; 31 new nets unrouted; sign-off frozen M6/M7/V5 and opens failed; equiv rtl slack PASS),,,,,125,,
+042,a125a01,bsf_channel,partition sign-off in the release clone (SIGNOFF PASS 27 passed; frozen 0 changes),11.4,0,2.7,0,0,3688,
+042,08126da,both,CI (.ci/run) in a clean clone: 11 passed,,,,,,,

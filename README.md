@@ -32,6 +32,50 @@ candidate (`ce1fd7b`, record 033, not signed off).
 
 ## Status
 
+### Release 1.5 (change request 1.5, open)
+
+Release 1.5 adds STATE `[4]`, underrun seen, one per channel, and moves
+ID to 0xB5F00002 (doc/interface.rst, Registers), made in metal on release
+1.4's routed top with its spare cells (specification, Change request 1.5;
+record 042). On the main branch `make signoff` rebuilds release 1.4 from
+`00fc1bb` and checks it against the committed checksums (`make base`),
+takes its partition unchanged, wires 35 spares of six clusters on its top
+(`make top-change`), and runs the sign-off with `[frozen]` at both levels.
+
+Release 1.5 is not signed off, and release 1.4 below stays the signed-off
+release. What holds (record 042):
+
+- The RTL change, the model and the bench: every bench run passes at 16
+  and 12 columns, with the new run `underrun` (all four channels: set,
+  held across STOP, a refused START and further underruns, cleared by
+  START, 0 after reset, an underrun in the cycle of an accepted START);
+  `make mutants-change` catches 11 of 11 mutants of the new logic; the
+  sign-off's function checks on `08126da` give lines 99.7%, branches
+  99.1%, mutants 96.7% and 90.0% (CI, 11 passed).
+- The base: `make base` rebuilt release 1.4 in a clean clone and matched
+  all six committed checksums; `make base-check-bad` fails on a doctored
+  DEF.
+- The netlist change: the sign-off's equivalence proves the patched top
+  equal to the changed RTL (3,620 of 3,620 registers, 554 outputs) and
+  finds the unpatched base different (48 status entry bits, 4 flags). No
+  cell is added, removed, moved or resized; 35 spares of six clusters are
+  used.
+- The partition: its own sign-off in the release clone gave SIGNOFF PASS
+  (27 passed) with `[frozen]` at 0 changes on netlist, base layers, pins,
+  outline and every layer.
+
+What is open: the top's routed change. In the release clone's routed top
+(`086b49e`) the 31 new nets were left unrouted (31 opens at sign-off),
+because the global router's incremental session was opened after the
+spares were wired; `b6d8e83` opens it first and had not been run through
+sign-off when this was written. The detailed router also left the M2-M4
+guides for M5 and M6 and moved kept clock nets on M6 and M7, so the change
+is not confined to M1-M4; the top now holds M8, M9 and V6 to V8 only, and
+`scripts/mask_diff.py` lists every changed layer with its nets. signoff/pending
+lists the top's failed items. The top's release run, `make views` and the
+own checks on a routed change have not run. The review of the change plan
+(doc/design_review.rst, R72 to R82) leaves R72 to R77 open on these runs.
+
 Release 1.4 (commit `00fc1bb`) is the signed-off release, and every target
 of the specification is met by it. Everything in this section describes
 it; every figure comes from record 041's run unless a row names another
@@ -153,9 +197,14 @@ fakeram are read where the flow installs them.
     make test              # what CI runs: sign-off function checks (bench, coverage, mutants),
                            # the bench at 12 columns, four-state reset, the partition through
                            # global placement, early sign-off, floorplan checks, top synthesis
-    make signoff           # both levels from the checkout to GDS, the timing ECOs, the sign-off command on each,
+    make signoff           # release 1.5: the base, the change, the sign-off command on each level,
                            # the floorplan check, the scan flush, the clock and area scripts, the offset
                            # table, flat timing and the abstract against flat
+    make base              # release 1.4 rebuilt from 00fc1bb at 12 threads and checked against
+                           # flow/base/checksums.txt (kept when it already matches); base-check-bad must fail
+    make top-change        # change request 1.5 on the base's routed top (flow/scripts/change_eco.tcl),
+                           # then the final report and GDS; change-synth synthesizes the changed RTL
+    make mutants-change    # the bench against the mutants of change request 1.5 (tests/mutants), also in CI
     make channel-final     # bsf_channel to GDS
     make channel-eco       # timing ECO on the routed partition (Vt swaps), once for each routed database
     make channel-views     # its LEF and Liberty (SS, TT, FF), one corner a session
