@@ -172,6 +172,29 @@ signoff`` (or ``make top-change``) run again. Each kept the checked base
 the HOME folder held KLayout's and Python's files from the first
 invocation.
 
+Trial 9
+-------
+
+``make top-change CORES=12`` in the release clone at ``b6d8e83`` (20:32
+UTC) routed 88 nets with the incremental session opened before the
+spares were wired. The router's count fell from 676 to the same 125 kept
+markers. Every one of the 31 new nets has wires in the routed database
+(odb query: ``eco nets 31 without wires 0``). ``scripts/mask_diff.py``
+against the base, on the router's output before the final report::
+
+   MASK M1 changed: 3233 shapes gone, 238 new, 622 nets
+   MASK M5 changed: 559 shapes gone, 226 new, 93 nets
+   MASK M6 changed: 200 shapes gone, 19 new, 43 nets
+   MASK M7 changed: 30 shapes gone, 5 new, 7 nets: clock_branch_148_net clock_branch_40_net clock_gate_clone_247_net clock_trunk_2_net ...
+   MASK V6 FAIL changed: 17 shapes gone, 0 new, 4 nets
+   MASK M8 unchanged, M9 unchanged, V7 unchanged, V8 unchanged
+
+So this route changes about 620 nets that the change did not touch, and
+removes more shapes than it adds; this was not traced (the incremental
+session now opens before the edits, and may have rerouted nets whose
+guides it had made before the edits). The run was stopped in the final
+report, before sign-off, to end the session's work.
+
 Not run
 -------
 

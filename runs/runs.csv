@@ -113,3 +113,5 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 042,086b49e,bsf_top,change trial 8 in the release clone (6 iterations; 31 new nets unrouted; sign-off frozen M6/M7/V5 and opens failed; equiv rtl slack PASS),,,,,125,,
 042,a125a01,bsf_channel,partition sign-off in the release clone (SIGNOFF PASS 27 passed; frozen 0 changes),11.4,0,2.7,0,0,3688,
 042,08126da,both,CI (.ci/run) in a clean clone: 11 passed,,,,,,,
+042,a125a01,bsf_channel,signoff run --release in the release clone (SIGNOFF PASS 28 passed),11.4,0,2.7,0,0,3688,
+042,b6d8e83,bsf_top,change trial 9 in the release clone (31 new nets routed; 125 kept router markers; mask_diff: about 620 untouched nets and M5-M7 and V6 changed; stopped before sign-off),,,,,125,,

@@ -62,15 +62,17 @@ release. What holds (record 042):
   used.
 - The partition: its own sign-off in the release clone gave SIGNOFF PASS
   (27 passed) with `[frozen]` at 0 changes on netlist, base layers, pins,
-  outline and every layer.
+  outline and every layer, and its release run SIGNOFF PASS (28 passed).
 
 What is open: the top's routed change. In the release clone's routed top
 (`086b49e`) the 31 new nets were left unrouted (31 opens at sign-off),
 because the global router's incremental session was opened after the
-spares were wired; `b6d8e83` opens it first and had not been run through
-sign-off when this was written. The detailed router also left the M2-M4
+spares were wired; `b6d8e83` opens it first, and its route in the release
+clone gave every new net its wires but changed about 620 untouched nets
+and the masks up to V6 (record 042, trial 9, not traced and not signed
+off). The detailed router also left the M2-M4
 guides for M5 and M6 and moved kept clock nets on M6 and M7, so the change
-is not confined to M1-M4; the top now holds M8, M9 and V6 to V8 only, and
+is not confined to M1-M4; the top holds M8, M9 and V6 to V8, which trial 9 breaks on V6, and
 `scripts/mask_diff.py` lists every changed layer with its nets. signoff/pending
 lists the top's failed items. The top's release run, `make views` and the
 own checks on a routed change have not run. The review of the change plan
