@@ -140,15 +140,13 @@ if {$bsf_mode eq "flow"} {
 
 # POSITION CROSSING
 set toggle_sync [get_cells u_position.u_toggle_sync.meta_q*]
-set reset_sync [get_cells u_position.u_reset_sync.meta_q*]
 set held_sample [get_cells u_position.hold_q*]
 # The sample toggle enters core_clk through a two-flop synchronizer, so it
-# needs a bound, not a clock relation.
+# needs a bound, not a clock relation. The position reset does not cross:
+# the toggle clears with the core reset alone, while the core side is held
+# in reset, so no order between two crossings is needed.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks pos_clk] -to $toggle_sync
 set_false_path -hold -from [get_clocks pos_clk] -to $toggle_sync
-# The synchronized position reset enters core_clk the same way, as a level.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks pos_clk] -to $reset_sync
-set_false_path -hold -from [get_clocks pos_clk] -to $reset_sync
 # The held sample is loaded only at the third core_clk edge after the
 # toggle changed, so it is stable by then and needs the same bound.
 set_max_delay 800 -ignore_clock_latency -from $held_sample -to [get_clocks core_clk]

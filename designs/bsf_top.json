@@ -109,7 +109,8 @@
       "+test=resets_link",
       "+test=status",
       "+test=stripe",
-      "+test=underrun"
+      "+test=underrun",
+      "+test=ports"
     ]
   },
   "spec": "doc/specification.rst",

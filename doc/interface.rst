@@ -348,10 +348,13 @@ response at that edge.
   being filled or is free (a bank released by a read issued in cycle ``u`` is
   free from cycle ``u+1``);
 - no map data beat was accepted at the end of cycle ``t-3``, ``t-2`` or
-  ``t-1`` (a map data beat takes four cycles to write, so it is followed by
-  three cycles of ``ing_ready`` low);
-- the status queue (16 words) holds at most 10 words, counting the responses
-  of READs accepted but not yet queued.
+  ``t-1`` (a map data beat takes four cycles to write). Every beat of a
+  MAP_LOAD packet after the MAP_LOAD beat counts as a map data beat, whether
+  it is written or discarded (the beats of a refused load and those after
+  the 64th), so each is followed by three cycles of ``ing_ready`` low;
+- the status queue holds at most 10 entries, counting two for the response
+  of each READ accepted but not yet queued (an event group counts as one
+  entry, Status stream).
 
 It may be low in a cycle only if one of these failed in the cycle before.
 
@@ -423,6 +426,11 @@ A WRITE to a read-only or unknown address, a READ of an unknown address,
 START of a channel that is not stopped, and STRIPE_END of a channel that is
 not running give a bad-command event and change nothing.
 
+An event caused by a command is raised at the edge that executes the beat
+that causes it (Command timing). The bad-command event of START and
+STRIPE_END is raised one cycle later, so a READ in the next beat is answered
+ahead of it.
+
 Map load
 ~~~~~~~~
 
@@ -434,13 +442,13 @@ word (bits ``[4j+3:4j]``) is the corner-turn lane that feeds output lane ``j``.
 
 A map can be loaded only while its channel is stopped. A MAP_LOAD to a
 running or draining channel is refused with a map-refused event, and its data
-beats are taken and discarded (a MAP_LOAD beat that itself carries
-``ing_last`` gives a map-length event whatever the channel's state). If
-``ing_last`` comes before the 64th data
-beat, or is still low on it, the load ends with a map-length event: words
-already received are written, and beats after the 64th are discarded up to
-``ing_last``. A MAP_LOAD beat with ``ing_last`` high loads nothing and gives a
-map-length event.
+beats are taken and discarded. A refused load gives the map-refused event
+alone, never a map-length event, whatever the number of its data beats. If
+``ing_last`` comes before the 64th data beat of an accepted load, or is still
+low on it, the load ends with a map-length event: words already received are
+written, and beats after the 64th are discarded up to ``ing_last``. A
+MAP_LOAD beat that itself carries ``ing_last`` loads nothing and gives a
+map-length event alone, whatever the channel's state.
 
 Channel states
 ~~~~~~~~~~~~~~
@@ -449,15 +457,23 @@ A channel is stopped, running or draining. Every channel is stopped after a
 core reset.
 
 - START moves a stopped channel to running. The next pixel beat is beat 0 (low
-  half, word 0, bank 0), both banks are free, the frame count restarts at 0 and
-  the reader waits for its first read.
+  half, word 0, bank 0), both banks are free, the frame count in the headers
+  restarts at 0 and the reader waits for its first read.
 - STOP moves a running or draining channel to stopped. Its last read may be
   issued in cycle ``t+2`` (command timing), so a low-half read may stand
   without its high-half partner, and a frame in progress on the link is cut
-  short: the next frame after a start begins with a header.
-- STRIPE_END moves a running channel to draining. The reader finishes the
-  frame in progress (below), and the channel then stops by itself and sends a
-  stripe-done event.
+  short: the next frame after a start begins with a header. A draining
+  channel stopped by STOP sends no stripe-done event. If the drain would
+  issue its own last read in cycle ``t+1`` or ``t+2``, the stripe-done event
+  may be sent or not.
+- STRIPE_END moves a running channel to draining. The drain ends when the
+  frame that holds row ``r_e`` (Link frames) has been sent whole, and the
+  channel then stops by itself and sends a stripe-done event. A reader whose
+  reads stay inside its received data uses no edge word, so it goes on
+  draining until a read uses one. Before its first read, a draining channel
+  waits for received data (Reader). A channel that has received no pixel
+  beat since its start stops at once, with a stripe-done event and no frame,
+  as a drain whose last read is issued in cycle ``t+2`` would.
 - A stopped or draining channel takes its lane of every pixel beat and
   discards it, and never holds ``ing_ready`` low.
 
@@ -469,9 +485,11 @@ again, and so on. It may begin a bank only while the bank is free. After a
 start both banks are free. A bank becomes full when its last word (beat 511 of
 the bank) is available. A full bank is released (free again) when the reader
 issues a read whose word ``w`` lies in the other bank and the writer began
-the other bank after it. While the next beat of
-a running channel would begin a bank that is not free, ``ing_ready`` is low,
-for every channel and for configuration beats alike.
+the other bank after it. For this rule the writer has begun a bank for reads
+issued from cycle ``t+3`` on, where the bank's first beat was accepted at the
+end of cycle ``t``. While the next beat of a running channel would begin a
+bank that is not free, ``ing_ready`` is low, for every channel and for
+configuration beats alike.
 
 A ring word is available to the reader when its bank is full, or when its
 bank is being filled and the word has been written in this fill. A beat
@@ -502,12 +520,15 @@ So a sample captured in cycle 0 is first used by the read issued in cycle 3,
 whose words leave the SRAMs in cycle 4, land in the partition in cycle 5 and
 reach the funnel register, the first resampler register, in cycle 6.
 
-A sample presented while ``pos_rst_n`` is low, or before the third
-``pos_clk`` edge after it rises, is ignored. While the position reset (as
-synchronized into ``core_clk``) or the core reset is asserted, and for three
+A sample presented while ``pos_rst_n`` or ``core_rst_n`` is low, or before
+the third ``pos_clk`` edge after it rises, is ignored. A position reset
+leaves the toggle and the held sample as they are, so the core side does
+not see it. It neither loads nor blanks a sample, a sample taken before it
+is loaded as any other, and the accumulator keeps adding VELOCITY. The core
+reset clears the toggle. While the core reset is asserted, and for three
 ``core_clk`` cycles after, the core side ignores changes of the toggle and
 reloads its reference from the synchronizer, so a reset never loads a false
-sample. The accumulator keeps adding VELOCITY through a position reset.
+sample.
 
 Reader
 ~~~~~~
@@ -527,14 +548,21 @@ a high-half word is not available then (after a sample jump or with a
 negative velocity), that word is read as an edge word and an underrun event is
 sent.
 
-Before the first read after a start, the reader only waits. After it, an
-even cycle in which a running channel cannot issue its low-half read is an
-underrun: ``rd_valid`` stays low, and an underrun event is sent at the first
-such cycle after an issued read. The reader then tries again in every even
-cycle, with the position of that cycle.
+Before its first read after a start, a running channel only waits. After
+it, an even cycle in which a running channel cannot issue its low-half read
+is an underrun: ``rd_valid`` stays low, and an underrun event is sent at the
+first such cycle after an issued read. The reader then tries again in every
+even cycle, with the position of that cycle.
 
 While draining, every word that is not available is read as an edge word, in
-which every pixel is 0, and no underrun is reported.
+which every pixel is 0, and no underrun is reported. A draining channel that
+has not yet made its first read waits until the stage reaches its received
+data. It issues its first read (a low-half read, in an even cycle) in the
+first even cycle in which word ``w`` or word ``w+1`` of the low half is
+available, and the words of that read that are not available are read as
+edge words. From then on it drains like any other draining channel. A stage
+that never reaches the received data (VELOCITY 0, for example) therefore
+keeps the channel draining.
 
 Resampler, gearbox, corner-turn and crossbar
 --------------------------------------------
@@ -644,10 +672,20 @@ arming read:
 
 If a shadowed register is written while a pending set with another tag
 exists, the new value joins the pending set and the whole set takes the new
-tag, so the earlier values commit with the later bank. On a stopped channel a
-write takes effect at once. A pending set that has not committed when its
-channel stops (STOP or the end of a drain) is put in force at the stop. A
-READ returns the value in force.
+tag, so the earlier values commit with the later bank. A write with the same
+tag joins the pending set as well, and the set stays armed if it was armed.
+
+Every word that is sent carries the settings of its own frame, so its slice
+codes come from that frame's dose table and the frame's header carries that
+frame's FRAME_TAG. A STOP may cut a frame short, but the words of it that are
+sent are encoded with that frame's settings. A set committed for a later
+frame, or put in force at a stop, reaches no row read before the stop.
+
+A READ returns the value in force. A pending set that has not committed
+when its channel stops (STOP or the end of a drain) is put in force at the
+stop, so a READ returns its values from then on, and on the link it is in
+force from frame 0 after the next start. On a stopped channel a write takes
+effect at once for READs, and on the link from the next start.
 
 Registers
 ---------
@@ -716,7 +754,13 @@ Global registers ignore the channel field.
      - channel
      - RO
      - 0
-     - ``[15:0]`` frames whose header was formed since the first read after the last start
+     - ``[15:0]`` frames whose header was formed since the first read after the last start; until the first read after a start lands, the count of the stripe before
+
+A READ returns the values of the cycle in which it executes (cycle ``t+1``
+in command timing). STATE ``[2]`` reads 1 from the cycle in which the first
+read is issued, STATE ``[3]`` reads 0 from the cycle in which the committing
+read is issued, and a channel that has drained reads stopped from the cycle
+in which the drain's last read is issued.
 
 STATE ``[4]`` (underrun seen) is set in the cycle in which the channel's
 underrun event is raised, which is the cycle that sets the event's pending
@@ -728,7 +772,10 @@ way to learn from a READ whether a stripe underran.
 
 Unused bits read as 0. Registers 0x20 to 0x23 live in the partition at
 partition addresses 0x00 to 0x03. Partition address 0x0F (COMMIT) is written
-by the top alone and copies the shadow values into force at once.
+by the top alone, at every stop and after a write to a stopped channel. It
+copies the shadow values at once into the values that a READ returns, and
+into the dose table and header in use only after the rows read before the
+stop have been encoded.
 
 Status stream
 -------------
@@ -744,7 +791,7 @@ Status stream
    * - read response, first word
      - 0x1
      - 0
-     - channel
+     - channel field of the READ, also for a global register
      - register address
    * - read response, second word
      - read data ``[31:0]``
@@ -775,16 +822,23 @@ Status stream
    * - 0x06
      - bad command (channel field of the command)
 
-Read responses keep the order of their READ commands, and the two words of a
-response are sent back to back. An event word is queued whenever the queue
-has a free word for it; the ``ing_ready`` rule keeps the room that the
-responses of READs already taken need. A READ waits, with ``ing_ready`` low, until
-the status queue has room for its response. Events never hold the ingest:
-each (channel, event) pair has a pending flag, set by the event and cleared
-when its event word is queued, so repeated events coalesce while
-``sts_ready`` is low. Pending events are queued ahead of new read responses,
-lowest channel and then lowest code first. The order between an event and a
-read response already queued is the order of queueing.
+The status queue has 16 entries. An entry holds one word of a read response
+or one event group. Read responses keep the order of their READ commands, and
+the two words of a response are sent back to back. A READ waits, with
+``ing_ready`` low, until the queue has room for its response (Command
+timing).
+
+Each (channel, event) pair has a pending flag, set at the edge that raises
+the event and cleared when the event is queued in a group, so repeated events
+coalesce while ``sts_ready`` is low. At the edge that queues a read response,
+every pending event is queued first as one group, so pending events always go
+ahead of a new response. At any other edge the pending events are queued as
+one group only if the queue held at most 9 entries in the cycle that the
+edge ends. Events alone therefore never fill the queue past 10 entries, and
+they never hold the ingest. A group leaves as one event word per event,
+lowest channel and then lowest code first, one word per transfer, and its
+entry is freed with its last word. Groups and responses leave in the order
+in which they were queued.
 
 Where requests meet
 -------------------
@@ -804,22 +858,28 @@ Where requests meet
      - allowed for words already written; others give an underrun
    * - writer at a bank that is not released
      - ``ing_ready`` low until the reader issues a read in the other bank
-   * - map load against a running channel
-     - refused, map-refused event, data discarded
+   * - map load against a running or draining channel
+     - refused, map-refused event alone, data beats discarded
    * - map read and map load
      - cannot meet: loads only while stopped, reads only while running or draining
-   * - shadowed write while another set is pending
-     - joins the pending set, which takes the new tag
+   * - shadowed write while a set is pending
+     - joins the pending set, which takes the write's tag if it differs and stays armed if the tag is the same
+   * - stop with settings pending or committed for a later frame
+     - rows read before the stop keep their own frame's settings, and a pending set is put in force at the stop
    * - register write and read of one register in one packet
      - stream order
    * - status queue full
-     - READ waits with ``ing_ready`` low; events coalesce
+     - a READ waits with ``ing_ready`` low, and events stay pending and coalesce until the queue has room for their group
    * - link FIFO full
      - word dropped, overflow event, framer resumes at the next frame header
    * - FIFO empty at the link side
      - ``lnk_valid`` low
    * - START, STOP or STRIPE_END on a channel in the wrong state
      - bad-command event for START and STRIPE_END; STOP of a stopped channel does nothing
+   * - STOP of a draining channel
+     - the channel stops with no stripe-done event, except that one may come where the STOP meets the drain's last read (Channel states)
+   * - STRIPE_END before the channel's first read
+     - the drain waits for received data before its first read, and a channel with no pixel beat since its start stops at once (Channel states)
    * - underrun event raised in the cycle in which a START of the same channel is accepted
      - STATE ``[4]`` is set: the underrun wins over the clear, so that the flag never loses an underrun; the event word tells which stripe it belongs to
 
@@ -833,13 +893,13 @@ Resets
      - effect
      - first transfer after it ends
    * - core
-     - every core-side register returns to its reset value, every channel is stopped, the status queue and pending events are cleared, the accumulator is 0; map SRAM contents are kept; each link FIFO is cleared and ``lnk_valid`` stays low
+     - every core-side register returns to its reset value, every channel is stopped, the status queue and pending events are cleared, the accumulator is 0; map SRAM contents are kept; each link FIFO is cleared and ``lnk_valid`` stays low; the position toggle is cleared and samples are ignored
      - an ingest beat is accepted in the first cycle with ``ing_ready`` high and processed normally
    * - link N
-     - channel N's FIFO is cleared on both sides, ``lnk_validN`` is low; the framer drops words up to the next frame boundary and resumes with a header (frame counts go on, so the header shows the frames dropped); the core side and the other channels go on unchanged
+     - channel N's FIFO is cleared on both sides, ``lnk_validN`` is low; the framer drops words up to the next frame boundary and resumes with a header (frame counts go on, so the header shows the frames dropped), and the words dropped give no link-overflow event; the core side and the other channels go on unchanged
      - the first word with ``lnk_validN`` high is a header
    * - pos
-     - the holding register and toggle are cleared; the core side ignores the toggle during the reset and three cycles after, the accumulator goes on adding VELOCITY
+     - the toggle and the held sample are kept and the core side does not see the reset, so it loads no sample and blanks none; the accumulator goes on adding VELOCITY
      - a sample at the third ``pos_clk`` edge after the reset rises is taken and loaded as any other
 
 No port accepts a transfer while the logic behind it is in reset.

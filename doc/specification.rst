@@ -90,6 +90,14 @@ input row ``r``), so the map word travels with the tile data and stays in step
 with the corner-turn through stalls and gearbox gaps. We therefore state the
 map-read delay in rows (16), not in cycles.
 
+Drain. A draining channel that has made no read since its start issues its
+first read once word ``w`` or ``w+1`` of the low half is available, and one
+that has received no pixel beat since its start stops at once (Fils-BSF
+interface, Channel states and Reader). The reader flags the first input row
+completed by a read with an edge word and stops the channel when row 15 of
+the following frame is complete, which ends the drain as the interface note
+defines it (Link frames).
+
 Partition. Each read lands in the partition and goes through the resampler
 (funnel shift and two-tap interpolation), the gearbox (a wire at 16 columns),
 the corner-turn buffer of its half, the crossbar and the slice encoder. The
@@ -106,6 +114,16 @@ below 16 the gearbox gives a row on COLUMNS/16 of the reads, a frame takes
 4,096 / COLUMNS cycles, and the writer stalls the ingest to match through its
 bank rule.
 
+Status stream. ``bsf_status`` keeps a pending flag for each channel and event
+code and a queue of 16 entries. An entry holds one word of a read response
+or one event group, which is the set of flags pending at the edge that
+queues it and takes one entry however many events it holds. The edge that
+queues a response queues the pending flags first, as a group. Any other edge
+queues them only while the queue has the room that the Fils-BSF interface
+(Status stream) leaves for events, so a stream of events cannot hold the
+ingest. The port sends a group as one event word per flag and frees its
+entry with the last word.
+
 Position
 --------
 
@@ -118,6 +136,14 @@ Both operands go through one select into one 40-bit adder, so the accumulator
 is one cycle. Each channel then adds its OFFSET into its channel position
 (bits 20 to 0 only, since bits 20 to 8 are the ring pixel and 7 to 5 the
 fraction).
+
+The edge detector ignores the toggle during a core reset and for three
+cycles after, and reloads its reference from the synchronizer. The toggle
+is cleared by the core reset alone, through a reset synchronizer of
+``core_rst_n`` in ``pos_clk``, while the core side is held in reset. The
+position reset is synchronized into ``pos_clk`` alone and does not cross
+into ``core_clk``. It keeps the holding register and the toggle from taking
+samples but leaves both as they are, so the core side never sees it.
 
 Pipeline
 --------
@@ -220,23 +246,31 @@ OFFSET, the dose table and FRAME_TAG are shadowed as the interface note
 states. The top keeps, per channel, the pending flag, its bank tag, the armed
 flag and the pending OFFSET, and marks the committing read with ``rd_commit``.
 Configuration accesses reach the partition's ``cfg_*`` ports two cycles
-after the command executes. A write to a stopped channel is followed by a
-COMMIT in the next free access slot, and a READ of that register before the
-COMMIT is answered from a copy at the top.
+after the command executes. The top sends a COMMIT in the next free access
+slot after every stop (STOP or the end of a drain) and after every write to
+a stopped channel. A READ of such a register before the COMMIT is answered
+from a copy at the top.
 
-The partition keeps shadow, staged and in-force copies of its registers.
-When a read with ``rd_commit`` lands, the shadow is copied into the staged
-copy, and the staged copy is put in force at the next output frame boundary.
+The partition keeps shadow, staged, captured and in-force copies of its
+registers. When a read with ``rd_commit`` lands, the shadow is copied into
+the staged copy, and the staged copy is put in force at the next output frame boundary.
 That is exactly the frame whose first input row the read completes, because
 output frame ``k`` begins 16 rows after input row ``128k``. The staged copy
 keeps a write that arrives between the committing read and the boundary out
 of that frame, so the top must present every shadowed write of the pending
 set on the ``cfg_*`` ports by the cycle in which the committing read is on
 the ``rd_*`` ports (the top forwards a write in cycle ``t+2`` for a beat
-accepted at the end of cycle ``t``, well ahead of it). A commit still waiting
-for its boundary when the channel stops takes effect on frame 0 after the
-next start, unless a COMMIT write copies the shadow in force first. The dose table switches when that frame's first row reaches the
-slice encoder, and FRAME_TAG in that frame's header.
+accepted at the end of cycle ``t``, well ahead of it). The dose table
+switches when that frame's first row reaches the slice encoder, and
+FRAME_TAG in that frame's header.
+
+The partition's COMMIT copies the shadow at once into the captured copy,
+which READs return from then on. The captured copy goes into the dose table
+and header in use 14 cycles after the COMMIT, when the rows read before the
+stop have left the slice encoder and the framer, so no row read before the stop is encoded or
+framed with it. A staged set whose
+frame boundary never came is dropped when the first read after the next
+start lands, because the stop's COMMIT has already put the shadow in force.
 
 Resets
 ------
@@ -254,11 +288,11 @@ itself, from the same top pin as the top's own synchronizer.
    * - reset alone
      - what it does
    * - ``core_rst_n``
-     - resets the top and the core side of every partition: channels stopped, registers at their reset values, accumulator 0, status queue and event flags cleared; every link FIFO is cleared on both sides and ``lnk_valid`` stays low until both sides are out of reset
+     - resets the top and the core side of every partition: channels stopped, registers at their reset values, accumulator 0, status queue and event flags cleared; every link FIFO is cleared on both sides and ``lnk_valid`` stays low until both sides are out of reset; the position toggle is cleared, and no sample is taken until the third ``pos_clk`` edge after the pin rises
    * - ``lnk_rst_nN``
      - clears channel N's link FIFO on both sides through the reset synchronizer of each side; the framer drops words up to the next frame boundary and resumes with a header
    * - ``pos_rst_n``
-     - clears the holding register and toggle; the core side ignores the toggle during the reset and three cycles after and reloads its edge reference, so no false sample is loaded; the accumulator goes on extrapolating
+     - stops samples from being taken but leaves the holding register and toggle as they are; it does not cross into ``core_clk``, so no sample is loaded or blanked by it, and the accumulator goes on extrapolating
 
 No port accepts a transfer while the logic behind it is in reset: ``ing_ready``
 and ``sts_valid`` are low during a core reset, ``lnk_validN`` during a link or

@@ -80,6 +80,8 @@ module bsf_channel
   logic                          dose_write_high;
   logic                          commit_apply;
   logic                          commit_now;
+  logic                          commit_force;
+  logic                          commit_wait;
   logic [31:0]                   dose_low;
   logic [31:0]                   dose_high;
   logic [31:0]                   frame_tag;
@@ -226,6 +228,8 @@ module bsf_channel
     .commit_stage(land_commit),
     .commit_apply(commit_apply),
     .commit_now(commit_now),
+    .commit_force(commit_force),
+    .commit_wait(commit_wait),
     .xb_valid(xb_valid),
     .xb_half(xb_half),
     .xb_frame_start(xb_frame_start),
@@ -290,6 +294,7 @@ module bsf_channel
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .commit_landed(land_commit),
+    .restart(land_first),
     .frame_boundary(low_frame_start),
     .dose_low(dose_low),
     .dose_high(dose_high),
@@ -298,6 +303,8 @@ module bsf_channel
     .dose_write_high(dose_write_high),
     .commit_apply(commit_apply),
     .commit_now(commit_now),
+    .commit_force(commit_force),
+    .commit_wait(commit_wait),
     .frame_tag(frame_tag),
     .landing_count(landing_count),
     .cfg_rvalid(cfg_rvalid),

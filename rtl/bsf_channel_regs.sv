@@ -10,6 +10,7 @@ module bsf_channel_regs #(
   input  logic [7:0]  cfg_addr,
   input  logic [31:0] cfg_wdata,
   input  logic        commit_landed,    // a read with rd_commit has landed
+  input  logic        restart,          // the first read after a start has landed
   input  logic        frame_boundary,   // low-half output row 128k at the crossbar input
   input  logic [31:0] dose_low,
   input  logic [31:0] dose_high,
@@ -17,7 +18,9 @@ module bsf_channel_regs #(
   output logic        dose_write_low,
   output logic        dose_write_high,
   output logic        commit_apply,
-  output logic        commit_now,
+  output logic        commit_now,       // COMMIT written: the shadow is captured
+  output logic        commit_force,     // the captured copy goes into force
+  output logic        commit_wait,      // reads return the captured copy
   output logic [31:0] frame_tag,
   output logic [31:0] landing_count,
   output logic        cfg_rvalid,
@@ -29,9 +32,11 @@ module bsf_channel_regs #(
   localparam logic [7:0] ADDRESS_FRAME_TAG = 8'h02;
   localparam logic [7:0] ADDRESS_FRAME_COUNT = 8'h03;
   localparam logic [7:0] ADDRESS_COMMIT = 8'h0F;
+  localparam logic [3:0] FORCE_DELAY = 4'd14;
 
   logic        shadow_clk;
   logic        staged_clk;
+  logic        capture_clk;
   logic        active_clk;
   logic        read_clk;
   logic        write_access;
@@ -42,6 +47,8 @@ module bsf_channel_regs #(
   logic        armed_q;            // staged copy waits for a frame boundary
   logic [31:0] tag_shadow_q;
   logic [31:0] tag_staged_q;
+  logic [31:0] tag_capture_q;
+  logic [3:0]  force_wait_q;
   logic [31:0] tag_active_q;       // in force
   logic [31:0] landing_count_q;
   logic        cfg_rvalid_q;
@@ -57,7 +64,9 @@ module bsf_channel_regs #(
 
   // COMMIT CONTROL
   // The shadow is staged when the committing read lands, because a later
-  // write belongs to the next set and must not reach the pending frame.
+  // write belongs to the next set and must not reach the pending frame. A
+  // staged set whose frame was never sent is dropped at the next restart,
+  // since the COMMIT of the stop has put the shadow in force by then.
   assign commit_apply = frame_boundary && armed_q;
 
   always_ff @(posedge clk) begin
@@ -65,8 +74,26 @@ module bsf_channel_regs #(
       armed_q <= 1'b0;
     end else if (commit_landed) begin
       armed_q <= 1'b1;
-    end else if (commit_now || frame_boundary) begin
+    end else if (restart || frame_boundary) begin
       armed_q <= 1'b0;
+    end
+  end
+
+  // COMMIT FROM THE TOP
+  // The top writes COMMIT at every stop and after a write to a stopped
+  // channel. The shadow is captured at once and read back from the copy,
+  // but it goes into force only FORCE_DELAY cycles later, after the rows
+  // read before the stop have left the slice encoder and the framer.
+  assign commit_force = (force_wait_q == 4'd1);
+  assign commit_wait = (force_wait_q != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      force_wait_q <= 4'd0;
+    end else if (commit_now) begin
+      force_wait_q <= FORCE_DELAY;
+    end else if (commit_wait) begin
+      force_wait_q <= force_wait_q - 4'd1;
     end
   end
 
@@ -101,9 +128,24 @@ module bsf_channel_regs #(
     end
   end
 
+  bsf_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(commit_now | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    if (!rst_n) begin
+      tag_capture_q <= 32'd0;
+    end else begin
+      tag_capture_q <= tag_shadow_q;
+    end
+  end
+
   bsf_clock_gate u_active_gate (
     .clk(clk),
-    .enable(commit_apply | commit_now | !rst_n),
+    .enable(commit_apply | commit_force | !rst_n),
     .test_enable(scan_en),
     .gated_clk(active_clk)
   );
@@ -111,10 +153,10 @@ module bsf_channel_regs #(
   always_ff @(posedge active_clk) begin
     if (!rst_n) begin
       tag_active_q <= 32'd0;
-    end else if (commit_now) begin
-      tag_active_q <= tag_shadow_q;
-    end else begin
+    end else if (commit_apply) begin
       tag_active_q <= tag_staged_q;
+    end else begin
+      tag_active_q <= tag_capture_q;
     end
   end
 
@@ -135,7 +177,7 @@ module bsf_channel_regs #(
     case (cfg_addr)
       ADDRESS_DOSE_LOW: read_data = dose_low;
       ADDRESS_DOSE_HIGH: read_data = dose_high;
-      ADDRESS_FRAME_TAG: read_data = tag_active_q;
+      ADDRESS_FRAME_TAG: read_data = commit_wait ? tag_capture_q : tag_active_q;
       ADDRESS_FRAME_COUNT: read_data = {16'd0, frame_count};
       default: read_data = 32'd0;
     endcase

@@ -4,6 +4,7 @@ module bsf_position
 (
   input  logic                       core_clk,
   input  logic                       core_rst_n,    // synchronized core reset
+  input  logic                       core_rst_pin_n, // core reset pin, for the toggle
   input  logic                       pos_clk,
   input  logic                       pos_rst_n,     // position reset pin
   input  logic                       test_mode,
@@ -29,12 +30,12 @@ module bsf_position
 );
 
   logic                       pos_reset_n;
+  logic                       toggle_reset_n; // core reset, in pos_clk
   logic                       hold_clk;
   logic [39:0]                hold_q;
   logic                       toggle_q;
 
   logic                       toggle_sync;
-  logic                       pos_ready;      // position reset released, in core_clk
   logic [1:0]                 blank_q;
   logic                       toggle_ref_q;
   logic                       capture;
@@ -63,25 +64,32 @@ module bsf_position
     .rst_sync_n(pos_reset_n)
   );
 
+  // The toggle is cleared by the core reset alone, while the core side is
+  // held in reset and blanked. The position reset leaves the toggle and the
+  // held sample as they are, so it makes no toggle edge that the core side
+  // could take for a sample.
+  bsf_reset_sync u_toggle_reset (
+    .clk(pos_clk),
+    .rst_n(core_rst_pin_n),
+    .test_mode(test_mode),
+    .rst_sync_n(toggle_reset_n)
+  );
+
   bsf_clock_gate u_hold_gate (
     .clk(pos_clk),
-    .enable(pos_valid | !pos_reset_n),
+    .enable(pos_valid & pos_reset_n & toggle_reset_n),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    if (!pos_reset_n) begin
-      hold_q <= 40'd0;
-    end else begin
-      hold_q <= pos_sample;
-    end
+    hold_q <= pos_sample;
   end
 
-  always_ff @(posedge pos_clk) begin
-    if (!pos_reset_n) begin
+  always_ff @(posedge pos_clk or negedge toggle_reset_n) begin
+    if (!toggle_reset_n) begin
       toggle_q <= 1'b0;
-    end else if (pos_valid) begin
+    end else if (pos_valid && pos_reset_n) begin
       toggle_q <= !toggle_q;
     end
   end
@@ -97,22 +105,13 @@ module bsf_position
     .q(toggle_sync)
   );
 
-  bsf_sync #(
-    .WIDTH(1)
-  ) u_reset_sync (
-    .clk(core_clk),
-    .rst_n(core_rst_n),
-    .d(pos_reset_n),
-    .q(pos_ready)
-  );
-
   // SAMPLE CAPTURE
-  // Toggle changes are ignored during either reset and three cycles after,
-  // because the toggle clears with the position reset.
+  // Toggle changes are ignored during the core reset and three cycles after,
+  // because the toggle clears with it.
   assign capture = (toggle_sync != toggle_ref_q) & (blank_q == 2'd0);
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || !pos_ready) begin
+    if (!core_rst_n) begin
       blank_q <= 2'd3;
     end else if (blank_q != 2'd0) begin
       blank_q <= blank_q - 2'd1;

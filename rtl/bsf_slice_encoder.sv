@@ -10,7 +10,9 @@ module bsf_slice_encoder
   input  logic [31:0] write_data,
   input  logic        commit_stage,   // shadow into the staged copy
   input  logic        commit_apply,   // staged copy into force
-  input  logic        commit_now,     // shadow into force
+  input  logic        commit_now,     // shadow into the captured copy
+  input  logic        commit_force,   // captured copy into force
+  input  logic        commit_wait,    // reads return the captured copy
   input  logic        xb_valid,
   input  logic        xb_half,
   input  logic        xb_frame_start,
@@ -29,6 +31,7 @@ module bsf_slice_encoder
   logic                                   shadow_low_clk;
   logic                                   shadow_high_clk;
   logic                                   staged_clk;
+  logic                                   capture_clk;
   logic                                   active_clk;
   logic                                   row_clk;
   logic [WORD_PIXELS*PIXEL_BITS-1:0]      table_entries;
@@ -38,6 +41,8 @@ module bsf_slice_encoder
   logic [31:0]                            shadow_high_q;
   logic [31:0]                            staged_low_q;
   logic [31:0]                            staged_high_q;
+  logic [31:0]                            capture_low_q;
+  logic [31:0]                            capture_high_q;
   logic [31:0]                            active_low_q;    // in force
   logic [31:0]                            active_high_q;
   logic                                   enc_valid_q;
@@ -94,10 +99,28 @@ module bsf_slice_encoder
     end
   end
 
+  // CAPTURED COPY
+  bsf_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(commit_now | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    if (!rst_n) begin
+      capture_low_q <= DOSE_LOW_RESET;
+      capture_high_q <= DOSE_HIGH_RESET;
+    end else begin
+      capture_low_q <= shadow_low_q;
+      capture_high_q <= shadow_high_q;
+    end
+  end
+
   // TABLE IN FORCE
   bsf_clock_gate u_active_gate (
     .clk(clk),
-    .enable(commit_apply | commit_now | !rst_n),
+    .enable(commit_apply | commit_force | !rst_n),
     .test_enable(scan_en),
     .gated_clk(active_clk)
   );
@@ -106,12 +129,12 @@ module bsf_slice_encoder
     if (!rst_n) begin
       active_low_q <= DOSE_LOW_RESET;
       active_high_q <= DOSE_HIGH_RESET;
-    end else if (commit_now) begin
-      active_low_q <= shadow_low_q;
-      active_high_q <= shadow_high_q;
-    end else begin
+    end else if (commit_apply) begin
       active_low_q <= staged_low_q;
       active_high_q <= staged_high_q;
+    end else begin
+      active_low_q <= capture_low_q;
+      active_high_q <= capture_high_q;
     end
   end
 
@@ -149,7 +172,7 @@ module bsf_slice_encoder
   assign enc_half = enc_half_q;
   assign enc_frame_start = enc_frame_start_q;
   assign enc_row = enc_row_q;
-  assign dose_low = active_low_q;
-  assign dose_high = active_high_q;
+  assign dose_low = commit_wait ? capture_low_q : active_low_q;
+  assign dose_high = commit_wait ? capture_high_q : active_high_q;
 
 endmodule

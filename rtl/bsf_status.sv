@@ -32,16 +32,13 @@ module bsf_status
   logic [EVENTS-1:0]           event_flag_q;
   logic [EVENTS-1:0]           event_flag_d;
   logic                        event_any_q;    // some event flag is set
-  logic [EVENTS-1:0]           event_first;
   logic [EVENTS-1:0]           event_take;
-  logic                        event_below;
-  logic                        event_room;
   logic                        event_go;
-  logic [1:0]                  event_channel;
-  logic [2:0]                  event_code;
-  logic [31:0]                 event_word;
+  logic [31:0]                 event_word;     // first word of the group queued now
 
   logic [DEPTH-1:0][31:0]      entry_out;
+  logic [DEPTH-1:0]            group_out;      // entry holds an event group
+  logic [DEPTH-1:0]            entry_group;
   logic [DEPTH-1:0]            hold_q;         // header waiting for its partition read data
   logic [DEPTH-1:0]            entry_load;
   logic [DEPTH-1:0][31:0]      entry_word;
@@ -53,12 +50,22 @@ module bsf_status
   logic [DEPTH-1:0]            read_hot_next;
   logic [31:0]                 entry_head;
   logic [31:0]                 entry_after;
+  logic                        group_head;
+  logic                        group_after;
+  logic [EVENTS-1:0]           sent_q;         // events of the head group already sent
+  logic [EVENTS-1:0]           group_left;     // events of the head group not yet sent
+  logic [EVENTS-1:0]           group_rest;     // the same after the word at the head
+  logic                        group_more;     // the head group stays after a pop
+  logic [31:0]                 view_head;
+  logic [31:0]                 view_after;
+  logic                        advance;        // a pop moves the read pointer
   logic                        hold_head;
   logic                        hold_after;
   logic [4:0]                  fill_q;
   logic [11:5]                 fill_le;        // fill_q is at most the index
   logic [2:0]                  slot_enable;
   logic [2:0][31:0]            slot_word;
+  logic [31:0]                 slot_first;     // word that slot 0 sends first
   logic [1:0]                  write_count;
   logic [3:0]                  head_index;
   logic [3:0]                  data_index;
@@ -100,28 +107,34 @@ module bsf_status
     end
   end
 
-  // EVENT FLAGS
-  // An event takes any free word. The ready rule keeps a READ from being
-  // taken above 10 words, so its response always finds its two words.
-  assign event_room = rsp_valid ? (fill_q <= 5'd13) : (fill_q <= 5'd15);
-  assign event_go = event_any_q & event_room;
-  assign event_take = event_go ? event_first : '0;
-
-  always_comb begin
-    event_below = 1'b0;
-    event_channel = 2'd0;
-    event_code = 3'd0;
+  // EVENT WORD
+  // An entry can hold a group of events, which leaves one word per event,
+  // lowest channel and then lowest code first.
+  function automatic logic [31:0] event_word_of(logic [EVENTS-1:0] flags);
+    logic       found;
+    logic [1:0] channel;
+    logic [2:0] code;
+    found = 1'b0;
+    channel = 2'd0;
+    code = 3'd0;
     for (int i = 0; i < EVENTS; i++) begin
-      event_first[i] = event_flag_q[i] & !event_below;
-      event_below = event_below | event_flag_q[i];
-      if (event_first[i]) begin
-        event_channel = event_channel | 2'(i / 6);
-        event_code = event_code | 3'(i % 6 + 1);
+      if (flags[i] && !found) begin
+        found = 1'b1;
+        channel = 2'(i / 6);
+        code = 3'(i % 6 + 1);
       end
     end
-  end
+    return {4'h2, 18'd0, channel, 5'd0, code};
+  endfunction
 
-  assign event_word = {4'h2, 18'd0, event_channel, 5'd0, event_code};
+  // EVENT FLAGS
+  // Every pending event is queued as one group ahead of a response queued
+  // at the same edge. At other edges a group is queued only up to 10
+  // entries, so events alone never fail the ready rule, and the ready rule
+  // leaves room for a group ahead of every response it lets in.
+  assign event_go = event_any_q & (rsp_valid | fill_le[9]);
+  assign event_take = event_go ? event_flag_q : '0;
+  assign event_word = event_word_of(event_flag_q);
 
   assign event_flag_d = event_set | (event_flag_q & ~event_take);
 
@@ -142,7 +155,8 @@ module bsf_status
   assign slot_enable[0] = event_go | rsp_valid;
   assign slot_enable[1] = rsp_valid;
   assign slot_enable[2] = event_go & rsp_valid;
-  assign slot_word[0] = event_go ? event_word : rsp_head;
+  assign slot_word[0] = event_go ? {8'd0, event_flag_q} : rsp_head;
+  assign slot_first = event_go ? event_word : rsp_head;
   assign slot_word[1] = event_go ? rsp_head : rsp_data;
   assign slot_word[2] = rsp_data;
   assign write_count = {1'b0, event_go} + {rsp_valid, 1'b0};
@@ -153,10 +167,12 @@ module bsf_status
     for (int i = 0; i < DEPTH; i++) begin
       entry_load[i] = 1'b0;
       entry_word[i] = part_data;
+      entry_group[i] = 1'b0;
       for (int k = 2; k >= 0; k--) begin
         if (slot_enable[k] && write_hot_q[(i + DEPTH - k) % DEPTH]) begin
           entry_load[i] = 1'b1;
           entry_word[i] = slot_word[k];
+          entry_group[i] = (k == 0) && event_go;
         end
       end
       if (fill_valid_q[2] && (fill_slot_q[2] == 4'(i))) begin
@@ -174,12 +190,15 @@ module bsf_status
     );
 
     logic [31:0] entry_q;
+    logic        group_q;
 
     always_ff @(posedge entry_clk[i]) begin
       entry_q <= entry_word[i];
+      group_q <= entry_group[i];
     end
 
     assign entry_out[i] = entry_q;
+    assign group_out[i] = group_q;
   end
 
   // PARTITION READ DATA
@@ -229,24 +248,44 @@ module bsf_status
   always_comb begin
     entry_head = 32'd0;
     entry_after = 32'd0;
+    group_head = 1'b0;
+    group_after = 1'b0;
     hold_head = 1'b0;
     hold_after = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       entry_head = entry_head | (entry_out[i] & {32{read_hot_q[i]}});
       entry_after = entry_after | (entry_out[i] & {32{read_hot_next[i]}});
+      group_head = group_head | (group_out[i] & read_hot_q[i]);
+      group_after = group_after | (group_out[i] & read_hot_next[i]);
       hold_head = hold_head | (hold_d[i] & read_hot_q[i]);
       hold_after = hold_after | (hold_d[i] & read_hot_next[i]);
     end
   end
 
-  assign entry_next = (fill_valid_q[2] && (fill_slot_q[2] == read_next)) ? part_data : entry_after;
-  assign head_stay = (fill_q != 5'd0) ? entry_head : slot_word[0];
-  assign head_next = (fill_q > 5'd1) ? entry_next : slot_word[0];
+  // A group stays at the head until its last event word is popped.
+  assign group_left = entry_head[EVENTS-1:0] & ~sent_q;
+  assign group_rest = group_left & (group_left - EVENTS'(1));
+  assign group_more = group_head & (group_rest != '0);
+  assign advance = valid_q & !group_more;
+  assign view_head = group_head ? event_word_of(group_left) : entry_head;
+  assign view_after = group_after ? event_word_of(entry_after[EVENTS-1:0]) : entry_after;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_q <= '0;
+    end else if (sts_ready && valid_q) begin
+      sent_q <= group_more ? (sent_q | (group_left & ~group_rest)) : '0;
+    end
+  end
+
+  assign entry_next = (fill_valid_q[2] && (fill_slot_q[2] == read_next)) ? part_data : view_after;
+  assign head_stay = (fill_q != 5'd0) ? view_head : slot_first;
+  assign head_next = group_more ? event_word_of(group_rest) : ((fill_q > 5'd1) ? entry_next : slot_first);
   assign valid_stay = (fill_stay != 5'd0) & !hold_head;
-  assign valid_next = (fill_stay > 5'd1) & !hold_after;
+  assign valid_next = group_more | ((fill_stay > 5'd1) & !hold_after);
   assign valid_pop = valid_q ? valid_next : valid_stay;
   assign head_pop = valid_q ? head_next : head_stay;
-  assign fill_pop = fill_stay - {4'd0, valid_q};
+  assign fill_pop = fill_stay - {4'd0, advance};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -278,7 +317,7 @@ module bsf_status
         2'd3: write_hot_q <= {write_hot_q[DEPTH-4:0], write_hot_q[DEPTH-1:DEPTH-3]};
         default: write_hot_q <= write_hot_q;
       endcase
-      if (sts_ready && valid_q) begin
+      if (sts_ready && advance) begin
         read_ptr_q <= read_next;
         read_hot_q <= read_hot_next;
       end
@@ -287,21 +326,21 @@ module bsf_status
   end
 
   // ROOM
-  // Words are counted after the edge that ends this cycle, with every
+  // Entries are counted after the edge that ends this cycle, with every
   // response of a READ accepted so far. A READ accepted at the same edge
-  // adds two more, which the ingest accounts for. The words queued at the
-  // edge are folded into the limit. A pending event is queued only where it
-  // fits, and where it does not, the limit fails either way.
+  // adds two more, which the ingest accounts for. The entries queued at the
+  // edge are folded into the limit. A group without a response is queued
+  // only up to 10 entries, so it never fails the limit on its own.
   always_comb begin
     case ({rsp_valid, event_any_q})
       2'b00: {room_stay, room_pop, read_stay, read_pop} = {fill_le[10], fill_le[11], fill_le[8], fill_le[9]};
-      2'b01: {room_stay, room_pop, read_stay, read_pop} = {fill_le[9], fill_le[10], fill_le[7], fill_le[8]};
+      2'b01: {room_stay, room_pop, read_stay, read_pop} = {fill_le[10], fill_le[11], fill_le[7], fill_le[8]};
       2'b10: {room_stay, room_pop, read_stay, read_pop} = {fill_le[8], fill_le[9], fill_le[6], fill_le[7]};
       default: {room_stay, room_pop, read_stay, read_pop} = {fill_le[7], fill_le[8], fill_le[5], fill_le[6]};
     endcase
   end
 
-  assign sts_room = {valid_q ? room_pop : room_stay, room_stay};
-  assign sts_room_read = {valid_q ? read_pop : read_stay, read_stay};
+  assign sts_room = {advance ? room_pop : room_stay, room_stay};
+  assign sts_room_read = {advance ? read_pop : read_stay, read_stay};
 
 endmodule

@@ -244,6 +244,7 @@ module bsf_top
   bsf_position u_position (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
+    .core_rst_pin_n(core_rst_n),
     .pos_clk(pos_clk),
     .pos_rst_n(pos_rst_n),
     .test_mode(test_mode),

@@ -131,6 +131,9 @@ module bsf_window
   logic                    low_blocked;
   logic                    first_done_q;
   logic                    since_read_q;  // a read was issued since the last underrun
+  logic                    beat_seen_q;   // a pixel beat was executed since the start
+  logic                    drain_first;   // a draining channel reaches received data
+  logic                    drain_empty;   // a draining channel with no data stops at once
 
   logic [3:0]              gear_fill_q;
   logic [4:0]              gear_sum;
@@ -380,7 +383,11 @@ module bsf_window
   // even cycle that follows, high-half reads in even cycles.
   assign decide_low = phase_q & active;
   assign decide_high = !phase_q & active;
-  assign issue_low = decide_low & (low_ready | (draining & first_done_q));
+  // A draining channel reads every word that is not available as an edge
+  // word, but it makes its first read only once the stage reaches received
+  // data, so that a stripe is not cut ahead of its data.
+  assign drain_first = first_done_q | low_word0 | low_word1;
+  assign issue_low = decide_low & (low_ready | (draining & drain_first));
   assign issue_high = decide_high & iss_valid_q & !iss_half_q;
   assign issue = issue_low | issue_high;
   assign read_half = !phase_q;
@@ -392,7 +399,11 @@ module bsf_window
     if (!rst_n || start_ok) begin
       first_done_q <= 1'b0;
       since_read_q <= 1'b0;
+      beat_seen_q <= 1'b0;
     end else begin
+      if (write_now) begin
+        beat_seen_q <= 1'b1;
+      end
       if (issue_low) begin
         first_done_q <= 1'b1;
         since_read_q <= 1'b1;
@@ -430,7 +441,8 @@ module bsf_window
   // row completed with an edge word.
   assign pair_edge = low_edge_q | word_edge | next_edge;
   assign drain_row = draining & issue_high & pair_row_q;
-  assign drain_done = drain_row & edge_seen_q & next_frame_q & (row_q == 7'd15) & !cmd_stop;
+  assign drain_empty = draining & !beat_seen_q & !first_done_q;
+  assign drain_done = ((drain_row & edge_seen_q & next_frame_q & (row_q == 7'd15)) | drain_empty) & !cmd_stop;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start_ok) begin

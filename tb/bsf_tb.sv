@@ -9,7 +9,7 @@ module bsf_tb;
   localparam int COLUMNS = `BSF_COLUMNS;
   localparam int STIM_SIZE = 8192;
   localparam int LINK_SIZE = 8192;
-  localparam int READY_SIZE = 16384;
+  localparam int READY_SIZE = 32768;
   localparam int STATUS_SIZE = 1024;
   localparam int POS_SIZE = 1024;
   localparam int FRAMES = 48;
@@ -397,7 +397,8 @@ module bsf_tb;
     logic [351:0] record;
     int flags;
     wait (loaded);
-    while (status_expected[status_index][39:36] == 4'h8) status_index++;
+    // one marker opens each segment, so that an empty first segment stays in step
+    if (status_expected[status_index][39:36] == 4'h8) status_index++;
     forever begin
       @(posedge core_clk);
       tick++;
@@ -611,14 +612,14 @@ module bsf_tb;
       error($sformatf("link %0d word %0d (case line %0d): expected %s %032h, got %s %032h", c, link_words[c],
                       link_index[c], expected[128] ? "header" : "word", expected[127:0],
                       sof ? "header" : "word", data));
-    link_index[c]++;
+    if (!is_marker(c, link_index[c])) link_index[c]++;
   endtask
 
   for (genvar c = 0; c < 4; c++) begin : link_monitors
     initial begin
       wait (loaded);
       link_index[c] = 0;
-      while (expected_at(c, link_index[c])[135:132] == 4'h8) link_index[c]++;
+      if (expected_at(c, link_index[c])[135:132] == 4'h8) link_index[c]++;
       link_frame[c] = -1;
       link_expect_header[c] = 1'b1;
       link_core_resets[c] = 0;

@@ -653,8 +653,8 @@ def run_resets_link(columns):
 
 
 def run_status(columns):
-    """sts_ready held low until the queue is full: READs wait, events
-    coalesce, and every word comes out in order."""
+    """sts_ready held low until the queue holds READs back: READs wait,
+    events coalesce, and every word comes out in order."""
     case = Case("status", columns, 17)
     sim = case.sim
     case.boot()
@@ -696,8 +696,8 @@ def run_status(columns):
     sim.run_idle()
     sim.run_for(600)
     case.finish(200)
-    if min(sim.status_floor(t) for t in range(rise - 40, rise)) < 16:
-        raise AssertionError("status queue not full before sts_ready rises")
+    if min(sim.status_floor(t) for t in range(rise - 40, rise)) <= m.READY_ENTRIES:
+        raise AssertionError("status queue does not hold READs back before sts_ready rises")
     return case
 
 
@@ -718,7 +718,11 @@ def run_stripe(columns):
     sim.cmd(m.OP_STRIPE_END, 3)
     sim.pixels(30)
     sim.run_idle()
-    sim.cmd(m.OP_STRIPE_END, 0, gap=20)
+
+    # The refused STRIPE_END comes no earlier than the underrun of channel 1.
+    # The model leaves the latency of a bad-command event open, so a command
+    # just ahead of the underrun would leave the order of their words open.
+    sim.cmd(m.OP_STRIPE_END, 0, gap=24)
     sim.pixels(20)
     sim.cmd(m.OP_START, 0, gap=20)
     sim.pixels(20)
@@ -895,6 +899,289 @@ def run_underrun(columns):
     return case
 
 
+def run_ports(columns):
+    """Five port rules, each in its own stretch between core resets: a
+    STRIPE_END before a channel's first read, the settings of the last
+    frame of a drain and of a STOP, event words ahead of a read response,
+    events that never hold the ingest, and a position reset at a pos_clk
+    edge. Cycles are counted from the release of each core reset."""
+    case = Case("ports", columns, 20)
+    sim = case.sim
+    case.velocity = 0x800
+    case.boot()
+    sim.run_until(lambda s: s.segment_start is not None)
+    timed = []          # (action, tick in which it must execute)
+    checks = []         # (action, channel, address, value)
+
+    def due(cycle):
+        # accepted in the cycle before, so that it executes at the edge that ends this one
+        return sim.segment_start + cycle - 1
+
+    def at(cycle, action):
+        timed.append((action, sim.segment_start + cycle))
+        return action
+
+    def expect(action, channel, address, value):
+        checks.append((action, channel, address, value))
+
+    def next_segment(idle=150):
+        sim.run_idle()
+        sim.run_for(idle)
+        release_tick = case.core_reset(sim.tick + 20, 12)
+        sim.run_to(release_tick + 2)
+
+    # STRIPE_END BEFORE THE FIRST READ
+    # Channel 3 takes two beats and drains while the stage is still about
+    # 35 words short of them, so its first read waits for the data and its
+    # only frame holds it. Channel 1 takes no beat and stops at once.
+    case.load_maps([3, 0, 2])
+    at(1038, sim.write(m.REG_VELOCITY, 0x800, earliest=due(1038)))
+    at(1039, sim.write(m.REG_OFFSET, 0x1DD704, 3))
+    at(1040, sim.cmd(m.OP_START, 3))
+    sim.pixels(2)
+    stripe_end = at(1043, sim.cmd(m.OP_STRIPE_END, 3))
+    at(1044, sim.cmd(m.OP_START, 1))
+    empty_end = at(1045, sim.cmd(m.OP_STRIPE_END, 1))
+    expect(at(4045, sim.read(m.REG_STATE, 3, earliest=due(4045))), 3, m.REG_STATE, 0)
+    expect(sim.read(m.REG_STATE, 1), 1, m.REG_STATE, 0)
+    expect(sim.read(m.REG_FRAME_COUNT, 3), 3, m.REG_FRAME_COUNT, 1)
+    sim.run_idle()
+    ends = dict(sim.block.stripe_ends)
+    reads = [r[0] for r in sim.block.reads if r[2] == 3]
+    if ends.get(1) != empty_end["tick"] + 2:
+        raise AssertionError("channel 1 stops in tick %s, not at once" % ends.get(1))
+    if 3 not in ends or not reads or reads[0] <= stripe_end["tick"] + 2:
+        raise AssertionError("channel 3 reads from tick %s and stops in tick %s"
+                             % (reads[:1], ends.get(3)))
+    frame = sim.block.channels[3].frames[-1]
+    edge_word = frame.dose[0] * 0x1111111111111111 * ((1 << 64) + 1)
+    if all(word == edge_word for _, word in frame.link_words()[1:]):
+        raise AssertionError("the frame of channel 3 holds no received pixel")
+    next_segment()
+
+    # SETTINGS AT THE END OF A DRAIN
+    # Every channel takes a new dose table and tag right ahead of its
+    # STRIPE_END. The set commits for frame 3 while the drain finishes
+    # frame 2, which must keep its own table to its last word. Entry 0,
+    # which every edge pixel takes, changes in every channel.
+    # Channel 1 takes its map only here, after a core reset, so that a
+    # channel 1 that never stops above cannot spoil the later stretches.
+    case.load_maps([1])
+    leads = {0: (12, 5, 3), 1: (16, 11, 6), 2: (14, 8, 2), 3: (18, 2, 5)}
+    sim.write(m.REG_VELOCITY, case.velocity)
+    sim.run_idle()
+    first_beat = sim.segment_start + 1052 - 2 * leads[0][0]
+    for channel in range(4):
+        dose_lo, dose_hi = case.random_dose()
+        sim.write(m.REG_DOSE_LO, dose_lo, channel)
+        sim.write(m.REG_DOSE_HI, dose_hi, channel)
+        sim.write(m.REG_FRAME_TAG, case.random.getrandbits(32), channel)
+    for channel in range(4):
+        words, shift, fraction = leads[channel]
+        sim.write(m.REG_OFFSET, case.lead_offset(words, shift, fraction, first_beat), channel,
+                  earliest=first_beat - 9 + channel)
+    for channel in range(4):
+        sim.cmd(m.OP_START, channel)
+    sim.pixels(2 * (368 * 16 // columns), earliest=first_beat)
+    for channel in range(4):
+        dose_lo, dose_hi = case.random_dose()
+        if (dose_lo ^ sim.block.channels[channel].dose_lo) & 15 == 0:
+            dose_lo ^= 1 + case.random.randrange(15)
+        sim.write(m.REG_DOSE_LO, dose_lo, channel)
+        sim.write(m.REG_DOSE_HI, dose_hi, channel)
+        sim.write(m.REG_FRAME_TAG, case.random.getrandbits(32), channel)
+        sim.cmd(m.OP_STRIPE_END, channel)
+    ended = len(sim.block.stripe_ends) + 4
+    sim.run_idle()
+    sim.run_until(lambda s: len(s.block.stripe_ends) == ended)
+    expect(sim.read(m.REG_DOSE_LO, 3, earliest=sim.tick + 40), 3, m.REG_DOSE_LO, dose_lo)
+    for channel in range(4):
+        drained = sim.block.channels[channel]
+        commits = [c[2] for c in sim.block.commits if c[0] == channel and c[1] > first_beat]
+        last = drained.frames[-1]
+        if commits != [3] or drained.edge_row >> 7 != 2 or last.number != 2 or not last.complete:
+            raise AssertionError("channel %d: commits for frames %s, edge row %s, last frame %d"
+                                 % (channel, commits, drained.edge_row, last.number))
+    next_segment()
+
+    # SETTINGS AT A STOP
+    # Channel 0 takes a new dose table that commits for frame 3 and stops
+    # while rows of frame 2 are still in the pipeline. The words of frame 2
+    # that are sent keep its own table.
+    sim.write(m.REG_VELOCITY, case.velocity)
+    sim.run_idle()
+    lead = 14
+    first_beat = sim.segment_start + 1048 - 2 * lead
+    dose_lo, dose_hi = case.random_dose()
+    sim.write(m.REG_DOSE_LO, dose_lo)
+    sim.write(m.REG_DOSE_HI, dose_hi)
+    sim.write(m.REG_OFFSET, case.lead_offset(lead, 9, 4, first_beat), earliest=first_beat - 2)
+    sim.cmd(m.OP_START, 0)
+    sim.pixels(64, earliest=first_beat)
+    sim.run_idle()
+    reader = sim.block.channels[0]
+    first_read = min(r[0] for r in sim.block.reads if r[2] == 0 and r[0] >= first_beat)
+    commit_tick = first_read + 2 * ((16 * 385 + columns - 1) // columns - 1)
+    while sim.tick < commit_tick - 6:
+        sim.pixels(1)
+        sim.run_idle()
+    dose_lo, dose_hi = case.random_dose()
+    if (dose_lo ^ reader.dose_lo) & 15 == 0:
+        dose_lo ^= 1 + case.random.randrange(15)
+    sim.write(m.REG_DOSE_LO, dose_lo, earliest=commit_tick - 5)
+    sim.write(m.REG_DOSE_HI, dose_hi)
+    sim.pixels(20)
+    stop = sim.cmd(m.OP_STOP, 0, earliest=commit_tick + 17)
+    sim.pixels(8)
+    expect(sim.read(m.REG_DOSE_LO, 0, gap=4), 0, m.REG_DOSE_LO, dose_lo)
+    expect(sim.read(m.REG_DOSE_HI, 0), 0, m.REG_DOSE_HI, dose_hi)
+    sim.run_idle()
+    commits = [c[1:3] for c in sim.block.commits if c[0] == 0 and c[1] > first_beat]
+    cut = reader.frames[-1]
+    if (commits != [(commit_tick, 3)] or stop["tick"] + 1 != commit_tick + 18
+            or cut.number != 2 or cut.complete):
+        raise AssertionError("channel 0: commits %s, STOP in tick %d, last frame %d"
+                             % (commits, stop["tick"] + 1, cut.number))
+    next_segment()
+
+    # EVENTS AHEAD OF A RESPONSE
+    # Channels 1 and 3 read the same window and run dry in the same cycle,
+    # the first start that puts it in cycle 1268. The READ that executes
+    # at the next edge finds both underrun flags pending, so both event
+    # words go ahead of its response.
+    sim.write(m.REG_VELOCITY, case.velocity)
+    sim.run_idle()
+
+    def dry_stream(simulation, first_beat):
+        offset = case.lead_offset(10, 6, 3, first_beat)
+        simulation.write(m.REG_OFFSET, offset, 1, earliest=first_beat - 5)
+        simulation.write(m.REG_OFFSET, offset, 3)
+        simulation.cmd(m.OP_START, 1)
+        simulation.cmd(m.OP_START, 3)
+        simulation.pixels(400, earliest=first_beat)
+        simulation.run_idle()
+        return next_underruns(simulation, (1, 3))
+
+    first_beat = sim.segment_start + 848
+    for _ in range(4):
+        raised = dry_stream(copy.deepcopy(sim), first_beat)
+        if raised[1] == sim.segment_start + 1268:
+            break
+        first_beat += sim.segment_start + 1268 - raised[1]
+    raised = dry_stream(sim, first_beat)
+    if raised[1] != raised[3]:
+        raise AssertionError("channels 1 and 3 underrun in ticks %s" % raised)
+    at(raised[1] + 1 - sim.segment_start, sim.read(m.REG_ID, 3, earliest=raised[1]))
+    next_segment()
+
+    # EVENTS NEVER HOLD THE INGEST
+    # Each writer stops at beat 500 of bank 1 with bank 0 free, and a
+    # velocity of about 118 ring words a cycle makes every reader underrun
+    # over and over on the data it holds. With no READ in flight the queue
+    # counts at most 10 entries, so ing_ready may not fall, and the WRITE
+    # that ends the storm must enter in the cycle in which it is presented.
+    # sts_ready stays low through the storm: with words leaving, the groups
+    # would depend on the output timing, which the note leaves open.
+    leads = {0: (6, 3, 1), 1: (9, 12, 5), 2: (12, 7, 2), 3: (15, 1, 6)}
+    sim.write(m.REG_VELOCITY, case.velocity)
+    sim.run_idle()
+    first_beat = sim.tick + 12
+    for channel in range(4):
+        words, shift, fraction = leads[channel]
+        sim.write(m.REG_OFFSET, case.lead_offset(words, shift, fraction, first_beat), channel)
+    for channel in range(4):
+        sim.cmd(m.OP_START, channel)
+    sim.pixels(512 + 500, earliest=first_beat)
+    sim.write(m.REG_VELOCITY, 0x54076641)
+    sim.run_idle()
+    storm = sim.tick
+    sim.set_sts_ready(storm, 0)
+    sim.set_sts_ready(storm + 2100, 1)
+    calm = sim.write(m.REG_VELOCITY, case.velocity, earliest=storm + 2000)
+    for channel in range(4):
+        sim.cmd(m.OP_STOP, channel)
+    sim.run_idle()
+    expect(sim.read(m.REG_VELOCITY, earliest=storm + 2200), 0, m.REG_VELOCITY, case.velocity)
+    sim.run_idle()
+    if calm["tick"] != storm + 2000 or any(code != m.READY_HIGH
+                                           for code in sim.ready_trace[storm:calm["tick"] + 1]):
+        raise AssertionError("ing_ready may fall in the storm, the WRITE enters in tick %d" % calm["tick"])
+    raised = [t for t in underruns(case) if t[0] >= storm]
+    if len(raised) < 2000:
+        raise AssertionError("only %d underruns in the storm" % len(raised))
+    next_segment(300)
+
+    # POSITION RESET AT A POS_CLK EDGE
+    # One sample since the last position reset leaves the toggle at 1, and
+    # pos_rst_n falls just ahead of a pos_clk edge with no core_clk edge
+    # between. The accumulator must go on adding VELOCITY through the reset.
+    # CORRECTION puts a sample of 0 three words behind the true position of
+    # every channel, inside the data it holds, so that a false load shows
+    # on the link before anywhere else.
+    velocity = 0x700
+    case.velocity = velocity
+    sim.write(m.REG_VELOCITY, velocity)
+    sim.run_idle()
+    first_beat = sim.tick + 16
+    leads = {0: (20, 4, 2), 1: (24, 10, 5), 2: (22, 13, 1), 3: (26, 7, 6)}
+    offsets = [case.lead_offset(*leads[channel], at_tick=first_beat) for channel in range(4)]
+
+    def course(tick):
+        return (sim.block.acc_value + velocity * (tick - sim.tick)) & m.MASK40
+
+    def reset_pin(edge):
+        edge_ps = sim.pos_edge_time(edge)
+        core_edge = edge_ps - (edge_ps - CLOCKS["core_first"]) % CLOCKS["core_period"]
+        for ahead_ps in range(100, 460, 10):
+            pin = edge_ps - ahead_ps
+            if pin > core_edge + 60 and case.safe(pin):
+                return pin
+        return None
+
+    edge = sim.pos_edge_for(sim.segment_start + 1690)[0]
+    while True:
+        pin = reset_pin(edge)
+        false_load = sim.load_tick(sim.pos_edge_time(edge))
+        if pin is not None and false_load is not None:
+            words = [((course(false_load - 1) + offset) & m.MASK21) >> 12 for offset in offsets]
+            if all(6 <= word % 256 <= 200 for word in words):
+                break
+        edge += 1
+    delta = 40
+    sim.write(m.REG_CORRECTION, (course(false_load + 1) + delta - 3 * 4096) & m.MASK21)
+    for channel in range(4):
+        sim.write(m.REG_OFFSET, offsets[channel], channel)
+    for channel in range(4):
+        sim.cmd(m.OP_START, channel)
+    sim.pixels(2200, earliest=first_beat)
+    sample_load = sim.load_tick(sim.pos_edge_time(edge - 2))
+    sim.run_to(sample_load - 40)
+    sim.pos_sample(edge - 2, case.continuity_sample(sample_load, delta))
+    case.pos_reset(pin, pin + 3 * CLOCKS["pos_period"])
+    if case.resets[-1][2] != pin or len(sim.pos_records) != 1:
+        raise AssertionError("position reset at %d ps after %d samples"
+                             % (case.resets[-1][2], len(sim.pos_records)))
+    case.finish(300)
+
+    # TIMING AND READ DATA
+    for action, tick in timed:
+        if action["tick"] + 1 != tick:
+            raise AssertionError("beat %x executes in tick %d, not %d"
+                                 % (action["beat"].data, action["tick"] + 1, tick))
+    values = {(tick, first): value for tick, first, value, _ in sim.block.responses}
+    for action, channel, address, value in checks:
+        seen = values[(action["tick"] + 1, (1 << 28) | (channel << 8) | address)]
+        if seen != value:
+            raise AssertionError("READ of %02x, channel %d, returns %#x, not %#x"
+                                 % (address, channel, seen, value))
+    order = [entries for entries in case.result["status"] if (1, 0x10000300) in entries][0]
+    place = order.index((1, 0x10000300))
+    ahead = [(1, m.event_word(1, m.EV_UNDERRUN)), (1, m.event_word(3, m.EV_UNDERRUN))]
+    if order[place - 2:place] != ahead:
+        raise AssertionError("status words ahead of the READ of ID: %s" % order[:place])
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -905,6 +1192,7 @@ RUNS = {
     "status": run_status,
     "stripe": run_stripe,
     "underrun": run_underrun,
+    "ports": run_ports,
 }
 
 

@@ -213,6 +213,7 @@ class Channel:
         self.edge_row = None
         self.final_row = None
         self.last_read_tick = None
+        self.empty_stop = None
 
     # STREAM ORDER
 
@@ -268,6 +269,9 @@ class Channel:
         return (self.block.acc_at(tick - 2) + self.offset_read) & MASK21
 
     def reader_step(self, tick, cycle):
+        if self.empty_stop == tick:
+            self.end_stripe(tick)
+            return
         state = self.state_before
         if state == STOPPED or self.finished:
             self.high_pending = False
@@ -281,8 +285,11 @@ class Channel:
         ready = (self.available(0, w, tick) and self.available(0, w + 1, tick)
                  and self.available(1, w, tick) and self.available(1, w + 1, tick)
                  and self.available(1, w + 2, tick))
-        if state == DRAINING and self.first_read:
-            ready = True
+        # A draining channel reads edge words where data is missing, but its
+        # first read waits until the stage reaches received low-half data.
+        if state == DRAINING:
+            if self.first_read or self.available(0, w, tick) or self.available(0, w + 1, tick):
+                ready = True
         if ready:
             self.issue(tick, cycle, 0, state)
             self.high_pending = True
@@ -350,11 +357,15 @@ class Channel:
                 self.edge_row = completed
                 self.final_row = 128 * (completed >> 7) + 143
             if half == 1 and self.final_row is not None and completed == self.final_row:
-                self.finished = True
-                self.state = STOPPED
-                self.stream_state = STOPPED
-                self.block.event(tick, self.index, EV_STRIPE_DONE, late=True)
-                self.block.stripe_ends.append((self.index, tick))
+                self.end_stripe(tick)
+
+    def end_stripe(self, tick):
+        self.finished = True
+        self.state = STOPPED
+        self.stream_state = STOPPED
+        self.put_in_force()
+        self.block.event(tick, self.index, EV_STRIPE_DONE, late=True)
+        self.block.stripe_ends.append((self.index, tick))
 
     def commit(self, frame, tick):
         values = self.pending
@@ -482,26 +493,55 @@ class Channel:
         self.start_tick = tick
         self.clear_reader()
 
+    def stripe_end(self, tick):
+        """STRIPE_END executed at the edge that ends this tick. A channel that
+        took no pixel beat since its start stops at once, as a drain whose
+        last read is issued in the next tick."""
+        self.state = DRAINING
+        if self.next_beat == 0:
+            self.empty_stop = tick + 1
+
     def stop(self, tick):
-        if self.pending is not None:
-            raise AssertionError("STOP with a pending settings set is outside the note")
+        self.put_in_force()
         self.state = STOPPED
         self.cut_frames(tick, STOP_WINDOW)
+
+    def put_in_force(self):
+        """A set that has not committed at a stop is in force for READs from
+        the stop on and for the link from frame 0 of the next start, so the
+        reads still issued and the frames already formed keep their own."""
+        values = self.pending
+        if values is None:
+            return
+        self.pending = None
+        self.pending_armed = False
+        if REG_OFFSET in values:
+            self.offset = values[REG_OFFSET]
+        if REG_DOSE_LO in values:
+            self.dose_lo = values[REG_DOSE_LO]
+        if REG_DOSE_HI in values:
+            self.dose_hi = values[REG_DOSE_HI]
+        if REG_FRAME_TAG in values:
+            self.frame_tag = values[REG_FRAME_TAG]
 
 
 # STATUS QUEUE
 
+STATUS_ENTRIES = 16
+GROUP_LIMIT = 9           # entries in the cycle, at most, for a group queued without a response
+READY_ENTRIES = 10
+
+
 class StatusVariant:
     """One timing of the status queue. The note fixes only the order rules, so
-    the model runs several timings and keeps what they agree on."""
+    the model runs several timings and keeps what they agree on. An entry
+    holds one word of a read response or one group of events."""
 
-    def __init__(self, event_delay, output_delay, event_spacing, late_delay):
+    def __init__(self, event_delay, output_delay, late_delay):
         self.event_delay = event_delay
         self.output_delay = output_delay
-        self.event_spacing = event_spacing
         self.late_delay = late_delay
-        self.next_event = 0
-        self.queue = []
+        self.queue = []           # [words, tick queued]
         self.flags = set()
         self.due = []
         self.responses = []
@@ -510,7 +550,11 @@ class StatusVariant:
         self.segments = []
 
     def add_trigger(self, tick, channel, code, late):
-        due = tick + self.event_delay + (self.late_delay if late else 0)
+        # An underrun sets its pending flag at the edge that ends the cycle
+        # that raises it (STATE[4] is set at that same edge), so it is due
+        # at the next edge in every timing.
+        delay = 1 if code == EV_UNDERRUN else self.event_delay
+        due = tick + delay + (self.late_delay if late else 0)
         self.due.append((due, channel, code))
 
     def add_response(self, tick, first, second, accept_tick):
@@ -523,11 +567,22 @@ class StatusVariant:
         self.flags = set()
         self.due = []
         self.responses = []
-        self.next_event = 0
+
+    def queue_group(self, tick):
+        words = [event_word(*key) for key in sorted(self.flags)]
+        self.queue.append([words, tick])
+        self.flags = set()
 
     def step(self, tick, sts_ready, reads_waiting):
+        held = len(self.queue)
+
+        # one word leaves, and a group's entry with its last word
         if self.queue and sts_ready and self.queue[0][1] <= tick - self.output_delay:
-            self.popped.append(self.queue.pop(0)[0])
+            words = self.queue[0][0]
+            self.popped.append(words.pop(0))
+            if not words:
+                self.queue.pop(0)
+
         keep = []
         for due, channel, code in self.due:
             if due <= tick:
@@ -535,25 +590,28 @@ class StatusVariant:
             else:
                 keep.append((due, channel, code))
         self.due = keep
-        for key in sorted(self.flags):
-            if len(self.queue) >= 16 or tick < self.next_event:
-                break
-            self.queue.append((event_word(*key), tick))
-            self.flags.discard(key)
-            self.next_event = tick + self.event_spacing
-        while self.responses and not self.flags and len(self.queue) <= 14:
-            _, first, second, _ = self.responses.pop(0)
-            self.queue.append((first, tick))
-            self.queue.append((second, tick))
-        self.occupancy[tick] = len(self.queue) + 2 * (len(self.responses) + reads_waiting)
+
+        # pending events go ahead of a response queued at the same edge
+        if self.responses:
+            if self.flags:
+                self.queue_group(tick)
+            for _, first, second, _ in self.responses:
+                self.queue.append([[first], tick])
+                self.queue.append([[second], tick])
+            self.responses = []
+        elif self.flags and held <= GROUP_LIMIT:
+            self.queue_group(tick)
+        if len(self.queue) > STATUS_ENTRIES:
+            raise AssertionError("status queue holds %d entries at tick %d" % (len(self.queue), tick))
+        self.occupancy[tick] = len(self.queue) + 2 * reads_waiting
 
     def idle(self):
         return not self.queue and not self.flags and not self.due and not self.responses
 
 
 def status_variants():
-    return [StatusVariant(e, o, n, late)
-            for e, o, n, late in itertools.product((1, 2, 4), (1, 3), (0, 1, 4), (0, 24))]
+    return [StatusVariant(e, o, late)
+            for e, o, late in itertools.product((1, 2, 4), (1, 3), (0, 24))]
 
 
 # BLOCK
@@ -737,7 +795,7 @@ class Block:
                 channel.stop(tick)
         elif opcode == OP_STRIPE_END:
             if channel.state == RUNNING:
-                channel.state = DRAINING
+                channel.stripe_end(tick)
             else:
                 self.event(tick, channel_index, EV_BAD_COMMAND)
         else:
@@ -885,11 +943,6 @@ class Simulation:
         load = self.load_tick(time_ps)
         if load is None:
             raise AssertionError("pos edge %d lies too close to a core_clk edge" % edge)
-        for assert_ps, release_ps in self.pos_resets:
-            if time_ps < assert_ps and self.tick_time(load + 2) >= assert_ps:
-                raise AssertionError("sample at pos edge %d meets a position reset" % edge)
-            if time_ps > release_ps and load <= self.core_edge_after(release_ps) + 6:
-                raise AssertionError("sample at pos edge %d loads near a position reset" % edge)
         for assert_tick, _, release_tick, _ in self.core_reset_plan:
             if assert_tick - 4 <= load <= release_tick + 8:
                 raise AssertionError("sample at pos edge %d loads near a core reset" % edge)
@@ -992,7 +1045,7 @@ class Simulation:
                 if written:
                     return READY_LOW
                 code = READY_ANY
-        if self.status_bound(tick - 1) > 10:
+        if self.status_bound(tick - 1) > READY_ENTRIES:
             code = READY_ANY
         if tick in self.blur:
             code = READY_ANY
