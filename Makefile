@@ -134,7 +134,7 @@ CHECK_STAGE ?= 3_place
 .PHONY: check-floorplan
 check-floorplan:
 	$(check) bsf_channel $(call results,bsf_channel)/$(CHECK_STAGE).odb
-	SPARES_USED=$(TOP_SPARES_USED) $(check) bsf_top $(call results,bsf_top)/$(CHECK_STAGE).odb
+	$(check) bsf_top $(call results,bsf_top)/$(CHECK_STAGE).odb
 
 .PHONY: check-floorplan-channel
 check-floorplan-channel:
@@ -239,92 +239,16 @@ early-top:
 	signoff run signoff/bsf_top.toml -j 2 --out $(BUILD)/signoff/early-top \
 	  --early $(call results,bsf_top)/1_2_yosys.v
 
-# RELEASE 1.4 BASE
-# Release 1.5 is a metal-only change on release 1.4's routed top. The base
-# is rebuilt from the files committed at BASE_COMMIT with release 1.4's
-# own flow at its own thread count, and is used only once its top and
-# partition match the checksums of record 041's run. A base that already
-# matches is kept.
-BASE_COMMIT := 00fc1bb
-BASE_CORES := 12
-BASE_BUILD := $(BUILD)/base/src/build
-BASE_CHECK := python3 scripts/base_check.py flow/base/checksums.txt
-
-.PHONY: base base-check base-check-bad base-copy
-base:
-	if ! $(BASE_CHECK) $(BASE_BUILD) > /dev/null 2>&1; then \
-	  rm -rf $(BUILD)/base && mkdir -p $(BUILD)/base/src && \
-	  git archive $(BASE_COMMIT) | tar -x -C $(BUILD)/base/src && \
-	  $(MAKE) -C $(BUILD)/base/src channel-eco channel-views top-final top-eco \
-	    CORES=$(BASE_CORES) FLOW_HOME=$(FLOW_HOME); \
-	fi
-	$(BASE_CHECK) $(BASE_BUILD)
-
-base-check:
-	$(BASE_CHECK) $(BASE_BUILD)
-
-# The check must fail on a base whose top DEF has one more line.
-base-check-bad:
-	rm -rf $(BUILD)/base-bad
-	mkdir -p $(BUILD)/base-bad/bsf_top/results/asap7/bsf_top/base \
-	  $(BUILD)/base-bad/bsf_channel/results/asap7/bsf_channel/base
-	cp $(BASE_BUILD)/bsf_channel/results/asap7/bsf_channel/base/6_final.{odb,def,gds} \
-	  $(BUILD)/base-bad/bsf_channel/results/asap7/bsf_channel/base
-	cp $(BASE_BUILD)/bsf_top/results/asap7/bsf_top/base/6_final.{odb,def,gds} \
-	  $(BUILD)/base-bad/bsf_top/results/asap7/bsf_top/base
-	echo "# doctored" >> $(BUILD)/base-bad/bsf_top/results/asap7/bsf_top/base/6_final.def
-	! $(BASE_CHECK) $(BUILD)/base-bad > $(BUILD)/base-bad/check.log 2>&1
-	cat $(BUILD)/base-bad/check.log
-	grep -q "^FAIL bsf_top/results/asap7/bsf_top/base/6_final.def" $(BUILD)/base-bad/check.log
-	tail -1 $(BUILD)/base-bad/check.log | grep -q "^BASE CHECK FAIL (1 of 6 files differ)"
-
-# The partition of release 1.5 is the base's, and the top starts from the
-# base's routed top.
-base-copy:
-	rm -rf $(BUILD)/bsf_channel $(BUILD)/bsf_top
-	cp -a $(BASE_BUILD)/bsf_channel $(BUILD)/bsf_channel
-	cp -a $(BASE_BUILD)/bsf_top $(BUILD)/bsf_top
-
-# FUNCTIONAL CHANGE
-# Change request 1.5 on the base's routed top (flow/scripts/change_eco.tcl),
-# which restarts from the base's database: spare cells wired, touched nets
-# rerouted, then the flow's final report and GDS. The RTL is synthesized
-# again on its own, as the netlist that equivalence compares the layout
-# with.
-CHANGE := $(BUILD)/bsf_top_change
-# The router's count stops falling by the third iteration: what it keeps
-# counting are markers between kept shapes, which the sign-off's own
-# checker judges (record 042).
-CHANGE_DRT_END ?= 6
-TOP_SPARES_USED := $(TOP_RESULTS)/spares_used.txt
-
-.PHONY: change-synth top-change
-change-synth:
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/bsf_top/config.mk WORK_HOME=$(CHANGE) \
-	  NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)' TMPDIR=/tmp synth
-
-top-change:
-	rm -f $(BUILD)/bsf_top/logs/asap7/bsf_top/base/8_*_change*.log
-	$(call orfs,bsf_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/change_eco.tcl RUN_LOG_NAME_STEM=8_1_change \
-	  CHANGE_IN=$(BASE_BUILD)/bsf_top/results/asap7/bsf_top/base/6_final.odb \
-	  CHANGE_OUT=$(TOP_RESULTS)/6_1_fill.odb CHANGE_USED=$(TOP_SPARES_USED) \
-	  CHANGE_DRC=$(BUILD)/bsf_top/reports/asap7/bsf_top/base/8_1_change_drc.rpt CHANGE_DRT_END=$(CHANGE_DRT_END)
-	$(call orfs,bsf_top) do-6_report do-gds
-	$(eco_run) RUN_LOG_NAME_STEM=8_2_change_report_SS ECO_CORNER=SS ECO_REPORT=1 ECO_IN=$(TOP_RESULTS)/6_final.odb
-	$(eco_run) RUN_LOG_NAME_STEM=8_3_change_report_FF ECO_CORNER=FF ECO_REPORT=1 ECO_IN=$(TOP_RESULTS)/6_final.odb
-	grep -h "^CHANGE nets\|^ECO " $(BUILD)/bsf_top/logs/asap7/bsf_top/base/8_*_change*.log
-
 # FULL SIGN-OFF
-# Release 1.5 from the checkout: release 1.4's base rebuilt and checked,
-# the change made on it, the sign-off command on both levels and the
-# project's own checks. Every step runs, and the target fails if any step
-# failed.
+# Both levels from the checkout to GDS with their ECOs, then the sign-off
+# command on both levels and the project's own checks. Every step runs,
+# and the target fails if any step failed.
 .PHONY: signoff signoff-channel signoff-top
 signoff:
-	$(MAKE) base
-	$(MAKE) base-copy
-	$(MAKE) change-synth
-	$(MAKE) top-change
+	$(MAKE) channel-eco
+	$(MAKE) channel-views
+	$(MAKE) top-final
+	$(MAKE) top-eco
 	scripts/signoff_all.sh
 
 signoff-channel:
@@ -550,9 +474,7 @@ views:
 	VIEWS=$(VIEWS) VIEWS_RUN=$(VIEWS)-run VIEWS_CORES=$(VIEWS_CORES) FLOW_HOME=$(FLOW_HOME) \
 	  PYTHON_EXE=$(PYTHON_EXE) CHANNEL_DB=$(CHANNEL_DB) TOP_DB=$(TOP_DB) \
 	  CHANNEL_GDS=$(CHANNEL_GDS) TOP_GDS=$(TOP_GDS) CHANNEL_VIEWS=$(CHANNEL_VIEWS) \
-	  SRAM_CELL=$(SRAM_CELL) SRAM_LIB=$(SRAM_LIB) SPARES_USED=$(TOP_SPARES_USED) \
-	  CHANGE_BASE=$(BASE_BUILD)/bsf_top/results/asap7/bsf_top/base/6_final.odb \
-	  CHANGE_REPORT=$(BUILD)/signoff/bsf_top/report.json scripts/views.sh
+	  SRAM_CELL=$(SRAM_CELL) SRAM_LIB=$(SRAM_LIB) scripts/views.sh
 
 # The views must fail on a partition abstract that lacks its FF view.
 VIEWS_BAD := $(BUILD)/views-bad

@@ -7,15 +7,6 @@ synth = "build/bsf_channel/results/asap7/bsf_channel/base/1_2_yosys.v"
 odb = "build/bsf_channel/results/asap7/bsf_channel/base/6_final.odb"
 gds = "build/bsf_channel/results/asap7/bsf_channel/base/6_final.gds"
 
-# Release 1.5 keeps release 1.4's partition as rebuilt for the base. The
-# check starts from the base's DEF, since it refuses a start that is the
-# final database itself.
-[frozen]
-start = "build/base/src/build/bsf_channel/results/asap7/bsf_channel/base/6_final.def"
-keep = ["netlist", "base_layers", "pins", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "change request 1.5 leaves the partition as release 1.4 built it"
-
 # The top's SRAMs, which the partition's bench runs with.
 [[macro]]
 name = "fakeram_256x64"
