@@ -160,7 +160,7 @@ neither had finished, so the reader saw no routed or extracted result.
      - A new dose table switches when the reader enters the bank, while up to 32 groups of the old bank are still in the corner-turn buffers.
      - high
      - The commit is flagged on the read (``rd_commit``) and applied at the next output frame boundary in the partition.
-     - bench run ``settings``
+     - bench run ``settings`` (a dose table and tag committed while running on each of the four channels, checked in the frames from the boundary on)
      - passes
 
    * - R18

@@ -459,11 +459,12 @@ def run_seams(columns):
 
 def run_settings(columns):
     """Shadowed writes on running channels, map loads that are refused or of
-    the wrong length, register reads and bad commands."""
+    the wrong length, register reads and bad commands, and a dose table and
+    tag committed mid-stripe on every channel."""
     case = Case("settings", columns, 14)
     sim = case.sim
     case.boot()
-    case.load_maps([0, 1, 2])
+    case.load_maps([0, 1, 2, 3])
 
     # wrong lengths on stopped channels
     sim.map_load(1, case.random_map(), beats=10)
@@ -541,10 +542,61 @@ def run_settings(columns):
     sim.read(m.REG_FRAME_TAG, 2, **spaced)
     sim.read(m.REG_STATE, 2, **spaced)
     sim.pixels(beats_per_frame // 2)
+
+    # DOSE SETS ON EVERY CHANNEL
+    # Channels 0 to 2 stop and all four start afresh, channel 3 for the first
+    # time after the bad commands above, so that every reader trails its
+    # writer by a few words and no writer holds the ingest. Each channel then
+    # takes a new dose table and tag while it runs, and the first frame from
+    # its boundary on must be sent whole with them before the run ends.
+    for channel in (0, 1, 2):
+        sim.cmd(m.OP_STOP, channel)
+    sim.run_idle()
+    sim.run_for(100)
+    first_beat = sim.tick + 8
+    leads = {0: (20, 5, 2), 1: (22, 11, 6), 2: (24, 2, 5), 3: (26, 7, 3)}
+    for channel in range(4):
+        words, shift, fraction = leads[channel]
+        sim.write(m.REG_OFFSET, case.lead_offset(words, shift, fraction, first_beat), channel)
+    for channel in range(4):
+        sim.cmd(m.OP_START, channel)
+    sim.pixels(beats_per_frame, earliest=first_beat)
+    sim.run_idle()
+    written = sim.tick
+    sets = {}
+    for channel in range(4):
+        dose_lo, dose_hi = case.random_dose()
+        tag = case.random.getrandbits(32)
+        sim.write(m.REG_DOSE_LO, dose_lo, channel)
+        sim.write(m.REG_DOSE_HI, dose_hi, channel)
+        sim.write(m.REG_FRAME_TAG, tag, channel)
+        sets[channel] = {m.REG_DOSE_LO: dose_lo, m.REG_DOSE_HI: dose_hi, m.REG_FRAME_TAG: tag}
+    sim.pixels(3 * beats_per_frame)
+    sim.run_idle()
+    end_of_data = sim.tick
     case.finish(300)
+
     commits = [(c[0], c[2], sorted(c[3])) for c in sim.block.commits]
     if len(commits) < 3 or not any(c[0] == 2 and len(c[2]) == 2 for c in commits):
         raise AssertionError("settings commits: %s" % commits)
+    late_underruns = [t for t in underruns(case, end_of_data) if t[0] >= written]
+    if late_underruns:
+        raise AssertionError("settings underruns after the last writes: %s" % late_underruns)
+    for channel in range(4):
+        late = [c for c in sim.block.commits if c[0] == channel and c[1] > written]
+        if len(late) != 1 or late[0][3] != sets[channel]:
+            raise AssertionError("channel %d commits after the last writes: %s" % (channel, late))
+        frames = {f.number: f for f in sim.block.channels[channel].frames
+                  if f.first_tick >= first_beat}
+        number = late[0][2]
+        after = frames.get(number)
+        before = frames.get(number - 1)
+        table = m.dose_table(sets[channel][m.REG_DOSE_LO], sets[channel][m.REG_DOSE_HI])
+        if (after is None or before is None or not after.complete or after.flags
+                or after.dose != table or after.tag != sets[channel][m.REG_FRAME_TAG]
+                or before.dose == table):
+            raise AssertionError("channel %d: no frame sent whole with the set of frame %d"
+                                 % (channel, number))
     return case
 
 
