@@ -1533,6 +1533,14 @@ Area. The spares count as standard cells in the utilization.
      - 52.08%
    * - cells that the window holds
      - 3,702.8 to 3,774.7 um2
+   * - first routed build with the mends' captured copy (record 043)
+     - 3,792.5 um2, 52.75% of 7,189.9 um2
+   * - core, 0.81 um margin west and east, 0.54 um north and south
+     - 59.454 x 122.04 um, 7,255.8 um2
+   * - utilization at that build's cells
+     - 52.27%
+   * - cells that the window holds
+     - 3,736.7 to 3,809.3 um2
 
 The spares do not fit the present outline, and the partition grows by the
 six sites the lock leaves. A seventh would make 7,526 um2. The height
@@ -1545,6 +1553,13 @@ core therefore comes 0.54 um nearer the die's north and south edges. The
 top's rows stop 2 um short of every partition (the kit's row halo round a
 macro), so the partition's cells still stand at least 2.54 um from the
 top's, and the pins stay on the west and east edges with their 1.08 um.
+
+The mends of the RTL freeze give each partition a captured copy of the
+settings that a stop puts in force (96 flops and their read select). With
+their hold buffers the first routed build came to 3,792.5 um2, about 64 um2 over
+release 1.4's cells and 52.75% of the core, and the die cannot grow. The
+core therefore comes 0.27 um nearer the die's west and east edges too, and
+the pins keep 0.81 um to the cells.
 
 .. list-table::
    :header-rows: 1
@@ -1577,10 +1592,17 @@ coalesce while ``sts_ready`` is low (Fils-BSF interface, Status stream),
 so firmware cannot learn from a READ whether a stripe underran. Release
 1.5 adds STATE ``[4]``, underrun seen, one per channel, and moves ID to
 0xB5F00002 so that firmware can tell the revisions apart (Fils-BSF
-interface, Registers, and Where requests meet). It is made after the base
-layers are fixed: release 1.4's routed top keeps every cell where it
-stands, and the change is wired on its spare cells with new metal and vias
-alone. The partition does not change.
+interface, Registers, and Where requests meet). It was planned as a change
+after the base layers are fixed: release 1.4's routed top keeps every cell
+where it stands, and the change is wired on its spare cells with new metal
+and vias alone, the partition unchanged. That metal change runs at commit
+``fcc3ef2`` (record 042) and was not signed off. The mends of the RTL freeze
+below changed both levels, so the layout is now built anew from the RTL,
+with the change request synthesized like the rest of the logic. The metal
+change's scripts (``flow/scripts/change_eco.tcl``, ``scripts/base_check.py``,
+``scripts/mask_diff.py``, ``scripts/change_summary.py`` and
+flow/base/checksums.txt) stay in the tree outside the build, and the rest
+of this section describes the change as it runs at ``fcc3ef2``.
 
 RTL. ``bsf_config`` holds a flag for each channel. The flag is set at the
 edge that sets the channel's underrun event flag in the status queue, and
@@ -1655,10 +1677,18 @@ RTL freeze
 The RTL is frozen at the first full pass, as of commit ``f4dbce5``. The
 pass called for no RTL change: its misses lie in the clock trees and the
 top's floorplan (records 014 to 016). Later RTL changes need a reason from
-a report, a review or a failing test, written in the commit message. The
-only one since is change request 1.5 (Change request 1.5), which adds
-STATE ``[4]`` and the new ID to ``bsf_config``, ``bsf_top`` and
-``bsf_pkg`` for firmware's view of underruns.
+a report, a review or a failing test, written in the commit message. There
+have been two since:
+
+- change request 1.5 (Change request 1.5), which adds STATE ``[4]`` and the
+  new ID to ``bsf_config``, ``bsf_top`` and ``bsf_pkg`` for firmware's view
+  of underruns;
+- the mends of five defects seen at the ports, each shown by a failing case
+  in the bench's ``ports`` run (record 043): a drain before the first read
+  (``bsf_window``), settings reaching rows in the pipeline at a stop
+  (``bsf_channel_regs``, ``bsf_slice_encoder``), a response queued between
+  pending events and events holding the ingest (``bsf_status``), and a
+  false sample at a position reset (``bsf_position``).
 
 The routed cell area (standard cells and taps, without fill) gives the
 outlines:

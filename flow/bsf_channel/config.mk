@@ -10,23 +10,21 @@ export VERILOG_FILES ?= $(addprefix $(RTL)/,bsf_pkg.sv bsf_sync.sv bsf_reset_syn
 export SDC_FILE = $(PROJECT_DIR)/constraints/bsf_channel.flow.sdc
 
 # FLOORPLAN
-# One wide to two high (2.016). Release 1.3's 60.75 x 123.12 um held 52.07%.
-# The spare cells (40.4 um2), and the 14 um2 of hold and clock buffers that
-# came with them, took a core of 58.914 x 120.96 um to 52.55% on global
-# routes (record 039), past the window. The outline is six sites wider,
-# the most that the locked 7,520 um2 allows (61.074 x 123.12 um, 7,519.4
-# um2), and the core keeps 1.08 um to the die on the pin edges but only
-# 0.54 um to the north and south, where the top's rows stop 2 um short of
-# the partition: 58.914 x 122.04 um, 7,189.9 um2, 52.1% at that build's
-# cells (specification, Floorplan, Outlines). The height is a multiple of
-# 2.16 um, which keeps the top's band pitch on its grid, and the width a
-# multiple of the 0.054 um site.
+# One wide to two high (2.016), at the 7,520 um2 that the lock allows
+# (61.074 x 123.12 um, 7,519.4 um2). Release 1.4 kept the core 1.08 um from
+# the die on the pin edges and 0.54 um to the north and south, where the
+# top's rows stop 2 um short of the partition, for 51.85% routed. The
+# captured copy of the settings that a stop puts in force (96 flops and
+# their read select) took the first routed build to 3,792.5 um2, 52.75% of
+# that core and past the window (record 043), so the core now keeps 0.81 um
+# to the pin edges: 59.454 x 122.04 um, 7,255.8 um2 (specification,
+# Floorplan, Outlines). The height is a multiple of 2.16 um, which keeps
+# the top's band pitch on its grid, and every edge is on the 0.054 um site.
 export DIE_AREA = 0 0 61.074 123.12
-export CORE_AREA = 1.08 0.54 59.994 122.58
-# Standard cells with taps that the outline is sized for: release 1.3's
-# routed cells (3,690.2 um2, record 038) and 16 spare clusters of
-# 2.52 um2. The floorplan check judges placed databases by it.
-export PLANNED_CELL_AREA = 3730.6
+export CORE_AREA = 0.81 0.54 60.264 122.58
+# Standard cells with taps that the outline is sized for: record 043's
+# first routed build. The floorplan check judges placed databases by it.
+export PLANNED_CELL_AREA = 3792.5
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 
