@@ -33,6 +33,10 @@ run. The reader measured the base and the change's netlist on the base's
 placement by odb queries and random simulation with the cells' Liberty
 functions. Two routing trials of the change had been started by then and
 neither had finished, so the reader saw no routed or extracted result.
+That metal change runs at commit ``fcc3ef2`` and was not signed off, so
+R72 to R77 stay open there. The layout on the main branch is built anew
+from the RTL with the mends of the RTL freeze (specification, RTL freeze),
+which are bug fixes at the ports and were not given a review of their own.
 
 .. list-table::
    :header-rows: 1

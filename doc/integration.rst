@@ -947,26 +947,35 @@ implant layers (98/0 for L and 97/0 for SL in its GDS), so a swap changes
 a base layer and is not metal-only. A path that a spare leaves short uses
 the cluster's BUFx4f or INVx4 for its longer run.
 
-Release 1.5
------------
+Changes since release 1.4
+-------------------------
 
-Release 1.5 is release 1.4 with change request 1.5 (specification, Change
-request 1.5) made in metal on the top's spare cells. For integration only
-the register map changes:
+The design on the main branch is release 1.4's with change request 1.5
+and the mends of five defects seen at the ports (specification, Change
+request 1.5 and RTL freeze), and both levels are laid out anew from it
+(record 043). For integration:
 
 - STATE (0x11) bit 4 reads 1 once the channel has underrun since its last
-  accepted START (Fils-BSF interface, Registers);
-- ID (0x00) reads 0xB5F00002, where releases 1.0 to 1.4 read 0xB5F00001.
+  accepted START, and ID (0x00) reads 0xB5F00002 where releases 1.0 to 1.4
+  read 0xB5F00001 (Fils-BSF interface, Registers).
+- The status queue counts entries, and the events pending at one edge take
+  one entry as a group. Events no longer hold ``ing_ready`` low, and a
+  pending event always leaves ahead of a read response queued after it
+  (Fils-BSF interface, Command timing and Status stream).
+- A position reset leaves the sample toggle and the held sample alone, and
+  the core reset clears the toggle. A sample presented while
+  ``core_rst_n`` is low, or before the third ``pos_clk`` edge after it
+  rises, is ignored (Fils-BSF interface, Position and Resets).
+- A drain before a channel's first read ends, and the settings that a stop
+  puts in force reach no row read before it (Fils-BSF interface, Channel
+  states and Read-side settings).
 
-No port, pin, outline, timing model or partition view changes. The
-partition is release 1.4's, and its LEF, Liberty, GDS and netlist are the
-same files as release 1.4's, rebuilt from its commit and checked against its
-checksums. The top's cells stand where release 1.4 put them, and only its
-routing on the lower metal layers differs. The hand-off views mark the 35
-spares that the change used (``used`` is ``yes`` in bsf_top_spares.csv),
-and bsf_top_change.txt gives the sign-off's frozen figures (cells added,
-removed, resized and moved, and nets rerouted), the masks that differ from
-release 1.4 and the spares used.
+No port or pin changes, and the partition's ports are the same. The
+partition's core is 0.27 um nearer its west and east edges than release
+1.4's (specification, Floorplan, Outlines), its outline is the same. Every
+view is the new run's. The metal change of change request 1.5 on release
+1.4's spare cells was not signed off and is not the layout handed over
+(specification, Change request 1.5).
 
 SRAM model
 ----------
