@@ -199,13 +199,9 @@ fakeram are read where the flow installs them.
     make test              # what CI runs: sign-off function checks (bench, coverage, mutants),
                            # the bench at 12 columns, four-state reset, the partition through
                            # global placement, early sign-off, floorplan checks, top synthesis
-    make signoff           # release 1.5: the base, the change, the sign-off command on each level,
-                           # the floorplan check, the scan flush, the clock and area scripts, the offset
-                           # table, flat timing and the abstract against flat
-    make base              # release 1.4 rebuilt from 00fc1bb at 12 threads and checked against
-                           # flow/base/checksums.txt (kept when it already matches); base-check-bad must fail
-    make top-change        # change request 1.5 on the base's routed top (flow/scripts/change_eco.tcl),
-                           # then the final report and GDS; change-synth synthesizes the changed RTL
+    make signoff           # both levels from RTL to GDS with their timing ECOs, the sign-off command on
+                           # each level, the floorplan check, the scan flush, the clock and area scripts,
+                           # the offset table, flat timing and the abstract against flat
     make mutants-change    # the bench against the mutants of change request 1.5 (tests/mutants), also in CI
     make channel-final     # bsf_channel to GDS
     make channel-eco       # timing ECO on the routed partition (Vt swaps), once for each routed database
