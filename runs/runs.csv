@@ -115,3 +115,8 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 042,08126da,both,CI (.ci/run) in a clean clone: 11 passed,,,,,,,
 042,a125a01,bsf_channel,signoff run --release in the release clone (SIGNOFF PASS 28 passed),11.4,0,2.7,0,0,3688,
 042,b6d8e83,bsf_top,change trial 9 in the release clone (31 new nets routed; 125 kept router markers; mask_diff: about 620 untouched nets and M5-M7 and V6 changed; stopped before sign-off),,,,,125,,
+043,7bd4fc7,bsf_channel,5_2_route first build of the mended RTL at 10 threads (routed 52.75% over the 51.5..52.5% window; stopped),,,,0,,3792.5,
+043,511d3e7,bsf_channel,6_final after channel-eco (working tree at 14 threads; 52.34%; signoff 27 passed and record failed without --record),19.3,0,4.7,0,0,3758,24710
+043,511d3e7,bsf_top,6_final after top-eco (working tree at 14 threads; -28.3 ps before the ECO and 147 SLVT swaps; sign-off failed only on the four pending rows and levels and record),27.8,0,4.7,0,0,3533,24773
+043,9a3ba3c,both,make signoff in one piece from a clean clone (SIGNOFF PASS 26 and 28; 10 of 10 steps; exit 0 after 7366 s; release runs SIGNOFF PASS 27 and 29; make views VIEWS PASS 31 views),27.8,0,4.7,0,0,,
+043,9a3ba3c,both,CI (.ci/run) in a clean clone: 11 passed in 773 s,,,,,,,
