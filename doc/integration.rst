@@ -676,7 +676,7 @@ reset for eight core_clk cycles.
      - first transfer after it
    * - ``core_rst_n``
      - ``ing_ready`` and ``sts_valid`` low (they fall with the assertion), every ``lnk_validN`` low
-     - core-side registers at their reset values, every channel stopped, status queue and pending events cleared, accumulator 0, map SRAM contents kept. Every link FIFO is cleared on both sides.
+     - core-side registers at their reset values, every channel stopped, status queue and pending events cleared, accumulator 0, map SRAM contents kept. Every link FIFO is cleared on both sides. The position toggle is cleared, and samples are ignored until the third ``pos_clk`` edge after ``core_rst_n`` rises.
      - an ingest beat in the first cycle with ``ing_ready`` high, processed normally
    * - ``lnk_rst_nN``
      - ``lnk_validN`` low, other channels and the core side unchanged
@@ -684,7 +684,7 @@ reset for eight core_clk cycles.
      - a header is the first word with ``lnk_validN`` high, and its frame count shows the frames dropped
    * - ``pos_rst_n``
      - ``pos_valid`` ignored
-     - holding register and toggle cleared. The core side ignores the toggle during the reset and three cycles after, and the accumulator goes on adding VELOCITY.
+     - toggle and held sample kept, so the core side does not see the reset: it loads no sample and blanks none, and the accumulator goes on adding VELOCITY.
      - the sample at the third ``pos_clk`` edge after the reset rises is taken as any other
 
 No port accepts a transfer while the logic behind it is in reset (interface

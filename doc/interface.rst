@@ -473,7 +473,7 @@ core reset.
   draining until a read uses one. Before its first read, a draining channel
   waits for received data (Reader). A channel that has received no pixel
   beat since its start stops at once, with a stripe-done event and no frame,
-  as a drain whose last read is issued in cycle ``t+2`` would.
+  as a drain whose last read is issued in cycle ``t+3`` would.
 - A stopped or draining channel takes its lane of every pixel beat and
   discards it, and never holds ``ing_ready`` low.
 
