@@ -471,9 +471,10 @@ core reset.
   channel then stops by itself and sends a stripe-done event. A reader whose
   reads stay inside its received data uses no edge word, so it goes on
   draining until a read uses one. Before its first read, a draining channel
-  waits for received data (Reader). A channel that has received no pixel
-  beat since its start stops at once, with a stripe-done event and no frame,
-  as a drain whose last read is issued in cycle ``t+3`` would.
+  waits until its stage reaches or passes its received data (Reader). A
+  channel that has received no pixel beat since its start stops at once,
+  with a stripe-done event and no frame, as a drain whose last read is
+  issued in cycle ``t+3`` would.
 - A stopped or draining channel takes its lane of every pixel beat and
   discards it, and never holds ``ing_ready`` low.
 
@@ -556,13 +557,20 @@ even cycle, with the position of that cycle.
 
 While draining, every word that is not available is read as an edge word, in
 which every pixel is 0, and no underrun is reported. A draining channel that
-has not yet made its first read waits until the stage reaches its received
-data. It issues its first read (a low-half read, in an even cycle) in the
-first even cycle in which word ``w`` or word ``w+1`` of the low half is
-available, and the words of that read that are not available are read as
-edge words. From then on it drains like any other draining channel. A stage
-that never reaches the received data (VELOCITY 0, for example) therefore
-keeps the channel draining.
+has not yet made its first read waits until its stage reaches or passes its
+received data, which begin at ring word 0. Its lap is bits ``[39:21]`` of the
+sum of the accumulator and its OFFSET in force, taken like its channel
+position ``p`` but not reduced modulo 2^21; the lap changes whenever the
+stage crosses the boundary between ring words 511 and 0, in either
+direction and at any speed, and at a sample load that jumps across it. The
+channel issues its first read (a low-half read, in an even cycle ``t``) in
+the first even cycle in which word ``w`` or word ``w+1`` of the low half is
+available, or in which its lap of some cycle from the first draining cycle
+to cycle ``t-1`` differs from its lap of the cycle before. The words of that
+read that are not available are read as edge words. From then on it drains
+like any other draining channel. A stage that neither reaches nor crosses
+ring word 0 (VELOCITY 0 away from the data, for example) keeps the channel
+draining.
 
 Resampler, gearbox, corner-turn and crossbar
 --------------------------------------------
@@ -683,9 +691,10 @@ frame, or put in force at a stop, reaches no row read before the stop.
 
 A READ returns the value in force. A pending set that has not committed
 when its channel stops (STOP or the end of a drain) is put in force at the
-stop, so a READ returns its values from then on, and on the link it is in
-force from frame 0 after the next start. On a stopped channel a write takes
-effect at once for READs, and on the link from the next start.
+stop, so a READ executed in any cycle in which the channel's STATE reads
+stopped returns its values, and on the link it is in force from frame 0
+after the next start. On a stopped channel a write takes effect at once for
+READs, and on the link from the next start.
 
 Registers
 ---------
@@ -771,11 +780,17 @@ it as it is. Events coalesce while ``sts_ready`` is low, so this bit is the
 way to learn from a READ whether a stripe underran.
 
 Unused bits read as 0. Registers 0x20 to 0x23 live in the partition at
-partition addresses 0x00 to 0x03. Partition address 0x0F (COMMIT) is written
-by the top alone, at every stop and after a write to a stopped channel. It
-copies the shadow values at once into the values that a READ returns, and
-into the dose table and header in use only after the rows read before the
-stop have been encoded.
+partition addresses 0x00 to 0x03. The top alone sends the partition's
+COMMIT, in the access slot of the cycle in which a channel stops (the cycle
+in which its STOP executes or its drain's last read is issued) and in that
+of the cycle after every write to a stopped channel. A command executed in
+cycle ``t`` has the slot in which the partition sees its access, cycle
+``t+2``. The COMMIT is a write of partition address 0x0F when the slot is
+free, and otherwise rides the channel's own access in the slot: that
+access's partition address has bit 4 set, and the partition performs it
+after the COMMIT. The COMMIT copies the shadow values at once into the values that
+a READ returns, and into the dose table and header in use only after the
+rows read before the stop have been encoded.
 
 Status stream
 -------------

@@ -246,10 +246,15 @@ OFFSET, the dose table and FRAME_TAG are shadowed as the interface note
 states. The top keeps, per channel, the pending flag, its bank tag, the armed
 flag and the pending OFFSET, and marks the committing read with ``rd_commit``.
 Configuration accesses reach the partition's ``cfg_*`` ports two cycles
-after the command executes. The top sends a COMMIT in the next free access
-slot after every stop (STOP or the end of a drain) and after every write to
-a stopped channel. A READ of such a register before the COMMIT is answered
-from a copy at the top.
+after the command executes. The top sends a COMMIT in the access slot of
+every stop (the cycle in which STOP executes or the drain's last read is
+issued) and in that of the cycle after every write to a stopped channel,
+so no COMMIT waits. If the channel's own access holds that slot, the COMMIT
+rides it with bit 4 of the partition address set, and the partition
+commits before the access: a READ so marked returns the committed shadow
+values, and a write so marked joins the shadow after the capture. A READ
+of a stopped channel therefore never reaches the partition ahead of the
+COMMIT that it must see.
 
 The partition keeps shadow, staged, captured and in-force copies of its
 registers. When a read with ``rd_commit`` lands, the shadow is copied into

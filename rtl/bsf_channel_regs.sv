@@ -32,6 +32,7 @@ module bsf_channel_regs #(
   localparam logic [7:0] ADDRESS_FRAME_TAG = 8'h02;
   localparam logic [7:0] ADDRESS_FRAME_COUNT = 8'h03;
   localparam logic [7:0] ADDRESS_COMMIT = 8'h0F;
+  localparam logic [7:0] COMMIT_MARK = 8'h10;   // the access carries a COMMIT
   localparam logic [3:0] FORCE_DELAY = 4'd14;
 
   logic        shadow_clk;
@@ -42,6 +43,8 @@ module bsf_channel_regs #(
   logic        write_access;
   logic        read_access;
   logic        tag_write;
+  logic [7:0]  reg_addr;
+  logic        marked;
   logic [31:0] read_data;
 
   logic        armed_q;            // staged copy waits for a frame boundary
@@ -55,12 +58,17 @@ module bsf_channel_regs #(
   logic [31:0] cfg_rdata_q;
 
   // DECODE
+  // An access marked with bit 4 of the address carries the COMMIT of its
+  // channel: the shadow is captured at the edge that ends the access, ahead
+  // of a marked write, and a marked READ returns the shadow values.
+  assign reg_addr = cfg_addr & ~COMMIT_MARK;
+  assign marked = (cfg_addr & COMMIT_MARK) != 8'd0;
   assign write_access = cfg_valid && cfg_write;
   assign read_access = cfg_valid && !cfg_write;
-  assign dose_write_low = write_access && (cfg_addr == ADDRESS_DOSE_LOW);
-  assign dose_write_high = write_access && (cfg_addr == ADDRESS_DOSE_HIGH);
-  assign tag_write = write_access && (cfg_addr == ADDRESS_FRAME_TAG);
-  assign commit_now = write_access && (cfg_addr == ADDRESS_COMMIT);
+  assign dose_write_low = write_access && (reg_addr == ADDRESS_DOSE_LOW);
+  assign dose_write_high = write_access && (reg_addr == ADDRESS_DOSE_HIGH);
+  assign tag_write = write_access && (reg_addr == ADDRESS_FRAME_TAG);
+  assign commit_now = (write_access && (reg_addr == ADDRESS_COMMIT)) || (cfg_valid && marked);
 
   // COMMIT CONTROL
   // The shadow is staged when the committing read lands, because a later
@@ -80,7 +88,7 @@ module bsf_channel_regs #(
   end
 
   // COMMIT FROM THE TOP
-  // The top writes COMMIT at every stop and after a write to a stopped
+  // The top sends a COMMIT at every stop and after a write to a stopped
   // channel. The shadow is captured at once and read back from the copy,
   // but it goes into force only FORCE_DELAY cycles later, after the rows
   // read before the stop have left the slice encoder and the framer.
@@ -174,10 +182,10 @@ module bsf_channel_regs #(
 
   // READ
   always_comb begin
-    case (cfg_addr)
+    case (reg_addr)
       ADDRESS_DOSE_LOW: read_data = dose_low;
       ADDRESS_DOSE_HIGH: read_data = dose_high;
-      ADDRESS_FRAME_TAG: read_data = commit_wait ? tag_capture_q : tag_active_q;
+      ADDRESS_FRAME_TAG: read_data = commit_now ? tag_shadow_q : commit_wait ? tag_capture_q : tag_active_q;
       ADDRESS_FRAME_COUNT: read_data = {16'd0, frame_count};
       default: read_data = 32'd0;
     endcase

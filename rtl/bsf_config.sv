@@ -72,17 +72,9 @@ module bsf_config
   logic                       part_write;
   logic                       part_read;
   logic                       write_stopped;
-  logic                       bypass_hit;
   logic [CHANNELS-1:0]        part_access;
-  logic [CHANNELS-1:0]        owed_q;         // the channel needs a COMMIT
-  logic [CHANNELS-1:0]        commit_issue;
-  logic                       bypass_commit;
-  logic [1:0]                 bypass_channel_q;
-  logic [3:0]                 bypass_dirty_q; // written while stopped and not yet committed
-  logic [2:0][31:0]           bypass_data_q;
-  logic [2:0]                 bypass_load;
-  logic [2:0]                 bypass_clk;
-  logic [31:0]                bypass_word;
+  logic [CHANNELS-1:0]        write_owed_q;   // written while stopped in the previous cycle
+  logic [CHANNELS-1:0]        commit_q;       // the channel's COMMIT goes out in this slot
 
   logic [CHANNELS-1:0]        stage_valid_q;
   logic                       stage_write_q;
@@ -92,7 +84,7 @@ module bsf_config
   logic                       stage_load;
   logic [CHANNELS-1:0]        cfg_valid_q;
   logic [CHANNELS-1:0]        cfg_write_q;
-  logic [CHANNELS-1:0][3:0]   cfg_addr_q;
+  logic [CHANNELS-1:0][4:0]   cfg_addr_q;
   logic [31:0]                cfg_wdata_q;
   logic                       wdata_clk;
   logic                       wdata_load;
@@ -187,13 +179,7 @@ module bsf_config
   assign part_write = cmd_write & is_part;
   assign part_read = cmd_read & is_part;
   assign write_stopped = part_write & cmd_stopped;
-  assign bypass_hit = part_read & (bypass_channel_q == cmd_channel) & bypass_dirty_q[part_reg];
-
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      part_access[c] = channel_hot[c] & (part_write | (part_read & !bypass_hit));
-    end
-  end
+  assign part_access = (part_write | part_read) ? channel_hot : '0;
 
   assign stage_load = part_write | part_read;
 
@@ -222,15 +208,18 @@ module bsf_config
   end
 
   // COMMIT
-  // A write to a stopped channel, and every stop, owe the partition a COMMIT.
-  // It goes out in the first slot that the channel's own accesses leave free.
-  assign commit_issue = owed_q & ~stage_valid_q;
-
+  // Every stop owes the partition a COMMIT in the next access slot, and a
+  // write to a stopped channel in the slot after its own. A slot that holds
+  // an access of the channel carries the COMMIT with it, marked by bit 4 of
+  // the partition address: the partition commits before the access, so a
+  // marked READ returns the committed values. No COMMIT ever waits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed_q <= '0;
+      write_owed_q <= '0;
+      commit_q <= '0;
     end else begin
-      owed_q <= (owed_q & ~commit_issue) | stopping | (write_stopped ? channel_hot : '0);
+      write_owed_q <= write_stopped ? channel_hot : '0;
+      commit_q <= stopping | write_owed_q;
     end
   end
 
@@ -238,14 +227,14 @@ module bsf_config
     if (!rst_n) begin
       cfg_valid_q <= '0;
     end else begin
-      cfg_valid_q <= stage_valid_q | commit_issue;
+      cfg_valid_q <= stage_valid_q | commit_q;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       cfg_write_q[c] <= !stage_valid_q[c] | stage_write_q;
-      cfg_addr_q[c] <= stage_valid_q[c] ? {2'd0, stage_reg_q} : PART_COMMIT;
+      cfg_addr_q[c] <= stage_valid_q[c] ? {commit_q[c], 2'd0, stage_reg_q} : {1'b0, PART_COMMIT};
     end
   end
 
@@ -262,56 +251,6 @@ module bsf_config
     cfg_wdata_q <= stage_wdata_q;
   end
 
-  // STOPPED CHANNEL BYPASS
-  // A write to a stopped channel is in force at once, but its COMMIT can
-  // follow only in a later slot. Until then a READ of the written register
-  // is answered from this copy. Only the channel being written can owe such
-  // a COMMIT, because any other beat leaves its slot free.
-  assign bypass_commit = |(commit_issue & (4'b0001 << bypass_channel_q));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bypass_dirty_q <= 4'd0;
-    end else if (write_stopped) begin
-      if ((bypass_channel_q == cmd_channel) && !bypass_commit) begin
-        bypass_dirty_q <= bypass_dirty_q | (4'b0001 << part_reg);
-      end else begin
-        bypass_dirty_q <= 4'b0001 << part_reg;
-      end
-    end else if (bypass_commit) begin
-      bypass_dirty_q <= 4'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_stopped) begin
-      bypass_channel_q <= cmd_channel;
-    end
-  end
-
-  for (genvar k = 0; k < 3; k++) begin : g_bypass
-    assign bypass_load[k] = write_stopped & (part_reg == 2'(k));
-
-    bsf_clock_gate u_bypass_gate (
-      .clk(clk),
-      .enable(bypass_load[k]),
-      .test_enable(scan_en),
-      .gated_clk(bypass_clk[k])
-    );
-
-    always_ff @(posedge bypass_clk[k]) begin
-      bypass_data_q[k] <= cmd_wdata;
-    end
-  end
-
-  always_comb begin
-    case (part_reg)
-      2'd0: bypass_word = bypass_data_q[0];
-      2'd1: bypass_word = bypass_data_q[1];
-      default: bypass_word = bypass_data_q[2];
-    endcase
-  end
-
   // READ DATA
   always_comb begin
     case (cmd_addr)
@@ -321,7 +260,7 @@ module bsf_config
       ADDR_OFFSET: local_data = {11'd0, offset_now[cmd_channel]};
       ADDR_STATE: local_data = {27'd0, underrun_seen_q[cmd_channel], chan_pending[cmd_channel],
                                 chan_first_running[cmd_channel], chan_state[cmd_channel]};
-      default: local_data = bypass_word;
+      default: local_data = 32'd0;
     endcase
   end
 
@@ -334,7 +273,7 @@ module bsf_config
 
   assign rsp_valid = cmd_read;
   assign rsp_head = {4'h1, 18'd0, cmd_channel, cmd_addr};
-  assign rsp_local = !part_read | bypass_hit;
+  assign rsp_local = !part_read;
   assign rsp_data = local_data;
 
   // OUTPUTS
@@ -348,7 +287,7 @@ module bsf_config
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      cfg_addr[c] = {4'd0, cfg_addr_q[c]};
+      cfg_addr[c] = {3'd0, cfg_addr_q[c]};
     end
   end
 

@@ -26,7 +26,10 @@ module bsf_position
   // with the OFFSET of the command executed in the previous cycle
   output logic [CHANNELS-1:0][20:5]  chpos,
   output logic [CHANNELS-1:0][20:5]  chpos_next,
-  output logic [CHANNELS-1:0][20:5]  chpos_write
+  output logic [CHANNELS-1:0][20:5]  chpos_write,
+  // The channel position with the OFFSET in force crossed a multiple of 2^21
+  // (the boundary between ring words 511 and 0) from the previous cycle
+  output logic [CHANNELS-1:0]        chpos_lap
 );
 
   logic                       pos_reset_n;
@@ -55,6 +58,9 @@ module bsf_position
   logic [15:0]                write_sum;
   logic [4:0]                 unused_write_low;
   logic [CHANNELS-1:0][20:5]  chpos_write_q;
+  logic [CHANNELS-1:0][18:0]  force_lap;
+  logic [CHANNELS-1:0][18:0]  lap_q;       // bits [39:21] of accumulator plus OFFSET in force
+  logic [CHANNELS-1:0]        lap_cross_q;
 
   // POSITION CLOCK DOMAIN
   bsf_reset_sync u_pos_reset (
@@ -160,7 +166,7 @@ module bsf_position
   // can sit in its channel's band beside the reader.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      {force_sum[c], unused_force_low[c]} = acc_q[20:0] + offset_force[c];
+      {force_lap[c], force_sum[c], unused_force_low[c]} = acc_q + {19'd0, offset_force[c]};
       {next_sum[c], unused_next_low[c]} = acc_q[20:0] + offset_pend[c];
     end
   end
@@ -175,6 +181,25 @@ module bsf_position
     end
   end
 
+  // LAPS
+  // The received data of a channel that has not yet read begin at ring word
+  // 0, so a stage that reaches or passes them crosses the boundary between
+  // ring words 511 and 0, in either direction and at any speed. The lap is
+  // taken with the OFFSET in force, which is the one in use until a channel's
+  // first read, the only reads that look at the crossing.
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!core_rst_n) begin
+        lap_q[c] <= 19'd0;
+        lap_cross_q[c] <= 1'b0;
+      end else begin
+        lap_q[c] <= force_lap[c];
+        lap_cross_q[c] <= (force_lap[c] != lap_q[c]);
+      end
+    end
+  end
+
+  assign chpos_lap = lap_cross_q;
   assign chpos = chpos_q;
   assign chpos_next = chpos_next_q;
   assign chpos_write = chpos_write_q;

@@ -102,6 +102,7 @@ module bsf_top
   logic [CHANNELS-1:0][20:5]          chpos;
   logic [CHANNELS-1:0][20:5]          chpos_next;
   logic [CHANNELS-1:0][20:5]          chpos_write;
+  logic [CHANNELS-1:0]                chpos_lap;
   logic [CHANNELS-1:0]                commit_issued;
   logic [CHANNELS-1:0][1:0]           chan_state;
   logic [CHANNELS-1:0]                chan_stopped;
@@ -259,7 +260,8 @@ module bsf_top
     .commit_issued(commit_issued),
     .chpos(chpos),
     .chpos_next(chpos_next),
-    .chpos_write(chpos_write)
+    .chpos_write(chpos_write),
+    .chpos_lap(chpos_lap)
   );
 
   // WINDOWS
@@ -283,6 +285,7 @@ module bsf_top
       .chpos_next(chpos_next[c]),
       .chpos_write(chpos_write[c]),
       .offset_write(cmd_offset[c]),
+      .chpos_lap(chpos_lap[c]),
       .commit_issued(commit_issued[c]),
       .state(chan_state[c]),
       .first_done(chan_first[c]),

@@ -24,6 +24,7 @@ module bsf_window
   input  logic [20:5]  chpos_next,        // channel position with the pending OFFSET
   input  logic [20:5]  chpos_write,       // channel position with the OFFSET written in the previous cycle
   input  logic         offset_write,      // OFFSET of this channel written now
+  input  logic         chpos_lap,         // chpos crossed ring word 0 from the previous cycle
   output logic         commit_issued,     // the read issued now commits the pending settings
 
   // Channel status
@@ -133,6 +134,7 @@ module bsf_window
   logic                    since_read_q;  // a read was issued since the last underrun
   logic                    beat_seen_q;   // a pixel beat was executed since the start
   logic                    drain_first;   // a draining channel reaches received data
+  logic                    passed_q;      // the stage crossed ring word 0 while draining
   logic                    drain_empty;   // a draining channel with no data stops at once
 
   logic [3:0]              gear_fill_q;
@@ -385,8 +387,11 @@ module bsf_window
   assign decide_high = !phase_q & active;
   // A draining channel reads every word that is not available as an edge
   // word, but it makes its first read only once the stage reaches received
-  // data, so that a stripe is not cut ahead of its data.
-  assign drain_first = first_done_q | low_word0 | low_word1;
+  // data, so that a stripe is not cut ahead of its data. Before a channel's
+  // first read its data begin at ring word 0, so a stage that has crossed
+  // ring word 0 since the drain began has reached or passed them, however
+  // far it moves between two decisions.
+  assign drain_first = first_done_q | low_word0 | low_word1 | passed_q | chpos_lap;
   assign issue_low = decide_low & (low_ready | (draining & drain_first));
   assign issue_high = decide_high & iss_valid_q & !iss_half_q;
   assign issue = issue_low | issue_high;
@@ -400,9 +405,13 @@ module bsf_window
       first_done_q <= 1'b0;
       since_read_q <= 1'b0;
       beat_seen_q <= 1'b0;
+      passed_q <= 1'b0;
     end else begin
       if (write_now) begin
         beat_seen_q <= 1'b1;
+      end
+      if (draining && chpos_lap) begin
+        passed_q <= 1'b1;
       end
       if (issue_low) begin
         first_done_q <= 1'b1;
