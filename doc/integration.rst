@@ -951,9 +951,9 @@ Changes since release 1.4
 -------------------------
 
 The design on the main branch is release 1.4's with change request 1.5
-and the mends of five defects seen at the ports (specification, Change
-request 1.5 and RTL freeze), and both levels are laid out anew from it
-(record 043). For integration:
+and the mends of seven defects (specification, Change request 1.5 and RTL
+freeze), and both levels are laid out anew from it (record 044). For
+integration:
 
 - STATE (0x11) bit 4 reads 1 once the channel has underrun since its last
   accepted START, and ID (0x00) reads 0xB5F00002 where releases 1.0 to 1.4
@@ -966,9 +966,15 @@ request 1.5 and RTL freeze), and both levels are laid out anew from it
   the core reset clears the toggle. A sample presented while
   ``core_rst_n`` is low, or before the third ``pos_clk`` edge after it
   rises, is ignored (Fils-BSF interface, Position and Resets).
-- A drain before a channel's first read ends, and the settings that a stop
+- A drain before a channel's first read ends once the stage reaches or
+  passes the received data, at any speed, and the settings that a stop
   puts in force reach no row read before it (Fils-BSF interface, Channel
-  states and Read-side settings).
+  states, Reader and Read-side settings).
+- A READ of a stopped channel returns the settings put in force at the
+  stop, or written while stopped, from the first cycle in which its STATE
+  reads stopped, whatever accesses surround it. The partition's COMMIT may
+  ride the channel's own access, marked by bit 4 of the partition address
+  (Fils-BSF interface, Registers).
 
 No port or pin changes, and the partition's ports are the same. The
 partition's core is 0.27 um nearer its west and east edges than release

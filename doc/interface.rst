@@ -257,7 +257,7 @@ leaves on the east edge.
    * - ``cfg_addr``
      - in
      - 8
-     - partition register address
+     - partition register address; bit 4 marks an access that carries a COMMIT (Registers)
    * - ``cfg_wdata``
      - in
      - 32

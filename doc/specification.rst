@@ -91,9 +91,12 @@ with the corner-turn through stalls and gearbox gaps. We therefore state the
 map-read delay in rows (16), not in cycles.
 
 Drain. A draining channel that has made no read since its start issues its
-first read once word ``w`` or ``w+1`` of the low half is available, and one
-that has received no pixel beat since its start stops at once (Fils-BSF
-interface, Channel states and Reader). The reader flags the first input row
+first read once word ``w`` or ``w+1`` of the low half is available, or once
+its stage has crossed ring word 0 since the drain began, and one that has
+received no pixel beat since its start stops at once (Fils-BSF interface,
+Channel states and Reader). Each channel's lap (bits ``[39:21]`` of
+accumulator plus OFFSET) is registered beside its channel position, and a
+change of it marks the crossing at any speed and in either direction. The reader flags the first input row
 completed by a read with an edge word and stops the channel when row 15 of
 the following frame is complete, which ends the drain as the interface note
 defines it (Link frames).
@@ -1683,7 +1686,7 @@ The RTL is frozen at the first full pass, as of commit ``f4dbce5``. The
 pass called for no RTL change: its misses lie in the clock trees and the
 top's floorplan (records 014 to 016). Later RTL changes need a reason from
 a report, a review or a failing test, written in the commit message. There
-have been two since:
+have been three since:
 
 - change request 1.5 (Change request 1.5), which adds STATE ``[4]`` and the
   new ID to ``bsf_config``, ``bsf_top`` and ``bsf_pkg`` for firmware's view
@@ -1693,7 +1696,12 @@ have been two since:
   (``bsf_window``), settings reaching rows in the pipeline at a stop
   (``bsf_channel_regs``, ``bsf_slice_encoder``), a response queued between
   pending events and events holding the ingest (``bsf_status``), and a
-  false sample at a position reset (``bsf_position``).
+  false sample at a position reset (``bsf_position``);
+- the mends of two defects around the stop, each shown by a failing case in
+  the bench (record 044): a drain whose stage hops over its received data
+  before the first read (``bsf_window``, ``bsf_position``), and a COMMIT
+  held back by its channel's own accesses (``bsf_config``,
+  ``bsf_channel_regs``, ``bsf_slice_encoder``).
 
 The routed cell area (standard cells and taps, without fill) gives the
 outlines:
