@@ -82,6 +82,7 @@ module bsf_channel
   logic                          commit_now;
   logic                          commit_force;
   logic                          commit_wait;
+  logic                          read_shadow;
   logic [31:0]                   dose_low;
   logic [31:0]                   dose_high;
   logic [31:0]                   frame_tag;
@@ -230,6 +231,7 @@ module bsf_channel
     .commit_now(commit_now),
     .commit_force(commit_force),
     .commit_wait(commit_wait),
+    .read_shadow(read_shadow),
     .xb_valid(xb_valid),
     .xb_half(xb_half),
     .xb_frame_start(xb_frame_start),
@@ -305,6 +307,7 @@ module bsf_channel
     .commit_now(commit_now),
     .commit_force(commit_force),
     .commit_wait(commit_wait),
+    .read_shadow(read_shadow),
     .frame_tag(frame_tag),
     .landing_count(landing_count),
     .cfg_rvalid(cfg_rvalid),

@@ -19,6 +19,7 @@ module bsf_channel_regs #(
   output logic        dose_write_high,
   output logic        commit_apply,
   output logic        commit_now,       // COMMIT written: the shadow is captured
+  output logic        read_shadow,      // the access carries a COMMIT
   output logic        commit_force,     // the captured copy goes into force
   output logic        commit_wait,      // reads return the captured copy
   output logic [31:0] frame_tag,
@@ -60,7 +61,8 @@ module bsf_channel_regs #(
   // DECODE
   // An access marked with bit 4 of the address carries the COMMIT of its
   // channel: the shadow is captured at the edge that ends the access, ahead
-  // of a marked write, and a marked READ returns the shadow values.
+  // of a marked write, and a marked READ returns the shadow values. The
+  // read select takes the mark alone, off the decode of the address port.
   assign reg_addr = cfg_addr & ~COMMIT_MARK;
   assign marked = (cfg_addr & COMMIT_MARK) != 8'd0;
   assign write_access = cfg_valid && cfg_write;
@@ -185,7 +187,7 @@ module bsf_channel_regs #(
     case (reg_addr)
       ADDRESS_DOSE_LOW: read_data = dose_low;
       ADDRESS_DOSE_HIGH: read_data = dose_high;
-      ADDRESS_FRAME_TAG: read_data = commit_now ? tag_shadow_q : commit_wait ? tag_capture_q : tag_active_q;
+      ADDRESS_FRAME_TAG: read_data = marked ? tag_shadow_q : commit_wait ? tag_capture_q : tag_active_q;
       ADDRESS_FRAME_COUNT: read_data = {16'd0, frame_count};
       default: read_data = 32'd0;
     endcase
@@ -214,6 +216,7 @@ module bsf_channel_regs #(
     end
   end
 
+  assign read_shadow = marked;
   assign frame_tag = tag_active_q;
   assign landing_count = landing_count_q;
   assign cfg_rvalid = cfg_rvalid_q;

@@ -10,7 +10,8 @@ module bsf_slice_encoder
   input  logic [31:0] write_data,
   input  logic        commit_stage,   // shadow into the staged copy
   input  logic        commit_apply,   // staged copy into force
-  input  logic        commit_now,     // shadow into the captured copy, and to reads
+  input  logic        commit_now,     // shadow into the captured copy
+  input  logic        read_shadow,    // a READ carrying a COMMIT returns the shadow
   input  logic        commit_force,   // captured copy into force
   input  logic        commit_wait,    // reads return the captured copy
   input  logic        xb_valid,
@@ -172,9 +173,7 @@ module bsf_slice_encoder
   assign enc_half = enc_half_q;
   assign enc_frame_start = enc_frame_start_q;
   assign enc_row = enc_row_q;
-  // Read values: the shadow under a COMMIT now, the captured copy until it
-  // is in force, then the copy in force.
-  assign dose_low = commit_now ? shadow_low_q : commit_wait ? capture_low_q : active_low_q;
-  assign dose_high = commit_now ? shadow_high_q : commit_wait ? capture_high_q : active_high_q;
+  assign dose_low = read_shadow ? shadow_low_q : commit_wait ? capture_low_q : active_low_q;
+  assign dose_high = read_shadow ? shadow_high_q : commit_wait ? capture_high_q : active_high_q;
 
 endmodule
