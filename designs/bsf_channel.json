@@ -68,7 +68,8 @@
       "+test=resets_core",
       "+test=resets_link",
       "+test=status",
-      "+test=stripe"
+      "+test=stripe",
+      "+test=stops"
     ],
     "instance": "dut.u_channel0"
   },

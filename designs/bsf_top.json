@@ -110,7 +110,9 @@
       "+test=status",
       "+test=stripe",
       "+test=underrun",
-      "+test=ports"
+      "+test=ports",
+      "+test=laps",
+      "+test=stops"
     ]
   },
   "spec": "doc/specification.rst",

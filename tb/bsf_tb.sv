@@ -359,14 +359,36 @@ module bsf_tb;
       error($sformatf("STATE of channel %0d reads %08h, bits [31:5] not 0", response_head[9:8], word));
   endtask
 
+  // FLOATING STATUS WORDS
+  // An event whose place among the read responses the timing leaves open
+  // is expected once, anywhere from its line (kind 3) up to its deadline
+  // line (kind 4).
+  logic [31:0] floating [$];
+
+  function automatic bit take_floating(input logic [31:0] word);
+    foreach (floating[i]) begin
+      if (floating[i] == word) begin
+        floating.delete(i);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic floating_missing(input string when);
+    foreach (floating[i]) error($sformatf("status word %08h never sent%s", floating[i], when));
+    floating.delete();
+  endtask
+
   task automatic status_reset();
     // words still expected in the segment that the reset ends must be optional
     while (status_expected[status_index][39:36] != 4'h8 && status_expected[status_index][39:36] != 4'hF) begin
-      if (status_expected[status_index][39:36] == 4'h1)
+      if (status_expected[status_index][39:36] == 4'h1 || status_expected[status_index][39:36] == 4'h3)
         error($sformatf("status word %08h never sent before the core reset",
                         status_expected[status_index][31:0]));
       status_index++;
     end
+    floating_missing(" before the core reset");
     if (status_expected[status_index][39:36] == 4'h8) status_index++;
   endtask
 
@@ -374,11 +396,27 @@ module bsf_tb;
     while (1) begin
       logic [3:0] kind;
       kind = status_expected[status_index][39:36];
+      if (kind == 4'h3) begin
+        floating.push_back(status_expected[status_index][31:0]);
+        status_index++;
+        continue;
+      end
+      if (kind == 4'h4) begin
+        logic [31:0] owed;
+        owed = status_expected[status_index][31:0];
+        status_index++;
+        if (!take_floating(owed)) continue;
+        if (word == owed) return;
+        error($sformatf("status word %0d%s: %08h not sent by its deadline, got %08h", status_words,
+                        status_label, owed, word));
+        continue;
+      end
       if (kind == 4'h1 || kind == 4'h2) begin
         if (status_expected[status_index][31:0] == word) begin
           status_index++;
           return;
         end
+        if (take_floating(word)) return;
         if (kind == 4'h2) begin
           status_index++;
           continue;
@@ -656,10 +694,11 @@ module bsf_tb;
   task automatic final_checks();
     // status: every mandatory word of the last segment
     while (status_expected[status_index][39:36] != 4'hF) begin
-      if (status_expected[status_index][39:36] == 4'h1)
+      if (status_expected[status_index][39:36] == 4'h1 || status_expected[status_index][39:36] == 4'h3)
         error($sformatf("status word %08h never sent", status_expected[status_index][31:0]));
       status_index++;
     end
+    floating_missing("");
     // links: every frame not flagged as optional
     for (int c = 0; c < 4; c++) begin
       if (inside_frame(c) && !truncatable(c, link_frame[c]))

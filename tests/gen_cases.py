@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import copy
+import itertools
 import os
 import random
 import sys
@@ -217,8 +218,8 @@ class Case:
         lines = [HEADER]
         for entries in self.result["status"]:
             lines.append("8" + "0" * 9)
-            for mandatory, word in entries:
-                lines.append("%x0%08x" % (1 if mandatory else 2, word))
+            for kind, word in entries:
+                lines.append("%x0%08x" % (kind, word))
         lines.append("f" + "0" * 9)
         write_lines(base + ".sts", lines)
 
@@ -261,7 +262,8 @@ class Case:
         for tick, channel, code, late, segment in sim.block.triggers:
             events[(channel, code)] = events.get((channel, code), 0) + 1
         frames = [len(channel.frames) for channel in sim.block.channels]
-        status = sum(len(entries) for entries in self.result["status"])
+        status = sum(kind != m.STATUS_DEADLINE
+                     for entries in self.result["status"] for kind, _ in entries)
         return ("%-12s cols %2d ticks %5d beats %5d frames %s status words %d events %s"
                 % (self.name, self.columns, self.result["end_tick"], len(sim.records), frames,
                    status, sorted(events.items())))
@@ -292,6 +294,87 @@ def next_underruns(sim, channels, limit=4000):
                 found.setdefault(channel, tick)
         seen = len(ahead.block.triggers)
     return found
+
+
+def drains_ahead(sim, channels, limit=6000):
+    """First read and drain's last read of each channel, from a copy of the
+    simulation run on with the beats queued so far until every channel
+    given has stopped or the limit has passed; None where none came."""
+    ahead = copy.deepcopy(sim)
+    start = ahead.tick
+    ended = len(ahead.block.stripe_ends)
+    read_from = len(ahead.block.reads)
+    while ahead.tick - start < limit:
+        ahead.step()
+        if {c for c, _ in ahead.block.stripe_ends[ended:]} >= set(channels):
+            break
+    found = {}
+    for channel in channels:
+        reads = [r for r in ahead.block.reads[read_from:] if r[2] == channel and r[3] == 0]
+        ends = [t for c, t in ahead.block.stripe_ends[ended:] if c == channel]
+        found[channel] = ((reads[0][0], reads[0][4]) if reads else None, ends[0] if ends else None)
+    return found
+
+
+# STRETCHES
+
+class Stretches:
+    """Beats that must execute in given cycles and READs whose values are
+    stated, in stretches that core resets separate. Cycles count from the
+    release of the core reset that opens the stretch."""
+
+    def __init__(self, case):
+        self.case = case
+        self.sim = case.sim
+        self.timed = []           # (action, tick in which it must execute)
+        self.checks = []          # (action, channel, address, value)
+
+    def cycle(self, tick=None):
+        return self.sim.cycle(tick)
+
+    def tick(self, cycle):
+        return self.sim.segment_start + cycle
+
+    def at(self, cycle, action):
+        self.timed.append((action, self.tick(cycle)))
+        return action
+
+    def command_at(self, cycle, opcode, channel=0, address=0, wdata=0):
+        # accepted in the cycle before, so that it executes at the edge that ends this one
+        action = self.sim.cmd(opcode, channel, address, wdata, earliest=self.tick(cycle) - 1)
+        return self.at(cycle, action)
+
+    def write_at(self, cycle, address, value, channel=0):
+        return self.command_at(cycle, m.OP_WRITE, channel, address, value)
+
+    def read_at(self, cycle, address, channel, value):
+        action = self.command_at(cycle, m.OP_READ, channel, address)
+        self.checks.append((action, channel, address, value))
+        return action
+
+    def pixels_at(self, cycle, count):
+        self.sim.pixels(count, earliest=self.tick(cycle) - 1)
+        for i, action in enumerate(self.sim.queue[-count:]):
+            self.at(cycle + i, action)
+
+    def next_segment(self, idle=150):
+        sim = self.sim
+        sim.run_idle()
+        sim.run_for(idle)
+        release_tick = self.case.core_reset(sim.tick + 20, 12)
+        sim.run_to(release_tick + 2)
+
+    def verify(self):
+        for action, tick in self.timed:
+            if action["tick"] + 1 != tick:
+                raise AssertionError("beat %x executes in tick %d, not %d"
+                                     % (action["beat"].data, action["tick"] + 1, tick))
+        values = {(tick, first): value for tick, first, value, _ in self.sim.block.responses}
+        for action, channel, address, value in self.checks:
+            seen = values[(action["tick"] + 1, (1 << 28) | (channel << 8) | address)]
+            if seen != value:
+                raise AssertionError("READ of %02x, channel %d, in tick %d returns %#x, not %#x"
+                                     % (address, channel, action["tick"] + 1, seen, value))
 
 
 # RUNS
@@ -1234,6 +1317,358 @@ def run_ports(columns):
     return case
 
 
+def run_laps(columns):
+    """STRIPE_END before a channel's first read, with a stage that hops
+    over the received data forwards and backwards, laps the ring between
+    two even cycles, jumps with a sample, lands on the data or stands away
+    from it."""
+    case = Case("laps", columns, 21)
+    sim = case.sim
+    case.boot()
+    sim.run_until(lambda s: s.segment_start is not None)
+    plan = Stretches(case)
+
+    def drain_setup(cycle, velocity, offsets, beats=2, velocity_last=False):
+        # one beat a cycle, channels in the order of offsets
+        channels = list(offsets)
+        for i, channel in enumerate(channels):
+            plan.write_at(cycle + i, m.REG_OFFSET, offsets[channel], channel)
+        cycle += len(channels)
+        for i, channel in enumerate(channels):
+            plan.command_at(cycle + i, m.OP_START, channel)
+        cycle += len(channels)
+        plan.pixels_at(cycle, beats)
+        cycle += beats
+        if not velocity_last:
+            plan.write_at(cycle, m.REG_VELOCITY, velocity)
+            cycle += 1
+        for i, channel in enumerate(channels):
+            plan.command_at(cycle + i, m.OP_STRIPE_END, channel)
+        cycle += len(channels)
+        if velocity_last:
+            plan.write_at(cycle, m.REG_VELOCITY, velocity)
+            cycle += 1
+        return cycle
+
+    def probe(drains, words=1, by_lap=(), staying=(), staying_cycle=None):
+        """STATE of each channel in the cycles before and at its first read
+        and its drain's last read, as the model places them, and of the
+        channels that must stay draining. words: low-half words received."""
+        wanted = []
+        for channel, (first, last) in sorted(drains.items()):
+            if first is None or last is None:
+                if channel not in staying:
+                    raise AssertionError("channel %d never ends its drain" % channel)
+                continue
+            if channel in staying:
+                raise AssertionError("channel %d reads in tick %d" % (channel, first[0]))
+            landed = first[1] == 511 or first[1] < words
+            if landed == (channel in by_lap):
+                raise AssertionError("channel %d makes its first read at word %d"
+                                     % (channel, first[1]))
+            wanted += [(first[0] - 1, channel, 2), (first[0], channel, 6),
+                       (last - 1, channel, 6), (last, channel, 0)]
+        wanted.sort()
+        ticks = [tick for tick, _, _ in wanted]
+        if len(set(ticks)) != len(ticks) or (ticks and ticks[0] <= plan.timed[-1][1]):
+            raise AssertionError("probes collide: %s" % [plan.cycle(t) for t in ticks])
+        for tick, channel, value in wanted:
+            plan.read_at(plan.cycle(tick), m.REG_STATE, channel, value)
+        for i, channel in enumerate(staying):
+            plan.read_at(staying_cycle + i, m.REG_STATE, channel, 2)
+
+    # MAPS
+    # Map SRAM contents outlive a core reset, so every stretch finds them.
+    case.load_maps(range(4))
+    plan.next_segment()
+
+    # HOPS OVER THE DATA
+    # Four ring words a step from one even cycle to the next: channel 0
+    # stands on words 2, 6, 10, ... and channel 3 on 1, 5, 9, ... in every
+    # even cycle, so that neither ever finds word 0 available. Nothing
+    # else happens until the READs of STATE.
+    plan.write_at(1038, m.REG_VELOCITY, 0)
+    drain_setup(1040, 0x2000, {c: 0x000800 + 0x1000 * c for c in range(4)})
+    drains = drains_ahead(sim, range(4))
+    hopped = [c for c, (first, last) in sorted(drains.items()) if last and first[1] not in (0, 511)]
+    if hopped != [0, 3] or not all(last for _, last in drains.values()):
+        raise AssertionError("drains %s" % drains)
+    for channel in range(4):
+        plan.read_at(5056 + channel, m.REG_STATE, channel, 0)
+    plan.next_segment()
+
+    # OTHER OFFSETS
+    drain_setup(40, 0x2000, {0: 0x0A5F3C, 1: 0x13E9A1, 2: 0x1C47E0, 3: 0x0FF0FF})
+    probe(drains_ahead(sim, range(4)), by_lap=(2, 3))
+    plan.next_segment()
+
+    # BACKWARDS ACROSS RING WORD 0
+    drain_setup(40, 0xFFFFE000, {0: 0x03A7C0, 1: 0x0E1234, 2: 0x17F00F, 3: 0x1D4A5A})
+    probe(drains_ahead(sim, range(4)), by_lap=(2, 3))
+    plan.next_segment()
+
+    # WHOLE RING OR MORE A STEP
+    # One channel at a time, each with the stage standing at word 300 while
+    # VELOCITY is 0.
+    cycle = 40
+    for channel, velocity in enumerate((0x00100000, 0xFFF00000, 0x80000000, 0x7FFFFFFF)):
+        plan.write_at(cycle, m.REG_VELOCITY, 0)
+        sim.run_idle()
+        sim.run_for(4)
+        offset = (300 * 4096 + 0x5A3 * (channel + 1) - sim.block.acc_value) & m.MASK21
+        drain_setup(plan.cycle() + 2, velocity, {channel: offset})
+        drains = drains_ahead(sim, [channel])
+        probe(drains, by_lap=(channel,))
+        cycle = plan.cycle(drains[channel][1]) + 20
+    plan.next_segment()
+
+    # SAMPLES ACROSS RING WORD 0
+    # VELOCITY stays 0. A sample 200 words ahead takes channel 1 across the
+    # boundary, and one 60 words behind 0 takes channel 2 back across it.
+    # Channels 0 and 3 jump within their lap both times and stay draining.
+    offsets = {0: 100 * 4096 + 0x9C4, 1: 400 * 4096 + 0x3E1, 2: 20 * 4096 + 0x7F7, 3: 200 * 4096 + 0x150}
+    drain_setup(40, 0, offsets)
+    for channel, sample in ((1, 200 * 4096), (2, -60 * 4096)):
+        edge, _ = sim.pos_edge_for(plan.timed[-1][1] + 40)
+        sim.pos_sample(edge, sample)
+        drains = drains_ahead(sim, [channel])
+        probe(drains, by_lap=(channel,))
+        sim.run_to(drains[channel][1] + 10)
+    drains = drains_ahead(sim, [0, 3], limit=400)
+    probe(drains, staying=(0, 3), staying_cycle=plan.cycle() + 20)
+    plan.next_segment()
+
+    # LANDING ON THE DATA
+    # Twenty words of each half are received, and the stage stands still
+    # until the drains begin. Channels 0, 1 and 3 then come up to word 511
+    # and find word 0 available, and channel 2 stands on word 18, which a
+    # running channel cannot read without high-half word 20; each reads
+    # first where it always did.
+    offsets = {0: 490 * 4096 + 0x2C0, 1: 280 * 4096 + 0xA11, 3: 450 * 4096 + 0x0E5, 2: 18 * 4096 + 0xB33}
+    drain_setup(40, 0x800, offsets, beats=40, velocity_last=True)
+    probe(drains_ahead(sim, range(4)), words=20)
+    plan.next_segment()
+
+    case.finish(300)
+    plan.verify()
+    return case
+
+
+def run_stops(columns):
+    """A channel's own accesses in every cycle across its stop, with READs
+    of its partition registers: at the end of a drain with a set pending or
+    committed for a frame that never came, at a STOP followed by a START,
+    and after writes to the stopped channel."""
+    case = Case("stops", columns, 22)
+    sim = case.sim
+    case.velocity = 0x800
+    case.boot()
+    sim.run_until(lambda s: s.segment_start is not None)
+    plan = Stretches(case)
+
+    def flow(simulation, first_cycle, count, channel=0, lead=(6, 5, 3)):
+        # OFFSET and START, then pixel beats executed one a cycle from the cycle given
+        first_tick = simulation.segment_start + first_cycle - 1
+        acc = (simulation.block.acc_value + case.velocity * (first_tick - simulation.tick)) & m.MASK40
+        words, shift, fraction = lead
+        offset = ((-words * 4096 + shift * 256 + fraction * 32) - acc) & m.MASK21
+        simulation.write(m.REG_OFFSET, offset, channel, earliest=first_tick - 3)
+        simulation.cmd(m.OP_START, channel)
+        simulation.pixels(count, earliest=first_tick)
+        return simulation.queue[-count:]
+
+    def steady():
+        sim.write(m.REG_VELOCITY, case.velocity)
+        sim.run_idle()
+        sim.run_for(4)
+
+    def stopped_at(channel):
+        ahead = drains_ahead(sim, [channel])
+        return ahead[channel][1]
+
+    # DRAIN'S END UNDER A FLOOD OF ACCESSES
+    # Channel 0 runs in steady flow with its reset dose table, and the
+    # drain after its STRIPE_END issues its last read in cycle 1593. A
+    # DOSE_LO written in cycle 1581 is pending until then, and from cycle
+    # 1582 on the channel takes a READ of DOSE_LO in every even cycle and a
+    # WRITE of DOSE_HI in every odd one.
+    case.load_maps(range(4))
+    steady()
+
+    # first beat for a last read in cycle 1593
+    stripe_end = 1443
+    for first_cycle in range(1150, 1350):
+        ahead = copy.deepcopy(sim)
+        flow(ahead, first_cycle, stripe_end - first_cycle)
+        ahead.cmd(m.OP_STRIPE_END, 0)
+        ahead.run_until(lambda s: s.block.stripe_ends)
+        if ahead.block.stripe_ends[0][1] - ahead.segment_start == 1593:
+            break
+    else:
+        raise AssertionError("no steady flow of channel 0 ends its drain in cycle 1593")
+    for i, action in enumerate(flow(sim, first_cycle, stripe_end - first_cycle)):
+        plan.at(first_cycle + i, action)
+    plan.command_at(stripe_end, m.OP_STRIPE_END, 0)
+    last_read = plan.cycle(stopped_at(0))
+
+    # flood
+    dose_lo = 0x79EE2F09
+    plan.write_at(1581, m.REG_DOSE_LO, dose_lo)
+    for cycle in range(1582, 1631):
+        if cycle % 2 == 0:
+            plan.read_at(cycle, m.REG_DOSE_LO, 0, dose_lo if cycle >= last_read else m.DOSE_LO_RESET)
+        else:
+            dose_hi = case.random.getrandbits(32)
+            plan.write_at(cycle, m.REG_DOSE_HI, dose_hi)
+    plan.read_at(1640, m.REG_DOSE_HI, 0, dose_hi)
+    plan.read_at(1642, m.REG_STATE, 0, 0)
+
+    # next stripe
+    sim.run_idle()
+    first_cycle = plan.cycle() + 12
+    flow(sim, first_cycle, 2 * (144 * 16 // columns) + 40)
+    sim.run_idle()
+    first_frame = [f for f in sim.block.channels[0].frames if f.first_tick > plan.tick(1630)][0]
+    if (last_read != 1593 or first_frame.number != 0
+            or first_frame.dose != m.dose_table(dose_lo, dose_hi)):
+        raise AssertionError("channel 0 stops in cycle %d, and its next stripe begins with frame %d"
+                             % (last_read, first_frame.number))
+    plan.next_segment(300)
+
+    # SET COMMITTED FOR A FRAME THAT NEVER CAME
+    # A dose table written ahead of STRIPE_END commits with input row 128,
+    # for frame 1, and the drain ends with row 143. From the committing
+    # read on, the channel takes a WRITE of FRAME_TAG in every even cycle
+    # and a READ in every odd one: of FRAME_COUNT up to the stop, whose
+    # value no set changes, and of DOSE_LO, DOSE_HI and FRAME_TAG in turn
+    # from the cycle of the drain's last read.
+    steady()
+    flow(sim, plan.cycle() + 12, 200)
+    reader = sim.block.channels[0]
+    dose_lo, dose_hi = case.random_dose()
+    sim.write(m.REG_DOSE_LO, dose_lo)
+    sim.write(m.REG_DOSE_HI, dose_hi)
+    sim.cmd(m.OP_STRIPE_END, 0)
+    ahead = copy.deepcopy(sim)
+    ahead.run_until(lambda s: len(s.block.stripe_ends) > len(sim.block.stripe_ends))
+    committed = [c for c in ahead.block.commits if c[0] == 0 and c[1] > sim.tick]
+    last_read = plan.cycle(ahead.block.stripe_ends[-1][1])
+    if (len(committed) != 1 or committed[0][2] != 1
+            or committed[0][3] != {m.REG_DOSE_LO: dose_lo, m.REG_DOSE_HI: dose_hi}
+            or ahead.block.channels[0].frames[-1].number != 0):
+        raise AssertionError("channel 0: commits %s" % committed)
+
+    # flood
+    values = {m.REG_DOSE_LO: dose_lo, m.REG_DOSE_HI: dose_hi, m.REG_FRAME_TAG: reader.frame_tag}
+    turn = itertools.cycle((m.REG_DOSE_LO, m.REG_DOSE_HI, m.REG_FRAME_TAG))
+    for cycle in range(plan.cycle(committed[0][1]) + 1, last_read + 40):
+        if cycle % 2 == 0:
+            values[m.REG_FRAME_TAG] = case.random.getrandbits(32)
+            plan.write_at(cycle, m.REG_FRAME_TAG, values[m.REG_FRAME_TAG])
+        elif cycle < last_read:
+            plan.read_at(cycle, m.REG_FRAME_COUNT, 0, 1)
+        else:
+            address = next(turn)
+            plan.read_at(cycle, address, 0, values[address])
+    plan.next_segment()
+
+    # STOP UNDER A FLOOD OF ACCESSES, THEN A START
+    # A set written while channel 0 runs is still pending at its STOP.
+    # Around the STOP the channel takes a READ of DOSE_LO, DOSE_HI or
+    # FRAME_TAG in every odd cycle and a WRITE of FRAME_TAG in every even
+    # one, up to its next START, whose first frame carries the set and the
+    # last tag.
+    steady()
+    flow(sim, plan.cycle() + 12, 300)
+    sim.run_idle()
+    values = {m.REG_DOSE_LO: reader.dose_lo, m.REG_DOSE_HI: reader.dose_hi,
+              m.REG_FRAME_TAG: reader.frame_tag}
+    pending = dict(zip((m.REG_DOSE_LO, m.REG_DOSE_HI), case.random_dose()))
+    pending[m.REG_FRAME_TAG] = case.random.getrandbits(32)
+
+    # pending set, then the flood around the STOP
+    cycle = plan.cycle() + 1
+    cycle += cycle % 2
+    for address in (m.REG_DOSE_LO, m.REG_DOSE_HI, m.REG_FRAME_TAG):
+        plan.write_at(cycle, address, pending[address])
+        cycle += 1
+    stop = cycle + 7
+    for cycle in range(cycle, stop + 41):
+        if cycle == stop:
+            plan.command_at(cycle, m.OP_STOP, 0)
+            values.update(pending)
+        elif cycle % 2 == 0:
+            tag = case.random.getrandbits(32)
+            plan.write_at(cycle, m.REG_FRAME_TAG, tag)
+            (values if cycle > stop else pending)[m.REG_FRAME_TAG] = tag
+        else:
+            address = next(turn)
+            plan.read_at(cycle, address, 0, values[address])
+
+    # next stripe
+    flow(sim, stop + 48, 2 * (144 * 16 // columns) + 40)
+    sim.run_idle()
+    stopped_set = [c for c in sim.block.commits if c[0] == 0 and c[1] > plan.tick(stop - 20)]
+    first_frame = [f for f in reader.frames if f.first_tick > plan.tick(stop)][0]
+    if (stopped_set or first_frame.number != 0
+            or first_frame.dose != m.dose_table(values[m.REG_DOSE_LO], values[m.REG_DOSE_HI])
+            or first_frame.tag != values[m.REG_FRAME_TAG]):
+        raise AssertionError("channel 0: commits %s before the STOP, first frame %d after it"
+                             % (stopped_set, first_frame.number))
+    plan.next_segment(300)
+
+    # WRITES TO A STOPPED CHANNEL
+    # Channel 0 takes a WRITE of FRAME_TAG in every even cycle across the
+    # end of its drain, with a DOSE_LO pending from twelve cycles before it,
+    # and a READ of DOSE_LO or DOSE_HI in every odd one. Channel 1, stopped
+    # since the core reset, then takes WRITEs of DOSE_HI alternating with
+    # READs of its other partition registers, and its first frame after a
+    # START carries the last DOSE_HI.
+    steady()
+    flow(sim, plan.cycle() + 12, 160)
+    sim.cmd(m.OP_STRIPE_END, 0)
+    last_read = plan.cycle(stopped_at(0))
+
+    # channel 0 across the end of its drain
+    values = {m.REG_DOSE_LO: reader.dose_lo, m.REG_DOSE_HI: reader.dose_hi}
+    dose_lo = case.random.getrandbits(32)
+    plan.write_at(last_read - 12, m.REG_DOSE_LO, dose_lo)
+    for cycle in range(last_read - 11, last_read + 30):
+        if cycle == last_read:
+            values[m.REG_DOSE_LO] = dose_lo
+        if cycle % 2 == 0:
+            tag = case.random.getrandbits(32)
+            plan.write_at(cycle, m.REG_FRAME_TAG, tag)
+        else:
+            address = (m.REG_DOSE_LO, m.REG_DOSE_HI)[(cycle - last_read) // 2 % 2]
+            plan.read_at(cycle, address, 0, values[address])
+    plan.read_at(last_read + 31, m.REG_FRAME_TAG, 0, tag)
+
+    # channel 1, stopped
+    other = sim.block.channels[1]
+    values = {m.REG_DOSE_LO: other.dose_lo, m.REG_FRAME_TAG: other.frame_tag, m.REG_FRAME_COUNT: 0}
+    others = itertools.cycle((m.REG_DOSE_LO, m.REG_FRAME_TAG, m.REG_FRAME_COUNT))
+    start = last_read + 60
+    for cycle in range(start, start + 40):
+        if cycle % 2 == start % 2:
+            dose_hi = case.random.getrandbits(32)
+            plan.write_at(cycle, m.REG_DOSE_HI, dose_hi, 1)
+        else:
+            address = next(others)
+            plan.read_at(cycle, address, 1, values[address])
+    plan.read_at(start + 40, m.REG_DOSE_HI, 1, dose_hi)
+    flow(sim, start + 48, 2 * (144 * 16 // columns) + 40, channel=1)
+    sim.run_idle()
+    first_frame = other.frames[0]
+    if first_frame.dose != m.dose_table(other.dose_lo, dose_hi):
+        raise AssertionError("channel 1 begins with another dose table")
+    plan.next_segment(300)
+
+    case.finish(300)
+    plan.verify()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1245,6 +1680,8 @@ RUNS = {
     "stripe": run_stripe,
     "underrun": run_underrun,
     "ports": run_ports,
+    "laps": run_laps,
+    "stops": run_stops,
 }
 
 

@@ -9,7 +9,7 @@ rtl=${RTL_DIR:-rtl}
 build=${BUILD_DIR:-build/bench}/c${columns}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(workload latency seams settings resets_core resets_link status stripe underrun ports)
+    runs=(workload latency seams settings resets_core resets_link status stripe underrun ports laps stops)
 fi
 
 sources=("$rtl/bsf_pkg.sv")

@@ -57,6 +57,12 @@ READY_ANY = 2
 FRAME_TRUNCATE = 1   # may end after any prefix of its words
 FRAME_SKIP = 2       # may be missing entirely
 
+# expected status words
+STATUS_MANDATORY = 1
+STATUS_OPTIONAL = 2
+STATUS_FLOATING = 3  # sent once, anywhere up to its deadline
+STATUS_DEADLINE = 4  # the floating word of this value has been sent by here
+
 # Windows in core cycles around events whose link or status timing the note
 # leaves open (pipeline, link FIFO and its pointer synchronizers).
 LINK_DRAIN_WINDOW = 48
@@ -198,6 +204,7 @@ class Channel:
 
     def clear_reader(self):
         self.first_read = False
+        self.passed = False
         self.underrun_reported = True
         self.high_pending = False
         self.finished = False
@@ -268,6 +275,11 @@ class Channel:
     def position(self, tick):
         return (self.block.acc_at(tick - 2) + self.offset_read) & MASK21
 
+    def lap(self, tick):
+        """Bits [39:21] of the channel position of a tick, taken before the
+        reduction modulo 2^21."""
+        return ((self.block.acc_at(tick - 1) + self.offset_read) & MASK40) >> 21
+
     def reader_step(self, tick, cycle):
         if self.empty_stop == tick:
             self.end_stripe(tick)
@@ -276,6 +288,12 @@ class Channel:
         if state == STOPPED or self.finished:
             self.high_pending = False
             return
+
+        # lap change in the previous cycle, while draining before the first read
+        if (state == DRAINING and not self.first_read
+                and self.lap(tick - 1) != self.lap(tick - 2)):
+            self.passed = True
+
         if cycle % 2 == 1:
             if self.high_pending:
                 self.high_pending = False
@@ -286,9 +304,11 @@ class Channel:
                  and self.available(1, w, tick) and self.available(1, w + 1, tick)
                  and self.available(1, w + 2, tick))
         # A draining channel reads edge words where data is missing, but its
-        # first read waits until the stage reaches received low-half data.
+        # first read waits until the stage reaches received low-half data or
+        # has crossed ring word 0, where the received data begin.
         if state == DRAINING:
-            if self.first_read or self.available(0, w, tick) or self.available(0, w + 1, tick):
+            if (self.first_read or self.passed or self.available(0, w, tick)
+                    or self.available(0, w + 1, tick)):
                 ready = True
         if ready:
             self.issue(tick, cycle, 0, state)
@@ -612,6 +632,47 @@ class StatusVariant:
 def status_variants():
     return [StatusVariant(e, o, late)
             for e, o, late in itertools.product((1, 2, 4), (1, 3), (0, 24))]
+
+
+def split_status(sequence):
+    """Words of read responses, and event words with the count of response
+    words ahead of each."""
+    responses = []
+    events = []
+    data_next = False
+    for word in sequence:
+        if data_next or word >> 28 == 0x1:
+            data_next = not data_next
+            responses.append(word)
+        else:
+            events.append((word, len(responses)))
+    return responses, events
+
+
+def floating_status(sequences):
+    """Expected words of a segment in which every timing sends the same read
+    responses and the same event words in the same order, but an event may
+    fall between other responses: it floats from its earliest place to its
+    latest. None if the timings disagree in anything else."""
+    split = [split_status(sequence) for sequence in sequences]
+    responses = split[0][0]
+    words = [word for word, _ in split[0][1]]
+    for other_responses, events in split:
+        if other_responses != responses or [word for word, _ in events] != words:
+            return None
+    spans = [(min(events[i][1] for _, events in split), max(events[i][1] for _, events in split))
+             for i in range(len(words))]
+    entries = []
+    for place in range(len(responses) + 1):
+        for word, (low, high) in zip(words, spans):
+            if low == place:
+                entries.append((STATUS_MANDATORY if low == high else STATUS_FLOATING, word))
+        for word, (low, high) in zip(words, spans):
+            if low < high == place:
+                entries.append((STATUS_DEADLINE, word))
+        if place < len(responses):
+            entries.append((STATUS_MANDATORY, responses[place]))
+    return entries
 
 
 # BLOCK
@@ -1136,16 +1197,21 @@ class Simulation:
             sequences = [variant.segments[s] for variant in block.variants]
             longest = max(sequences, key=len)
             shortest = min(len(sequence) for sequence in sequences)
-            for sequence in sequences:
-                if sequence != longest[:len(sequence)]:
+            if any(sequence != longest[:len(sequence)] for sequence in sequences):
+                entries = floating_status(sequences)
+                if entries is None:
+                    sequence = [sequence for sequence in sequences
+                                if sequence != longest[:len(sequence)]][0]
                     raise AssertionError("status order in segment %d depends on timing:\n%s\n%s"
                                          % (s - 1, [hex(w) for w in sequence],
                                             [hex(w) for w in longest]))
+                status.append(entries)
+                continue
             last = s == segments - 1
             if last and shortest != len(longest):
                 raise AssertionError("status words of the last segment depend on timing")
-            entries = [(1, word) for word in longest[:shortest]]
-            entries += [(0, word) for word in longest[shortest:]]
+            entries = [(STATUS_MANDATORY, word) for word in longest[:shortest]]
+            entries += [(STATUS_OPTIONAL, word) for word in longest[shortest:]]
             status.append(entries)
 
         # link: flags for link resets and pauses and for the end of the run
