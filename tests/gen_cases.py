@@ -107,6 +107,18 @@ class Case:
                             sim.tick_time(release_tick) + release_phase))
         return release_tick
 
+    def core_pulse(self, tick):
+        """core_rst_n low for part of one core_clk cycle, across no edge."""
+        sim = self.sim
+        assert_phase = release_phase = 0
+        while release_phase - assert_phase < 100:
+            assert_phase = self.phase_in(tick)
+            release_phase = self.phase_in(tick)
+        sim.core_reset(tick, assert_phase, tick, release_phase)
+        self.resets.append((RESET_CORE, 0, sim.tick_time(tick) + assert_phase,
+                            sim.tick_time(tick) + release_phase))
+        return tick
+
     def link_reset(self, channel, assert_tick, duration_ps):
         sim = self.sim
         assert_ps = sim.tick_time(assert_tick) + self.phase_in(assert_tick)
@@ -542,8 +554,9 @@ def run_seams(columns):
 
 def run_settings(columns):
     """Shadowed writes on running channels, map loads that are refused or of
-    the wrong length, register reads and bad commands, and a dose table and
-    tag committed mid-stripe on every channel."""
+    the wrong length, register reads and bad commands, a dose table and tag
+    committed mid-stripe on every channel, and a set written between a
+    committing read and its frame boundary."""
     case = Case("settings", columns, 14)
     sim = case.sim
     case.boot()
@@ -657,7 +670,63 @@ def run_settings(columns):
     sim.pixels(3 * beats_per_frame)
     sim.run_idle()
     end_of_data = sim.tick
+    sim.run_for(300)
+
+    # SET WRITTEN BEHIND THE COMMITTING READ
+    # Channel 0 starts afresh and takes a dose table and tag, which commit
+    # with the read that completes input row 128k. A second set written a
+    # few cycles after that read, while its frame is still 16 rows from the
+    # crossbar, joins no pending set: frame k goes out whole with the first
+    # set and a later frame with the second.
+    for channel in range(4):
+        sim.cmd(m.OP_STOP, channel)
+    sim.run_idle()
+    sim.run_for(100)
+    behind_start = sim.tick
+    restart_beat = sim.tick + 4
+    sim.write(m.REG_OFFSET, case.lead_offset(20, 9, 4, restart_beat), 0)
+    sim.cmd(m.OP_START, 0)
+    sim.pixels(beats_per_frame // 2, earliest=restart_beat)
+    sim.run_idle()
+    first_set = dict(zip((m.REG_DOSE_LO, m.REG_DOSE_HI), case.random_dose()))
+    first_set[m.REG_FRAME_TAG] = case.random.getrandbits(32)
+    for address, value in first_set.items():
+        sim.write(address, value, 0)
+    sim.run_idle()
+
+    # committing read of the first set
+    ahead = copy.deepcopy(sim)
+    ahead.pixels(2 * beats_per_frame)
+    ahead.run_until(lambda s: any(c[0] == 0 and c[1] >= sim.tick for c in s.block.commits))
+    committing = [c[1] for c in ahead.block.commits if c[0] == 0 and c[1] >= sim.tick][0]
+
+    # second set, executed from two cycles after the committing read
+    while sim.tick < committing + 1:
+        sim.pixels(1)
+        sim.run_idle()
+    second_set = dict(zip((m.REG_DOSE_LO, m.REG_DOSE_HI), case.random_dose()))
+    second_set[m.REG_FRAME_TAG] = case.random.getrandbits(32)
+    behind = [sim.write(m.REG_FRAME_TAG, second_set[m.REG_FRAME_TAG], 0, earliest=committing + 1),
+              sim.write(m.REG_DOSE_LO, second_set[m.REG_DOSE_LO], 0),
+              sim.write(m.REG_DOSE_HI, second_set[m.REG_DOSE_HI], 0)]
+    sim.pixels(3 * beats_per_frame)
+    sim.run_idle()
     case.finish(300)
+
+    executed = [action["tick"] + 1 - committing for action in behind]
+    if executed[0] < 2 or executed[-1] > 8:
+        raise AssertionError("second set executes %s cycles after the committing read" % executed)
+    restarted = [c for c in sim.block.commits if c[0] == 0 and c[1] > behind_start]
+    if (len(restarted) < 2 or restarted[0][1] != committing or restarted[0][3] != first_set
+            or restarted[1][3] != second_set or restarted[1][2] <= restarted[0][2]):
+        raise AssertionError("channel 0 commits after its restart: %s" % restarted)
+    frames = {f.number: f for f in sim.block.channels[0].frames if f.first_tick > behind_start}
+    for _, _, number, values in restarted[:2]:
+        frame = frames.get(number)
+        if (frame is None or not frame.complete or frame.flags
+                or frame.dose != m.dose_table(values[m.REG_DOSE_LO], values[m.REG_DOSE_HI])
+                or frame.tag != values[m.REG_FRAME_TAG]):
+            raise AssertionError("channel 0: frame %d not sent whole with its own set" % number)
 
     commits = [(c[0], c[2], sorted(c[3])) for c in sim.block.commits]
     if len(commits) < 3 or not any(c[0] == 2 and len(c[2]) == 2 for c in commits):
@@ -666,11 +735,11 @@ def run_settings(columns):
     if late_underruns:
         raise AssertionError("settings underruns after the last writes: %s" % late_underruns)
     for channel in range(4):
-        late = [c for c in sim.block.commits if c[0] == channel and c[1] > written]
+        late = [c for c in sim.block.commits if c[0] == channel and written < c[1] < behind_start]
         if len(late) != 1 or late[0][3] != sets[channel]:
             raise AssertionError("channel %d commits after the last writes: %s" % (channel, late))
         frames = {f.number: f for f in sim.block.channels[channel].frames
-                  if f.first_tick >= first_beat}
+                  if first_beat <= f.first_tick < behind_start}
         number = late[0][2]
         after = frames.get(number)
         before = frames.get(number - 1)
@@ -705,7 +774,7 @@ def stream_setup(case, channels, leads, doses=True):
 def run_resets_core(columns):
     """Core resets at random phases in mid-traffic on every channel, with
     status words queued, a beat held through the reset and a transfer in the
-    first cycle after it."""
+    first cycle after it, and a core reset within one cycle."""
     case = Case("resets_core", columns, 15)
     sim = case.sim
     case.boot()
@@ -731,6 +800,22 @@ def run_resets_core(columns):
         action = sim.read(m.REG_ID, elastic=True, earliest=release_tick)
         action["present_tick"] = assert_tick
         sim.run_to(release_tick + 1)
+
+    # RESET WITHIN ONE CYCLE
+    # The interface note sets no shortest core reset. core_rst_n falls and
+    # rises between two core_clk edges while frames stream on every link,
+    # and the block must come back as from any other core reset.
+    sim.run_idle()
+    pulse_tick = sim.tick + 300
+    case.core_pulse(pulse_tick)
+    while sim.tick < pulse_tick - 1:
+        sim.pixels(1)
+        sim.run_idle()
+    action = sim.read(m.REG_ID, elastic=True, earliest=pulse_tick + 2)
+    action["present_tick"] = pulse_tick
+    sim.run_to(pulse_tick + 3)
+    stream_setup(case, range(4), leads)
+    sim.pixels(700)
     case.finish(300)
     return case
 
