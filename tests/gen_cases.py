@@ -555,8 +555,9 @@ def run_seams(columns):
 def run_settings(columns):
     """Shadowed writes on running channels, map loads that are refused or of
     the wrong length, register reads and bad commands, a dose table and tag
-    committed mid-stripe on every channel, and a set written between a
-    committing read and its frame boundary."""
+    committed mid-stripe on every channel, a set written between a
+    committing read and its frame boundary, and an OFFSET whose bits below
+    the fraction carry into it in the reads after its committing read."""
     case = Case("settings", columns, 14)
     sim = case.sim
     case.boot()
@@ -711,6 +712,50 @@ def run_settings(columns):
               sim.write(m.REG_DOSE_HI, second_set[m.REG_DOSE_HI], 0)]
     sim.pixels(3 * beats_per_frame)
     sim.run_idle()
+    sim.run_for(300)
+
+    # OFFSET CARRY INTO THE FRACTION
+    # A sample puts 30 in bits [4:0] of the accumulator, and channel 1 starts
+    # with an OFFSET whose bits [4:0] are 2, so that every position of the
+    # channel carries into bit 5, the fraction's lowest bit (interface note,
+    # Position). A new OFFSET with the same low bits commits mid-stripe, and
+    # the reads issued right after the committing read must already take
+    # that carry from it (interface note, Read-side settings).
+    sim.cmd(m.OP_STOP, 0)
+    sim.run_idle()
+    sim.run_for(100)
+    edge, load = sim.pos_edge_for(sim.tick + 30)
+    sim.pos_sample(edge, case.continuity_sample(load, 30))
+    sim.run_to(load + 2)
+    if sim.block.acc_value & 31 != 30:
+        raise AssertionError("accumulator bits [4:0] are %d after the sample" % (sim.block.acc_value & 31))
+    carry_start = sim.tick
+    carry_beat = sim.tick + 4
+    sim.write(m.REG_OFFSET, case.lead_offset(22, 6, 3, carry_beat), 1)
+    sim.cmd(m.OP_START, 1)
+    sim.pixels(beats_per_frame // 2, earliest=carry_beat)
+    sim.run_idle()
+    moved = (sim.block.channels[1].offset + 2 * 256 + 3 * 32) & m.MASK21
+    if moved & 31 != 2:
+        raise AssertionError("OFFSET bits [4:0] of channel 1 are %d" % (moved & 31))
+    sim.write(m.REG_OFFSET, moved, 1)
+    sim.pixels(3 * beats_per_frame)
+
+    # The same course with bit 1 of the new OFFSET missing from the two reads
+    # after the committing read, as a control that the carry reaches the link
+    short = copy.deepcopy(sim)
+    short_channel = short.block.channels[1]
+    exact_position = short_channel.position
+
+    def short_position(tick):
+        after = [c[1] for c in short.block.commits if c[0] == 1 and c[1] > carry_start]
+        if after and tick - after[0] in (1, 2):
+            return (short.block.acc_at(tick - 2) + (short_channel.offset_read & ~2)) & m.MASK21
+        return exact_position(tick)
+
+    short_channel.position = short_position
+    short.run_idle()
+    short.run_for(300)
     case.finish(300)
 
     executed = [action["tick"] + 1 - committing for action in behind]
@@ -749,6 +794,16 @@ def run_settings(columns):
                 or before.dose == table):
             raise AssertionError("channel %d: no frame sent whole with the set of frame %d"
                                  % (channel, number))
+
+    carried = [c for c in sim.block.commits if c[0] == 1 and c[1] > carry_start]
+    if len(carried) != 1 or carried[0][3] != {m.REG_OFFSET: moved}:
+        raise AssertionError("channel 1 commits after the sample: %s" % carried)
+    number = carried[0][2]
+    frame = {f.number: f for f in sim.block.channels[1].frames if f.first_tick > carry_start}.get(number)
+    control = {f.number: f for f in short_channel.frames if f.first_tick > carry_start}.get(number)
+    if (frame is None or not frame.complete or frame.flags or control is None
+            or frame.link_words() == control.link_words()):
+        raise AssertionError("channel 1: frame %d does not show the carry of its OFFSET" % number)
     return case
 
 
