@@ -120,3 +120,6 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 043,511d3e7,bsf_top,6_final after top-eco (working tree at 14 threads; -28.3 ps before the ECO and 147 SLVT swaps; sign-off failed only on the four pending rows and levels and record),27.8,0,4.7,0,0,3533,24773
 043,9a3ba3c,both,make signoff in one piece from a clean clone (SIGNOFF PASS 26 and 28; 10 of 10 steps; exit 0 after 7366 s; release runs SIGNOFF PASS 27 and 29; make views VIEWS PASS 31 views),27.8,0,4.7,0,0,,
 043,9a3ba3c,both,CI (.ci/run) in a clean clone: 11 passed in 773 s,,,,,,,
+044,3a7c3b6,both,make signoff in one piece from a clean clone (SIGNOFF PASS bsf_channel 26; bsf_top failed structure only on a stale [[allow]] of unread pos_sample[39:21]; 9 of 10 steps; exit 2 after 8133 s; before the top ECO -11.5 ps and 13 SLVT swaps),11.9,0,0.8,0,0,,
+044,85a38d0,both,make signoff in one piece from a clean clone (SIGNOFF PASS 26 and 28; 10 of 10 steps; exit 0 after 8452 s; release runs SIGNOFF PASS 27 and 29; same netlists and databases as 3a7c3b6),11.9,0,0.8,0,0,,
+044,43f5df1,both,CI (.ci/run) in a clean clone: 11 passed in 825 s,,,,,,,
