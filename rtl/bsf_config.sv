@@ -147,12 +147,15 @@ module bsf_config
   // cycle the copy in force is taken from the pending copy. Both copies are
   // equal while a channel is stopped, so the copy in force is loaded at every
   // STOP without looking at the channel state, which lives across the die.
+  // The end of a drain arrives registered in the first cycle in which the
+  // channel reads stopped, so in that cycle too the copy in force is taken
+  // from the pending copy.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       offset_write[c] = cmd_offset[c];
       offset_next[c] = (offset_write[c] & stopped[c]) ? cmd_wdata[20:0] : offset_pend_q[c];
       offset_load[c] = (offset_write[c] & stopped[c]) | cmd_stop[c] | drain_stop[c] | commit_issued[c];
-      offset_now[c] = commit_issued[c] ? offset_pend_q[c] : offset_force_q[c];
+      offset_now[c] = (commit_issued[c] | drain_stop[c]) ? offset_pend_q[c] : offset_force_q[c];
     end
   end
 
