@@ -1223,7 +1223,7 @@ def run_ports(columns):
     sim.run_idle()
     ends = dict(sim.block.stripe_ends)
     reads = [r[0] for r in sim.block.reads if r[2] == 3]
-    if ends.get(1) != empty_end["tick"] + 2:
+    if ends.get(1) != empty_end["tick"] + 3:
         raise AssertionError("channel 1 stops in tick %s, not at once" % ends.get(1))
     if 3 not in ends or not reads or reads[0] <= stripe_end["tick"] + 2:
         raise AssertionError("channel 3 reads from tick %s and stops in tick %s"
@@ -1598,7 +1598,9 @@ def run_stops(columns):
     """A channel's own accesses in every cycle across its stop, with READs
     of its partition registers: at the end of a drain with a set pending or
     committed for a frame that never came, at a STOP followed by a START,
-    and after writes to the stopped channel."""
+    and after writes to the stopped channel. Then READs of an OFFSET that
+    is pending at the end of a drain, at a STOP of a running or draining
+    channel, and at a STRIPE_END with no beat received."""
     case = Case("stops", columns, 22)
     sim = case.sim
     case.velocity = 0x800
@@ -1802,6 +1804,122 @@ def run_stops(columns):
     first_frame = other.frames[0]
     if first_frame.dose != m.dose_table(other.dose_lo, dose_hi):
         raise AssertionError("channel 1 begins with another dose table")
+    plan.next_segment(300)
+
+    # OFFSET AT THE END OF A DRAIN
+    # Channels 1 and 3 take their OFFSETs while stopped and run at full rate
+    # on the same beats until their STRIPE_ENDs in cycles 1464 and 1465.
+    # Channel 1 issues its drain's last read in cycle 1599 with 16 columns,
+    # and channel 3, further behind, some cycles later. Each takes a new
+    # OFFSET a few cycles before its last read, which is still pending at
+    # the stop. Channel 1 then takes a READ of OFFSET in every cycle, and
+    # channel 3 READs of OFFSET between READs of STATE and FRAME_TAG.
+    plan.write_at(1043, m.REG_OFFSET, 0x1F3B6D, 3)
+    plan.write_at(1044, m.REG_OFFSET, 0x000994, 1)
+    plan.command_at(1045, m.OP_START, 1)
+    plan.command_at(1046, m.OP_START, 3)
+    plan.pixels_at(1047, 89)
+    plan.write_at(1136, m.REG_VELOCITY, case.velocity)
+    plan.pixels_at(1137, 327)
+    plan.command_at(1464, m.OP_STRIPE_END, 1)
+    plan.command_at(1465, m.OP_STRIPE_END, 3)
+    drains = drains_ahead(sim, [1, 3])
+    last_read = {channel: plan.cycle(drains[channel][1]) for channel in (1, 3)}
+    if (columns == 16 and last_read[1] != 1599) or last_read[3] < last_read[1] + 12:
+        raise AssertionError("channels 1 and 3 stop in cycles %s" % last_read)
+
+    # channel 1, READs only
+    stop = last_read[1]
+    plan.write_at(stop - 5, m.REG_OFFSET, 0x1FDD89, 1)
+    for cycle in range(stop - 4, stop + 3):
+        plan.read_at(cycle, m.REG_OFFSET, 1, 0x1FDD89 if cycle >= stop else 0x000994)
+
+    # channel 3, among other accesses
+    stop = last_read[3]
+    tag = case.random.getrandbits(32)
+    plan.write_at(stop - 4, m.REG_OFFSET, 0x0A4E52, 3)
+    plan.write_at(stop - 3, m.REG_FRAME_TAG, tag, 3)
+    plan.read_at(stop - 2, m.REG_OFFSET, 3, 0x1F3B6D)
+    plan.read_at(stop - 1, m.REG_STATE, 3, 0xE)
+    plan.read_at(stop, m.REG_OFFSET, 3, 0x0A4E52)
+    plan.read_at(stop + 1, m.REG_FRAME_TAG, 3, tag)
+    plan.read_at(stop + 2, m.REG_OFFSET, 3, 0x0A4E52)
+    plan.read_at(stop + 3, m.REG_STATE, 3, 0)
+    sim.run_idle()
+    commits = [c for c in sim.block.commits if c[0] in (1, 3) and c[1] > plan.tick(1040)]
+    if commits:
+        raise AssertionError("channels 1 and 3 commit %s" % commits)
+    plan.next_segment(300)
+
+    # OFFSET AT A STOP
+    # Channels 0 and 2 start together in steady flow, and channel 0 drains
+    # after the last beat. Each takes a new OFFSET and a STOP before the
+    # OFFSET commits, channel 2 while it still reads its data and channel 0
+    # while draining, twelve cycles ahead of its drain's end. Channel 2
+    # takes a READ of OFFSET in every cycle around its STOP, and channel 0
+    # READs of OFFSET between READs of DOSE_LO and STATE. Channels 1 and 3
+    # then start in turn, take a new OFFSET and a STRIPE_END with no beat
+    # received, and so stop at once with the OFFSET pending.
+    steady()
+    first_cycle = plan.cycle() + 14
+    first_tick = plan.tick(first_cycle) - 1
+    old_offset = {0: case.lead_offset(6, 5, 3, first_tick), 2: case.lead_offset(9, 12, 6, first_tick)}
+    sim.write(m.REG_OFFSET, old_offset[2], 2)
+    sim.cmd(m.OP_START, 2)
+    flow(sim, first_cycle, 200)
+    sim.cmd(m.OP_STRIPE_END, 0)
+    sim.run_idle()
+
+    # channel 2, running
+    stop = plan.cycle() + 6
+    plan.write_at(stop - 4, m.REG_OFFSET, 0x15C0A7, 2)
+    for cycle in range(stop - 3, stop + 4):
+        if cycle == stop:
+            plan.command_at(cycle, m.OP_STOP, 2)
+        else:
+            plan.read_at(cycle, m.REG_OFFSET, 2, 0x15C0A7 if cycle > stop else old_offset[2])
+
+    # channel 0, draining
+    drain_end = plan.cycle(stopped_at(0))
+    stop = drain_end - 12
+    if stop - 4 <= plan.cycle(plan.timed[-1][1]):
+        raise AssertionError("channel 0 ends its drain in cycle %d" % drain_end)
+    plan.write_at(stop - 4, m.REG_OFFSET, 0x0388F1, 0)
+    plan.read_at(stop - 3, m.REG_DOSE_LO, 0, reader.dose_lo)
+    plan.read_at(stop - 2, m.REG_OFFSET, 0, old_offset[0])
+    plan.read_at(stop - 1, m.REG_STATE, 0, 0xE)
+    plan.command_at(stop, m.OP_STOP, 0)
+    plan.read_at(stop + 1, m.REG_OFFSET, 0, 0x0388F1)
+    plan.read_at(stop + 2, m.REG_DOSE_LO, 0, reader.dose_lo)
+    plan.read_at(stop + 3, m.REG_OFFSET, 0, 0x0388F1)
+    plan.read_at(stop + 4, m.REG_STATE, 0, 0)
+    sim.run_idle()
+    commits = [c for c in sim.block.commits if c[0] in (0, 2) and c[1] > first_tick]
+    ends = [c for c, tick in sim.block.stripe_ends if tick > first_tick]
+    if commits or ends:
+        raise AssertionError("channels 0 and 2 commit %s and end drains %s" % (commits, ends))
+
+    # channels 1 and 3, no beat
+    # The channel reads draining in the cycle after its STRIPE_END executes
+    # and stopped from the next, as after a drain whose last read is issued
+    # in that cycle.
+    probes = {1: (m.REG_STATE, m.REG_OFFSET, m.REG_STATE, m.REG_OFFSET), 3: (m.REG_OFFSET,) * 4}
+    offsets = {1: (0x0F00D5, 0x1A6E3B), 3: (0x06B2C4, 0x11D97E)}
+    cycle = plan.cycle() + 4
+    for channel in (1, 3):
+        before, after = offsets[channel]
+        plan.write_at(cycle, m.REG_OFFSET, before, channel)
+        plan.command_at(cycle + 1, m.OP_START, channel)
+        plan.write_at(cycle + 2, m.REG_OFFSET, after, channel)
+        plan.read_at(cycle + 3, m.REG_OFFSET, channel, before)
+        stop = cycle + 4
+        plan.command_at(stop, m.OP_STRIPE_END, channel)
+        for step, address in enumerate(probes[channel], 1):
+            if address == m.REG_STATE:
+                plan.read_at(stop + step, address, channel, 0 if step > 1 else 0xA)
+            else:
+                plan.read_at(stop + step, address, channel, after if step > 1 else before)
+        cycle = stop + 12
     plan.next_segment(300)
 
     case.finish(300)

@@ -516,12 +516,13 @@ class Channel:
     def stripe_end(self, tick):
         """STRIPE_END executed at the edge that ends this tick. A channel that
         took no pixel beat since its start stops at once, as a drain whose
-        last read is issued in the next tick."""
+        last read is issued two ticks later (t+3 for a beat accepted in t)."""
         self.state = DRAINING
         if self.next_beat == 0:
-            self.empty_stop = tick + 1
+            self.empty_stop = tick + 2
 
     def stop(self, tick):
+        self.empty_stop = None
         self.put_in_force()
         self.state = STOPPED
         self.cut_frames(tick, STOP_WINDOW)
