@@ -57,16 +57,18 @@ top-final: channel-views
 # TIMING ECO
 # The routed top's last misses, fixed on the routed database with the final
 # report's extraction (flow/scripts/timing_eco.tcl): at SS the cells of paths
-# under the setup margin take their SLVT twins, then at FF the cells of
+# under the setup margin, and the drivers of pins over ECO_SLEW_LIMIT (ps),
+# take their SLVT twins, then at FF the cells of
 # paths under the hold margin take the next slower flavor (same footprint,
 # wiring unchanged). The result replaces 6_1_fill.odb, the final report and
 # GDS are written again, and both corners are reported from the new
 # database and its extraction.
 ECO_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
+ECO_SLEW_LIMIT ?= 300
 TOP_RESULTS := $(call results,bsf_top)
 eco_run = $(call orfs,bsf_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_eco.tcl \
-  ECO_SDC=$(CURDIR)/constraints/bsf_top.func.sdc ECO_SETUP_MARGIN=$(ECO_MARGIN) \
+  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SDC=$(CURDIR)/constraints/bsf_top.func.sdc ECO_SETUP_MARGIN=$(ECO_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF=$(TOP_RESULTS)/6_final.spef
 
 .PHONY: top-eco

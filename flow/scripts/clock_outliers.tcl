@@ -5,7 +5,11 @@
 # the slew limit once routed. Each sink farther than CLOCK_SINK_REACH from
 # its leaf buffer moves to the nearest leaf buffer of the same tree (same
 # net name after the leaf number), whose arrival is within the tree's skew.
-# Only registers move.
+# Only registers move. A small tree, such as the 40 registers behind the
+# position's hold gate, has no leaf nets, and its registers hang on the
+# deepest level's buffers (clknet_2_1_0_u_position.hold_clk), which the
+# same rule then treats as its leaves: one of those took six registers
+# 73 um away, 100 ps of slew at TT on the routed top (record 045).
 set block [ord::get_db_block]
 set reach [expr {round($::env(CLOCK_SINK_REACH) * [$block getDbUnitsPerMicron])}]
 
@@ -18,16 +22,48 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Leaf nets by tree, each with its driver's place.
 set trees {}
+set levels {}
 foreach net [$block getNets] {
-  if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  set name [$net getName]
+  if {[regexp {^clknet_leaf_\d+_(.+)$} $name -> tree]} {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    dict lappend trees $tree [list $net [inst_center $driver]]
+  } elseif {[regexp {^clknet_(\d+)_(?:\d+_)*(.+)$} $name -> level tree]} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![drives_registers $net]} continue
+    dict lappend levels $tree [list $level $net [inst_center $driver]]
   }
-  if {$driver eq ""} continue
-  dict lappend trees $tree [list $net [inst_center $driver]]
+}
+
+# Trees without leaf nets: the deepest level's nets that drive registers.
+dict for {tree nets} $levels {
+  if {[dict exists $trees $tree]} continue
+  set deepest [lindex [lsort -integer -decreasing -index 0 $nets] 0 0]
+  foreach entry $nets {
+    lassign $entry level net place
+    if {$level == $deepest} { dict lappend trees $tree [list $net $place] }
+  }
 }
 
 set moved 0
@@ -39,7 +75,7 @@ dict for {tree leaves} $trees {
       # Partitions and clock gates are the macro tree's sinks, balanced
       # with what lies behind them: they stay.
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
       set sink [inst_center [$iterm getInst]]
       set here [distance $sink $place]
       if {$here <= $reach} continue

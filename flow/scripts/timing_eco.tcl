@@ -13,6 +13,11 @@
 # at its data inputs, so a boundary path that the top reads at +0.1 ps can
 # miss flat (record 023); the margin covers that.
 #
+# Slew: where ECO_SLEW_LIMIT is set (ps), the SS session then gives the
+# driver of each pin whose slew exceeds it its SLVT twin. The limit lies
+# under the Liberty's 320 ps, since this extraction is not the sign-off's
+# (an INVx1 into a partition's cfg_addr pin read 325 ps there, record 045).
+#
 # ECO_CORNER: SS swaps for setup, FF for hold, each writing ECO_OUT; with
 # ECO_REPORT = 1 a session only reports. Each corner is timed in a session
 # of its own, as in the sign-off, so that port delays count from the
@@ -98,4 +103,48 @@ for {set round 1} {$round <= 8} {incr round} {
   puts "ECO $corner round $round: [llength $ends] endpoints under $margin ps, [dict size $names] cells swapped"
 }
 puts "ECO $corner after: $what worst [worst $kind], endpoints under $margin ps: [misses $kind $margin], [llength $swapped] swaps"
+
+# SLEW
+proc slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+if {$corner eq "SS" && [info exists ::env(ECO_SLEW_LIMIT)]} {
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  set misses [slew_misses]
+  puts "ECO SS slew before: [llength $misses] pins over $::env(ECO_SLEW_LIMIT) ps"
+  set slew_swaps 0
+  for {set round 1} {$round <= 4 && [llength $misses]} {incr round} {
+    set names {}
+    foreach name $misses {
+      set net [get_nets -of_objects [get_pins $name]]
+      foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL"} continue
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master]} continue
+        if {[string match clock_* [$inst getName]]} continue
+        set twin_name [twin $master max]
+        if {$twin_name ne ""} { dict set names [$inst getName] $twin_name }
+      }
+    }
+    if {![dict size $names]} break
+    dict for {inst name} $names {
+      replace_cell $inst $name
+      incr slew_swaps
+      puts "ECO SS slew round $round: $inst to $name"
+    }
+    set misses [slew_misses]
+  }
+  puts "ECO SS slew after: [llength $misses] pins over $::env(ECO_SLEW_LIMIT) ps, $slew_swaps swaps[expr {[llength $misses] ? ": [lrange $misses 0 4]" : ""}]"
+}
 write_db $::env(ECO_OUT)
