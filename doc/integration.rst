@@ -951,8 +951,8 @@ Changes since release 1.4
 -------------------------
 
 The design on the main branch is release 1.4's with change request 1.5
-and the mends of seven defects (specification, Change request 1.5 and RTL
-freeze), and both levels are laid out anew from it (record 044). For
+and the mends of eight defects (specification, Change request 1.5 and RTL
+freeze), and both levels are laid out anew from it (record 045). For
 integration:
 
 - STATE (0x11) bit 4 reads 1 once the channel has underrun since its last

@@ -1262,7 +1262,11 @@ drive their registers directly, as leaves, and in the partition they take
 the SLVT ICGx2, which brought the corner turns' latest registers about
 5 ps earlier at the wider outline (record 039). A register that the tree
 builder hangs more than 50 um from its leaf buffer moves to the nearest
-leaf of the same tree. Global routing takes the clock nets that drive no
+leaf of the same tree. A small tree that the builder makes without leaf
+nets, such as the 40 registers behind the position's hold gate, has the
+nets of its deepest level taken as leaves: one of them held six registers
+73 um away, whose clock pins read 100 ps of slew at TT (record 045).
+Global routing takes the clock nets that drive no
 register on the clock layers (M6 and M7 at the top, M5 and above in the
 partition), except the top's nets between buffers within 20 um.
 
@@ -1273,8 +1277,11 @@ final report, ``make top-eco`` times the routed top with the final report's
 extraction, one corner a session: at SS in func each standard cell on the
 data side of every path under a 10 ps setup margin takes its SLVT twin, and
 at FF each cell of every path under a 5 ps hold margin takes the next
-slower flavor. A twin has the same footprint and pins, so placement and
-wiring stay as routed. The final report and the GDS are then written
+slower flavor. In the SS session the driver of each pin whose slew
+exceeds 300 ps also takes its SLVT twin, since the Liberty's 320 ps limit
+is judged on the sign-off's own extraction (an INVx1 into channel 3's
+``cfg_addr[28]`` read 325 ps there, record 045). A twin has the same
+footprint and pins, so placement and wiring stay as routed. The final report and the GDS are then written
 again, and both corners are reported from the result
 (flow/scripts/timing_eco.tcl). The hold margin covers the partition
 model's single hold figure at a data input, which read +0.1 ps where the
@@ -1686,7 +1693,7 @@ The RTL is frozen at the first full pass, as of commit ``f4dbce5``. The
 pass called for no RTL change: its misses lie in the clock trees and the
 top's floorplan (records 014 to 016). Later RTL changes need a reason from
 a report, a review or a failing test, written in the commit message. There
-have been three since:
+have been four since:
 
 - change request 1.5 (Change request 1.5), which adds STATE ``[4]`` and the
   new ID to ``bsf_config``, ``bsf_top`` and ``bsf_pkg`` for firmware's view
@@ -1701,7 +1708,11 @@ have been three since:
   the bench (record 044): a drain whose stage hops over its received data
   before the first read (``bsf_window``, ``bsf_position``), and a COMMIT
   held back by its channel's own accesses (``bsf_config``,
-  ``bsf_channel_regs``, ``bsf_slice_encoder``).
+  ``bsf_channel_regs``, ``bsf_slice_encoder``);
+- the mend of a READ of OFFSET executed in the cycle in which a drain's
+  last read is issued, which returned the value from before the stop
+  (``bsf_config``), shown by a failing case in the bench's ``stops`` run
+  (record 045).
 
 The routed cell area (standard cells and taps, without fill) gives the
 outlines:

@@ -123,3 +123,6 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 044,3a7c3b6,both,make signoff in one piece from a clean clone (SIGNOFF PASS bsf_channel 26; bsf_top failed structure only on a stale [[allow]] of unread pos_sample[39:21]; 9 of 10 steps; exit 2 after 8133 s; before the top ECO -11.5 ps and 13 SLVT swaps),11.9,0,0.8,0,0,,
 044,85a38d0,both,make signoff in one piece from a clean clone (SIGNOFF PASS 26 and 28; 10 of 10 steps; exit 0 after 8452 s; release runs SIGNOFF PASS 27 and 29; same netlists and databases as 3a7c3b6),11.9,0,0.8,0,0,,
 044,43f5df1,both,CI (.ci/run) in a clean clone: 11 passed in 825 s,,,,,,,
+045,7b06160,both,make signoff in one piece from a clean clone (SIGNOFF PASS bsf_channel 26 with record 044's netlist and database; bsf_top failed clocks on u_position.hold_q clock slew 100.76 ps at TT and electrical on _15181_/Y 0.3252 ns at SS; stopped during abstract-compare),10.8,0,5.8,0,0,,
+045,19f43d3,both,make signoff in the same clone from the top's clock tree on (SIGNOFF PASS 26 and 28; 10 of 10 steps; exit 0 after 6274 s; ECO 163 setup + 2 slew + 3 hold swaps; release runs SIGNOFF PASS 27 and 29; make views VIEWS PASS 31 views),17.4,0,5.8,0,0,,
+045,19f43d3,both,CI (.ci/run) in a clean clone: 11 passed in 761 s,,,,,,,

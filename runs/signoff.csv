@@ -22,17 +22,17 @@ bsf_top,bench_columns,16
 bsf_top,bench_cycles,3673
 bsf_top,bench_pixels_per_cycle,64
 bsf_top,bench_sample_latency,6
-bsf_top,cell_area_um2,3622.2
+bsf_top,cell_area_um2,3655.37
 bsf_top,core_area_um2,90450.1
 bsf_top,die_area_um2,93443.6
-bsf_top,excepted_endpoints,2184
+bsf_top,excepted_endpoints,2190
 bsf_top,exceptions,12
-bsf_top,hold_slack_ns,0.000805
+bsf_top,hold_slack_ns,0.005785
 bsf_top,max_delays_ns,6.6889
 bsf_top,period_ns,0.8889
 bsf_top,pixels_per_cycle_per_column,4
-bsf_top,power_mw,186.472
-bsf_top,setup_slack_ns,0.011943
-bsf_top,synth_cells,18283
-bsf_top,timed_endpoints,20992
-bsf_top,wire_length_um,435279
+bsf_top,power_mw,186.214
+bsf_top,setup_slack_ns,0.017423
+bsf_top,synth_cells,18663
+bsf_top,timed_endpoints,20996
+bsf_top,wire_length_um,436064

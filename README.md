@@ -11,14 +11,16 @@ as a top level (`bsf_top`, 20 SRAMs) and one channel partition
 
 ![bsf_top routed](runs/bsf_top_routed.png)
 
-The routed top of record 044 (commit `85a38d0`): four partitions of
+The routed top of record 045 (commit `19f43d3`): four partitions of
 61.074 x 123.12 um along the east edge, each channel's five SRAMs in its
 band, the keep-out at the south-west corner, under the M8 and M9 power
-mesh. The routed partition is in runs/bsf_channel_routed.png, the
-partition with its spare cells marked in runs/bsf_channel_spares.png
-(`make spare-picture`), and the top's global-route congestion before
-detailed routing in runs/bsf_top_grt.png (`make congestion-picture`), all
-from record 044's databases. Record 043's (`9a3ba3c`) are
+mesh. The top's global-route congestion before detailed routing is in
+runs/bsf_top_grt.png (`make congestion-picture`), from the same run. The
+routed partition is in runs/bsf_channel_routed.png and the partition
+with its spare cells marked in runs/bsf_channel_spares.png (`make
+spare-picture`), both from record 044's partition database, which record
+045 repeats exactly. Record 044's top (`85a38d0`) is in
+runs/bsf_top_044_routed.png and runs/bsf_top_044_grt.png. Record 043's (`9a3ba3c`) are
 runs/bsf_top_043_routed.png, runs/bsf_channel_043_routed.png,
 runs/bsf_channel_043_spares.png and runs/bsf_top_043_grt.png. Release 1.4's are runs/bsf_top_041_routed.png,
 runs/bsf_channel_041_routed.png, runs/bsf_channel_041_spares.png and
@@ -37,30 +39,36 @@ release 1.2's first candidate (`ce1fd7b`, record 033, not signed off).
 ## Status
 
 The main branch carries change request 1.5 (STATE `[4]`, underrun seen,
-and ID 0xB5F00002) and the mends of seven defects: a drain before the
+and ID 0xB5F00002) and the mends of eight defects: a drain before the
 first read that never ended (first when the stage never reached the
 data, then when it hopped over it), settings that reached rows still in
 the pipeline at a stop, a COMMIT held back by its channel's own
-accesses, a response queued between pending events, a false sample at a
-position reset, and events that held the ingest (specification, RTL
-freeze; doc/interface.rst states each rule). Both levels are built anew
-from this RTL by `make signoff`, and every figure below comes from
-record 044's run of commit `85a38d0` unless a row names another commit.
+accesses, a READ of OFFSET in the cycle of a drain's end that returned
+the value from before the stop, a response queued between pending
+events, a false sample at a position reset, and events that held the
+ingest (specification, RTL freeze; doc/interface.rst states each rule).
+Both levels are built from this RTL by `make signoff`, and every figure
+below comes from record 045's run of commit `19f43d3` unless a row names
+another commit.
 
-Both levels are signed off: `make signoff CORES=14 SIGNOFF_CORES=6` from
-a clean clone of `85a38d0` with an empty HOME, in one piece from RTL to
-GDS at both levels with both timing ECOs and every check (record 044),
-gave SIGNOFF PASS for `bsf_channel` (26 passed) and `bsf_top` (28 passed)
-in `func` and `shift` at SS, TT and FF, with all ten steps passing (exit 0
-after 8,452 s); `signoff run --release` in the same clone gave SIGNOFF
-PASS for `bsf_channel` (27 passed) and `bsf_top` (29 passed, started after both levels' own sign-off runs had ended). The 14 threads repeat the run exactly: the clone of
-`3a7c3b6`, whose design, constraint and flow files are the same, gave the
-same netlists and databases. Commits `f2357ed` and `43f5df1` add bench
-cases only, for the sign-off mutants that the run of `3a7c3b6` left; at `43f5df1` the
-function checks (`signoff run ... --only lock,design,bench,coverage,mutants`)
-pass at both levels. CI (`.ci/run` in a clean clone of `43f5df1`, empty
-HOME): 11 passed, 0 failed in 825 s. `make views` was not run on these
-databases.
+Both levels are signed off at `19f43d3` (record 045). `make signoff
+CORES=14 SIGNOFF_CORES=6` from a clean clone of `7b06160` with an empty
+HOME passed the partition and failed the top on one clock pin group's
+slew and one data pin's slew. The two flow changes of `19f43d3` act after
+placement, so in that clone, checked out at `19f43d3`, the top's results
+from the clock tree on were removed and `make signoff` ran again: the top
+from the tree to GDS with its ECO, then every sign-off and project step.
+It gave SIGNOFF PASS for `bsf_channel` (26 passed) and `bsf_top` (28
+passed) in `func` and `shift` at SS, TT and FF, with all ten steps
+passing; `signoff run --release` in the same clone gave SIGNOFF PASS for
+`bsf_channel` (27 passed) and `bsf_top` (29 passed, started after
+both levels' own sign-off runs had ended), and `make views` on these
+databases gave VIEWS PASS with 31 views. The partition's netlist and
+routed database equal record 044's. This is not a one-piece run from a
+clean clone of `19f43d3`. At `d40ffba` (the RTL
+and bench of `19f43d3`) the function checks (`signoff run ... --only
+lock,design,bench,coverage,mutants`) pass at both levels. CI (`.ci/run`
+in a clean clone of `19f43d3`, empty HOME): 11 passed, 0 failed in 761 s.
 
 The partition's core keeps 0.81 um to its west and east edges, where
 release 1.4 kept 1.08 um, for the captured copy of the settings that the
@@ -73,8 +81,8 @@ outlines, pins and ports are release 1.4's.
 | resampler columns | 12 to 16 | 16; the bench also passes at 12 (48.0 pixels per cycle) | bench, record 101 |
 | accumulator latency | 1 cycle | 1 | bench `latency`, sign-off |
 | sample to first resampler register | 10 cycles at most | 6 | bench `latency`, sign-off |
-| line and branch coverage | 90% | 100% lines, 99.7% branches (top, at `43f5df1`) | sign-off function checks |
-| mutants caught | 85% of 30, 70% of 20 control | top 96.7%, 90.0%; partition 96.7%, 95.0% (at `43f5df1`) | sign-off function checks |
+| line and branch coverage | 90% | 100% lines, 99.7% branches (top) | sign-off function checks |
+| mutants caught | 85% of 30, 70% of 20 control | top 96.7%, 90.0%; partition 96.7%, 95.0% | sign-off function checks |
 | partition outline | 1:2, at most 7,520 um2 | 61.074 x 123.12 um, 7,519.4 um2 | sign-off |
 | partition utilization (cells and taps) | 52% (51.5% to 52.5%) | 52.48% | `make metrics-channel`, `make check-floorplan` |
 | partition setup / hold, SS to FF, both modes | no violation | +10.1 ps / +4.1 ps | sign-off |
@@ -83,37 +91,37 @@ outlines, pins and ports are release 1.4's.
 | partition skew, core_clk / lnk_clk | 80 ps | 44.5 / 14.9 ps SS, 34.5 / 11.9 ps FF | `make metrics-channel` |
 | partition insertion | 350 ps | 180.4 ps SS, 128.0 ps FF (tree 135.9 to 180.4 ps at SS, plan 120 to 190) | `make metrics-channel` |
 | partition hold buffers | under 8% of cell area | 4.1% | `make metrics-channel` |
-| SLVT share | 35% at most | 8.5% partition, 11.9% top (SLVT cells over standard cells by count, without taps, fill and decap) | `make metrics`, `make check-floorplan` |
+| SLVT share | 35% at most | 8.5% partition, 11.5% top (SLVT cells over standard cells by count, without taps, fill and decap) | `make metrics`, `make check-floorplan` |
 | scan flush | every chain | 12 of 12 (partition, 4,832 flops), 64 of 64 (top) | `make signoff` |
 | spare cells | at least 1% of placed cells, every register within 35 um of a cluster | partition 256 (16 clusters, 1.04%, worst register 22.7 um), top 640 (40 clusters) | `make check-floorplan`, `make views` |
 | plain channels | 12 um at most | 18 at the top, widest 11.92 um (keep-out to channel 0's first column); none in the partition | `make check-floorplan` |
 | top outline | at most 93,700 um2 | 181.008 x 516.24 um, 93,443.6 um2 | sign-off |
-| top utilization (cells, taps, SRAMs, partitions) | 53% (52.5% to 53.5%) | 53.28% | `make metrics-top`, `make check-floorplan` |
-| top setup / hold, SS to FF, both modes | no violation | +11.9 ps (SS) / +0.8 ps (FF) | sign-off |
+| top utilization (cells, taps, SRAMs, partitions) | 53% (52.5% to 53.5%) | 53.32% | `make metrics-top`, `make check-floorplan` |
+| top setup / hold, SS to FF, both modes | no violation | +17.4 ps (SS) / +5.8 ps (FF) | sign-off |
 | top slew, capacitance, fanout | limits | met | sign-off |
 | top IR drop | 2.5% | 1.46% | sign-off |
 | top routing, DRC, LVS | clean | clean | sign-off |
-| top skew, core_clk | 80 ps in the level, 100 ps across the hierarchy | 43.5 ps SS, 28.8 ps FF (level); 87.8 / 64.1 ps (hierarchy) | `make metrics-top` |
-| insertion | 350 ps in the level, 600 ps to any flop | 343.2 ps SS, 246.8 ps FF (top registers 299.6 to 343.2 ps at SS); 387.5 ps to any flop | `make metrics-top` |
-| scheduled offsets | within 20 ps of plan, 150 ps of the median | 24 of 24 sinks at SS and FF: SRAM pins -12.6 to +3.7 ps (SS) and -10.7 to +3.6 ps (FF) from plan (median - 100 / - 70 ps), partition pins 197.9 to 203.7 / 146.1 to 151.8 ps (plan 205 / 155) | `make offset-table` |
-| top hold buffers | under 10% of cell area | 6.4% | `make metrics-top` |
-| flat timing, both levels | no violation | met in both modes: setup +9.6 ps (SS), hold +3.3 ps (FF, the scan input `scan_in[13]` to channel 1's corner turn) | `make flat-timing` |
+| top skew, core_clk | 80 ps in the level, 100 ps across the hierarchy | 40.0 ps SS, 35.4 ps FF (level); 90.3 / 68.4 ps (hierarchy) | `make metrics-top` |
+| insertion | 350 ps in the level, 600 ps to any flop | 345.9 ps SS, 257.1 ps FF (top registers 305.9 to 345.9 ps at SS); 396.2 ps to any flop | `make metrics-top` |
+| scheduled offsets | within 20 ps of plan, 150 ps of the median | 24 of 24 sinks at SS and FF: SRAM pins -13.1 to +3.4 ps (SS) and -11.2 to +6.1 ps (FF) from plan (median - 100 / - 70 ps), partition pins 201.8 to 212.3 / 149.0 to 159.6 ps (plan 205 / 155) | `make offset-table` |
+| top hold buffers | under 10% of cell area | 6.5% | `make metrics-top` |
+| flat timing, both levels | no violation | met in both modes: setup +14.0 ps (SS), hold +4.1 ps (FF, inside the partitions' corner turns, as in the partition's own run) | `make flat-timing` |
 | abstract against flat | no miss hidden by the partition's model | none hidden and none on the model alone, both modes, SS and FF | `make abstract-compare` |
 | four-state reset | no unknown control output | pass | `make fourstate` (CI) |
-| power at SS, workload | (no target) | 186.5 mW top with four partitions and 20 SRAMs, 7.20 mW a partition | sign-off |
+| power at SS, workload | (no target) | 186.2 mW top with four partitions and 20 SRAMs, 7.20 mW a partition | sign-off |
 
 Nothing is open against the specification: signoff/pending is empty.
 
-Thin margins: the top's hold at FF is +0.8 ps on a scan input
-(`scan_in[11]` into channel 0) on the partition's model, where flat
-timing reads +8.3 ps on the same link and +3.3 ps at worst; the top's
-registers reach 343.2 ps at SS, 6.8 ps inside the 350 ps limit and 3.2 ps
-over the clock budget's own 340 ps line (R46); the top's setup rests on
-its timing ECO, which swapped 13 cells to SLVT on the windows' block
-flags (record 044); the partition's setup is +10.1 ps on the input path
-from `cfg_addr` into the read data; the partition's utilization is
-52.48%, 1.5 um2 of cells under the window's 52.5% (specification,
-Floorplan, Outlines), so any cell added to it needs room found first.
+Thin margins: the top's registers reach 345.9 ps at SS, 4.1 ps inside
+the 350 ps limit and 5.9 ps over the clock budget's own 340 ps line
+(R46), and the hierarchy's skew is 90.3 ps against 100 ps; the top's
+setup rests on its timing ECO, which swapped 163 cells to SLVT on the
+status entries (record 045); its hold is +5.8 ps at FF on the model and
+flat timing reads +4.1 ps inside the partitions; the partition's setup
+is +10.1 ps on the input path from `cfg_addr` into the read data; the
+partition's utilization is 52.48%, 1.5 um2 of cells under the window's
+52.5% (specification, Floorplan, Outlines), so any cell added to it
+needs room found first.
 
 Also known: the top's mutant survivors 22, 98 and 103 change no port, by
 the proofs outside the sign-off (`make proofs`, record 101); the
@@ -126,8 +134,9 @@ model the samples that a core reset ignores on the `pos_clk` side, and
 returns a committed set to READs from the committing read where the
 interface note reads the value in force, and no case tests either; no
 case puts a lap change in the cycle of STRIPE_END or the next, or wraps
-the accumulator; `make trunk-table` and `make clock-levels` were not run
-on record 044's databases. The design review's R46 and R47 stay open.
+the accumulator; the OFFSET cases of record 045 check READ values, not
+the link after the next START; `make trunk-table` and `make clock-levels`
+were not run on record 045's databases. The design review's R46 and R47 stay open.
 
 ### Release 1.5's metal change (not signed off)
 
@@ -173,7 +182,8 @@ fakeram are read where the flow installs them.
     make channel-eco       # timing ECO on the routed partition (Vt swaps), once for each routed database
     make channel-views     # its LEF and Liberty (SS, TT, FF), one corner a session
     make top-final         # bsf_top to GDS on the partition's views
-    make top-eco           # timing ECO on the routed top (Vt swaps), final report and GDS again
+    make top-eco           # timing ECO on the routed top (Vt swaps for setup, slew and hold), final
+                           # report and GDS again
     make signoff-channel   # the sign-off command on one level (also signoff-top)
     make metrics           # utilization (within half a point of the target), skew, insertion, offsets,
                            # hold-buffer and SLVT shares
