@@ -171,6 +171,9 @@ export CLOCK_SRAM_LEAF_CELL = BUFx12f_ASAP7_75t_SL
 export CLOCK_SRAM_PAD_BANDS = 0
 # Leaf sinks farther than this from their buffer move to a nearer leaf.
 export CLOCK_SINK_REACH = 50
+# Leaf buffers farther than this from the centroid of their sinks move onto
+# it (flow/scripts/clock_outliers.tcl).
+export CLOCK_LEAF_PULL = 10
 # The test mode net reaches every reset bypass and is held low in the flow.
 export CASE_REPAIR_PORTS = test_mode
 # With margins of 10 ps (hold) and none (setup), the first top's sign-off

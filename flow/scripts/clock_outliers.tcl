@@ -10,6 +10,15 @@
 # deepest level's buffers (clknet_2_1_0_u_position.hold_clk), which the
 # same rule then treats as its leaves: one of those took six registers
 # 73 um away, 100 ps of slew at TT on the routed top (record 045).
+#
+# The tree builder also puts the leaf buffers of such small trees on its
+# H-tree points, not among their sinks: the position's four hold gate
+# leaves stood 29 to 45 um from the centroid of their registers, and one
+# of them drove 19 registers through 44 um of M3 and 23 um of M2, 62.8 ps
+# of slew at TT on the routed top (record 047). After the sinks have
+# moved, each leaf buffer farther than CLOCK_LEAF_PULL from the centroid
+# of its sinks moves onto that centroid; the detailed placement that
+# follows in the tree stage gives it a legal site.
 set block [ord::get_db_block]
 set reach [expr {round($::env(CLOCK_SINK_REACH) * [$block getDbUnitsPerMicron])}]
 
@@ -97,3 +106,35 @@ dict for {tree leaves} $trees {
   }
 }
 utl::info FLW 962 "clock tree: $moved sinks moved to a nearer leaf buffer"
+
+if {[info exists ::env(CLOCK_LEAF_PULL)]} {
+  set pull [expr {round($::env(CLOCK_LEAF_PULL) * [$block getDbUnitsPerMicron])}]
+  set pulled 0
+  dict for {tree leaves} $trees {
+    foreach leaf $leaves {
+      set net [lindex $leaf 0]
+      set driver [net_driver $net]
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [inst_center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+      if {$count == 0 || [$driver getPlacementStatus] in {FIRM LOCKED COVER}} continue
+      set centroid [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      set place [inst_center $driver]
+      set off [distance $place $centroid]
+      if {$off <= $pull} continue
+      set box [$driver getBBox]
+      $driver setLocation [expr {[lindex $centroid 0] - ([$box xMax] - [$box xMin]) / 2}] \
+        [expr {[lindex $centroid 1] - ([$box yMax] - [$box yMin]) / 2}]
+      incr pulled
+      utl::info FLW 963 "clock tree: [$driver getName] moved [expr {$off / double([$block getDbUnitsPerMicron])}] um onto the centroid of the $count sinks of [$net getName]"
+    }
+  }
+  utl::info FLW 964 "clock tree: $pulled leaf buffers moved onto their sinks"
+}
