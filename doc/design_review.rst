@@ -566,5 +566,5 @@ review.
      - The plan's trunk on M7 with a double-width rule: a wire of twice the minimum width breaks M6.W.3 and M7.W.3 (no width across the direction that is an even multiple of the minimum) along its whole length. The flow's deck measures the rule on pieces shorter than 0.64 um only; record 045's top has M6.W.3 markers at two such jogs of the trunk's first stages, (3.100, 202.448) and (3.120, 51.856) um, in the windows that the sign-off draws with seed 4 (that layout was not rebuilt to see them).
      - high
      - Wide clock wires on M6 and M7 take 0.16 um, five times the minimum and the narrowest wide width of the technology LEF's width table (flow/bsf_top/config.mk, CLOCK_TRUNK_WIDTH and CLOCK_SPLIT_WIDTH).
-     - records 046 and 047: make layout-rules on the whole top GDS finds no W.3 marker on M4 to M7; the sign-off's DRC passes on its windows, and on the windows of --seed 4 (record 047)
+     - records 046 to 048: make layout-rules on the whole top GDS finds no W.3 marker on M4 to M7; the sign-off's DRC passes on its windows, and on the windows of --seed 4 (records 047 and 048)
      - closed

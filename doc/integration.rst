@@ -991,10 +991,12 @@ stood.
 No port or pin changes, and the partition's ports are the same. The
 partition's core is 0.27 um nearer its west and east edges than release
 1.4's (specification, Floorplan, Outlines), its outline is the same. Every
-view is record 047's run's. That run's top is not signed off: ten
-register clock pins of one leaf net of the position's hold gate tree read
-62.8 ps of slew at TT against the sign-off's 60 ps (record 047); the
-partition is signed off. The metal change of change request 1.5 on release
+view is record 048's run's, whose partition databases are record 047's.
+Both levels are signed off there (SIGNOFF PASS 26 and 28). Record 047's
+top missed the clock pin slew at TT (62.8 ps against 60 on ten registers
+of the position's hold gate tree); record 048 moves the leaf buffers of
+the small ``pos_clk`` trees onto their registers in the clock tree stage
+(40.3 ps at most). The metal change of change request 1.5 on release
 1.4's spare cells was not signed off and is not the layout handed over
 (specification, Change request 1.5).
 
@@ -1181,6 +1183,10 @@ What was run and what was not
      - clean clone of ``987a267``
      - partition SIGNOFF PASS (26 passed), release PASS (27 passed); top SIGNOFF FAIL on ``clocks`` alone (clock pin slew 62.8 ps at TT on 10 pins, limit 60), setup +17.1 ps, hold +5.1 ps; ``make layout-rules`` no marker at either level; top DRC on the windows of ``--seed 4`` passed; partition utilization 52.51%; top release run stopped; views written (31)
      - 047
+   * - ``make signoff`` from the top's clock tree, ``signoff run --release``, views
+     - clean clone of ``2114810`` on record 047's build
+     - SIGNOFF PASS at both levels (top setup +21.7 ps, hold +4.6 ps, clock pin slew at TT 40.3 ps); release PASS at both (27 and 29 passed); ``make layout-rules`` no marker at either level; top DRC on the windows of ``--seed 4`` passed; partition utilization 52.51%; views written (31)
+     - 048
    * - flat timing, both levels
      - record 019
      - setup -16.1 ps at SS on one endpoint (``u_channel0/evt_overflow`` to ``u_status.event_any_q``), hold met
@@ -1210,8 +1216,9 @@ Not run or not covered:
   trunk-table``; its stages are known from record 022's reading (39 to
   41 ps a BUFx24 stage of 106 to 110 um at SS).
 - The DRC deck ran on 202 of the top's 1,007 windows (record 019) and 36 of
-  the partition's 91 (record 014), as the sign-off draws them; on record
-  047's top it also ran on the 198 of 988 windows that ``--seed 4`` draws.
+  the partition's 91 (record 014), as the sign-off draws them; on records
+  047's and 048's tops it also ran on the 198 of 988 windows that ``--seed
+  4`` draws.
 - The sign-off's DRC runs the flow's deck on drawn windows only; ``make
   layout-rules`` covers the whole GDS for the W.3 width rules of M4 to M7
   and the spacing rules by edge length of M1 to M3, M8 and M9, and no

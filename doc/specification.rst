@@ -1279,6 +1279,13 @@ leaf of the same tree. A small tree that the builder makes without leaf
 nets, such as the 40 registers behind the position's hold gate, has the
 nets of its deepest level taken as leaves: one of them held six registers
 73 um away, whose clock pins read 100 ps of slew at TT (record 045).
+The builder puts the leaf buffers of such small trees on its H-tree
+points, not among their registers: the hold gate's leaf buffer that took
+those six registers stood 26 to 35 um south of its 19 registers, whose
+clock pins read 62.8 ps at TT (record 047). After the sinks have moved,
+each leaf buffer more than 10 um from the centroid of its sinks moves onto
+it, and the tree stage's detailed placement legalizes it (six buffers of
+the ``pos_clk`` trees, 22 to 39 um each, record 048).
 Global routing takes the clock nets that drive no
 register on the clock layers (M6 and M7 at the top, M5 and above in the
 partition), except the top's nets between buffers within 20 um.

@@ -134,3 +134,8 @@ run,commit,level,stage,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,ce
 047,987a267,bsf_channel,signoff run --release in the same clone (SIGNOFF PASS 27); the top's release run was stopped after its own sign-off failed,12.6,0,2.2,0,0,,
 047,987a267,bsf_top,clock leaf buffer moved to its sinks on a copy of the final database (stopped in the detailed router's first pass: it took every net again),,,,,,,
 047,987a267,both,CI (.ci/run) in a clean clone: 12 passed in 1130 s,,,,,,,
+048,2114810,bsf_top,"tree stage: 6 pos_clk leaf buffers moved onto their sinks' centroid (22 to 39 um); global route no overflow, 488607 um",,,18.9,0,,,
+048,2114810,both,make signoff from the top's clock tree on record 047's build in a clean clone (SIGNOFF PASS bsf_channel 26 and bsf_top 28; clock pin slew at TT 40.3 ps; floorplan and metrics-channel failed on partition utilization 52.51%; layout-rules 0 markers at both levels; 9 of 11 steps passed; exit 2 after 12463 s; ECO 0 setup + 4 slew + 3 hold swaps),21.7,0,4.6,0,0,3670.1,
+048,2114810,bsf_top,signoff run --only drc --seed 4 on the final GDS (drc PASS on 198 of 988 windows),,,,,0,,
+048,2114810,both,signoff run --release in the same clone (SIGNOFF PASS bsf_channel 27 and bsf_top 29); make views VIEWS PASS 31,21.7,0,4.6,0,0,,
+048,2114810,both,CI (.ci/run) in a clean clone: 12 passed in 1444 s,,,,,,,

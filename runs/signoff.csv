@@ -22,17 +22,17 @@ bsf_top,bench_columns,16
 bsf_top,bench_cycles,3673
 bsf_top,bench_pixels_per_cycle,64
 bsf_top,bench_sample_latency,6
-bsf_top,cell_area_um2,3670.94
+bsf_top,cell_area_um2,3670.14
 bsf_top,core_area_um2,90450.1
 bsf_top,die_area_um2,93443.6
 bsf_top,excepted_endpoints,2186
 bsf_top,exceptions,12
-bsf_top,hold_slack_ns,0.005123
+bsf_top,hold_slack_ns,0.004607
 bsf_top,max_delays_ns,6.6889
 bsf_top,period_ns,0.8889
 bsf_top,pixels_per_cycle_per_column,4
-bsf_top,power_mw,186.442
-bsf_top,setup_slack_ns,0.017055
+bsf_top,power_mw,186.429
+bsf_top,setup_slack_ns,0.021744
 bsf_top,synth_cells,18663
 bsf_top,timed_endpoints,20992
-bsf_top,wire_length_um,438273
+bsf_top,wire_length_um,437909

@@ -11,14 +11,16 @@ as a top level (`bsf_top`, 20 SRAMs) and one channel partition
 
 ![bsf_top routed](runs/bsf_top_routed.png)
 
-The routed top of record 047 (commit `987a267`, not signed off): four partitions of
+The routed top of record 048 (commit `2114810`): four partitions of
 61.074 x 123.12 um along the east edge, each channel's five SRAMs in its
 band, the keep-out at the south-west corner, under the M8 and M9 power
 mesh. The top's global-route congestion before detailed routing is in
-runs/bsf_top_grt.png (`make congestion-picture`), the routed partition in
-runs/bsf_channel_routed.png and the partition with its spare cells marked
-in runs/bsf_channel_spares.png (`make spare-picture`), all from the same
-run. Record 046's (`c55a94b`) are runs/bsf_top_046_routed.png,
+runs/bsf_top_grt.png (`make congestion-picture`), from the same run. The
+routed partition in runs/bsf_channel_routed.png and the partition with
+its spare cells marked in runs/bsf_channel_spares.png (`make
+spare-picture`) are record 047's (commit `987a267`), whose partition
+databases record 048 reused. Record 047's top is in
+runs/bsf_top_047_routed.png and runs/bsf_top_047_grt.png. Record 046's (`c55a94b`) are runs/bsf_top_046_routed.png,
 runs/bsf_top_046_grt.png, runs/bsf_channel_046_routed.png and
 runs/bsf_channel_046_spares.png. Record 045's top (`19f43d3`) is in runs/bsf_top_045_routed.png and
 runs/bsf_top_045_grt.png, and record 044's partition, which record 045
@@ -52,9 +54,9 @@ the value from before the stop, a response queued between pending
 events, a false sample at a position reset, and events that held the
 ingest (specification, RTL freeze; doc/interface.rst states each rule).
 Both levels are built from this RTL by `make signoff`, and every figure
-below comes from record 047's run of commit `987a267` unless a row names
-another commit. **The top is not signed off at this commit**: its
-sign-off fails one clock check (below).
+below comes from record 048's run of commit `2114810` unless a row names
+another commit. The partition's databases in that run are record 047's
+(commit `987a267`), whose partition flow is the same.
 
 Records 046 and 047 lay both levels out again for the kit's wire rules
 that the sign-off's deck judges on some shapes only (specification,
@@ -65,55 +67,47 @@ whole length, and record 045's partition (record 044's, rebuilt) had
 nm. Wide clock wires are now 0.16 um, vias onto cell pins lie inside the
 M1 pin, the M5 straps moved off the M3 track phase, and M1 blockages
 beside the bars of C-shaped output pins keep vias off those bars during
-detailed routing.
+detailed routing. Record 047's top missed the clock pin slew at TT (62.8
+ps against 60 on ten registers of the position's hold gate tree, whose
+leaf buffer stood 26 to 35 um from them); record 048 moves the leaf
+buffers of the small `pos_clk` trees onto the centroid of their sinks
+after the tree builder (specification, Implementation, Clock tree) and
+runs the top again from its clock tree.
 
-`make signoff CORES=14 SIGNOFF_CORES=6` from a clean clone of `987a267`
-with an empty HOME (record 047) gave SIGNOFF PASS for `bsf_channel` (26
-passed) and SIGNOFF FAIL for `bsf_top` on `clocks` alone: ten register
-clock pins of one leaf net of the position's hold gate tree (`pos_clk`)
-read up to 62.8 ps of slew at TT, where the limit is 60 ps. Their buffer
-stands 26 to 35 um south of its 19 registers, and the leaf net runs 44 um
-on M3 and 23 um on M2. Every other check of the top's sign-off passed
-(setup +17.1 ps, hold +5.1 ps). `make layout-rules` found no marker of
-any rule on either level's whole GDS, and `signoff run
-signoff/bsf_top.toml --only drc --seed 4` passed on its 198 windows,
-which cover the first place of the M6.W.3 fault. `signoff run --release`
-gave SIGNOFF PASS for `bsf_channel` (27 passed); the top's release run
-was stopped once its own sign-off had failed. `make views` on these
-databases gave VIEWS PASS with 31 views (MANIFEST commit `987a267`,
-clean).
+Record 048: `make signoff CORES=14 SIGNOFF_CORES=8` in a clean clone of
+`2114810` with an empty HOME, from the top's clock tree stage on record
+047's build folder, gave **SIGNOFF PASS for both levels**: `bsf_channel`
+26 passed, `bsf_top` 28 passed (setup +21.7 ps at SS, hold +4.6 ps at
+FF, clock pin slew at TT 40.3 ps at most, none over 60). `make
+layout-rules` found no marker of any rule on either level's whole GDS,
+and `signoff run signoff/bsf_top.toml --only drc --seed 4` passed on its
+198 windows, which cover the first place of the M6.W.3 fault. `signoff
+run --release` gave SIGNOFF PASS for `bsf_channel` (27 passed) and
+`bsf_top` (29 passed), the top's started after the partition's own sign-off had ended.
+`make views` on these databases gave VIEWS PASS with 31 views (MANIFEST
+commit `2114810`, clean).
 
-Of `make signoff`'s eleven steps, eight passed (the partition's
-sign-off, both scan flushes, `metrics-top`, the offset table, flat
-timing, the abstract comparison and `make layout-rules`) and three
-failed: the top's sign-off, the floorplan check and `metrics-channel`.
+Of `make signoff`'s eleven steps, nine passed (both levels' sign-off,
+both scan flushes, `metrics-top`, the offset table, flat timing, the
+abstract comparison and `make layout-rules`) and two failed: the
+floorplan check and `metrics-channel`, on the partition's utilization.
 Open as misses:
 
-- The top's clock pin slew at TT, 62.8 ps on 10 pins against 60 ps
-  (sign-off `clocks`). A fix that moved the buffer on the routed database
-  was tried and stopped: the detailed router took every net again. The
-  fix lies in the clock tree, then a run of the top from there (record
-  047).
 - Partition utilization 52.51% against the window's 52.5%
-  (`make check-floorplan`, `make metrics-channel`), as in record 046:
-  the same netlist as record 045, whose layout held 52.48%, took 34 more
-  hold buffers (2,177), 2.79 um2 more cells in all.
+  (`make check-floorplan`, `make metrics-channel`), as in records 046
+  and 047: the same netlist as record 045, whose layout held 52.48%, took
+  34 more hold buffers (2,177), 2.79 um2 more cells in all.
 - `make signoff`'s floorplan step stops after the partition's failure,
   so it does not check the top; run alone on the same databases
   (`make -i check-floorplan CHECK_STAGE=6_final`) the top passes every
   floorplan check (utilization 53.33%, widest plain channel 11.92 um, 640
   spare cells).
 
-Record 046 (commit `c55a94b`, before the blockages) signed off both levels
-(SIGNOFF PASS 26 and 28, release runs 27 and 29, views) with 15 M1.S.2
-gaps of 18 nm in the partition and 116 at the top; it was not a one-piece
-run from a clean clone.
-
 The RTL and bench are those of `d40ffba`, at which the function checks
 (`signoff run ... --only lock,design,bench,coverage,mutants`) pass at both
 levels (record 045); the sign-off runs above repeat them. CI (`.ci/run`
-in a clean clone of `987a267` with an empty HOME) passed every step in
-1,130 s, beside the run above.
+in a clean clone of `2114810` with an empty HOME) passed every step in
+1,444 s, beside the views of record 048.
 
 The partition's core keeps 0.81 um to its west and east edges, where
 release 1.4 kept 1.08 um, for the captured copy of the settings that the
@@ -142,30 +136,30 @@ outlines, pins and ports are release 1.4's.
 | plain channels | 12 um at most | 18 at the top, widest 11.92 um (keep-out to channel 0's first column); none in the partition | `make check-floorplan` |
 | top outline | at most 93,700 um2 | 181.008 x 516.24 um, 93,443.6 um2 | sign-off |
 | top utilization (cells, taps, SRAMs, partitions) | 53% (52.5% to 53.5%) | 53.33% | `make metrics-top`, `make check-floorplan` |
-| top setup / hold, SS to FF, both modes | no violation | +17.1 ps (SS) / +5.1 ps (SS; +6.2 ps at FF) | sign-off |
+| top setup / hold, SS to FF, both modes | no violation | +21.7 ps (SS) / +4.6 ps (FF; +9.2 ps at SS) | sign-off |
 | top slew, capacitance, fanout | limits | met | sign-off |
-| top clock pin slew | 60 ps at TT | **62.8 ps, missed**: 10 of 3,783 register clock pins, all on one leaf net of the position's hold gate tree | sign-off `clocks` |
+| top clock pin slew | 60 ps at TT | 40.3 ps (`u_status.g_entry[3]`, core_clk); none of 3,783 register clock pins over (record 047: 62.8 ps on 10 pins of the position's hold gate tree, missed) | sign-off `clocks` |
 | top IR drop | 2.5% | 1.78% VDD, 1.46% VSS | sign-off |
 | top routing, DRC, LVS | clean | clean | sign-off |
-| top skew, core_clk | 80 ps in the level, 100 ps across the hierarchy | 37.3 ps SS, 28.3 ps FF (level); 76.5 / 57.6 ps (hierarchy) | `make metrics-top` |
-| insertion | 350 ps in the level, 600 ps to any flop | 347.7 ps SS, 253.0 ps FF (top registers 310.4 to 347.7 ps at SS); 386.9 ps to any flop | `make metrics-top` |
-| scheduled offsets | within 20 ps of plan, 150 ps of the median | 24 of 24 sinks at SS and FF: SRAM pins -14.3 to +2.4 ps (SS) and -12.3 to +2.7 ps (FF) from plan (median - 100 / - 70 ps), partition pins 201.0 to 204.9 / 149.1 to 152.9 ps (plan 205 / 155) | `make offset-table` |
-| top hold buffers | under 10% of cell area | 6.7% | `make metrics-top` |
-| flat timing, both levels | no violation | met in both modes: setup +14.1 ps (SS), hold +2.2 ps (FF, inside the partitions, as in the partition's own run) | `make flat-timing` |
+| top skew, core_clk | 80 ps in the level, 100 ps across the hierarchy | 38.5 ps SS, 27.2 ps FF (level); 78.4 / 59.4 ps (hierarchy) | `make metrics-top` |
+| insertion | 350 ps in the level, 600 ps to any flop | 346.9 ps SS, 250.2 ps FF (top registers 308.5 to 346.9 ps at SS); 386.9 ps to any flop | `make metrics-top` |
+| scheduled offsets | within 20 ps of plan, 150 ps of the median | 24 of 24 sinks at SS and FF: SRAM pins -15.2 to +3.0 ps (SS) and -13.2 to +1.8 ps (FF) from plan (median - 100 / - 70 ps), partition pins 199.8 to 205.0 / 147.7 to 152.9 ps (plan 205 / 155) | `make offset-table` |
+| top hold buffers | under 10% of cell area | 6.6% | `make metrics-top` |
+| flat timing, both levels | no violation | met in both modes: setup +21.7 ps (SS), hold +2.2 ps (FF, inside the partitions, as in the partition's own run) | `make flat-timing` |
 | abstract against flat | no miss hidden by the partition's model | none hidden and none on the model alone, both modes, SS and FF | `make abstract-compare` |
 | four-state reset | no unknown control output | pass | `make fourstate` (CI) |
 | power at SS, workload | (no target) | 186.4 mW top with four partitions and 20 SRAMs, 7.21 mW a partition | sign-off |
-| the kit's wire rules beyond the deck (W.3 of M4 to M7; spacing by edge length on M1 to M3, M8, M9), whole GDS | none broken (ASAP7 PDK Design Rule Manual) | none at either level (record 046: 15 and 116 M1.S.2 gaps of 18 nm) | `make layout-rules` |
-| top DRC in the windows of `--seed 4` | clean | clean (198 of 988 windows) | `signoff run signoff/bsf_top.toml --only drc --seed 4` |
+| the kit's wire rules beyond the deck (W.3 of M4 to M7; spacing by edge length on M1 to M3, M8, M9), whole GDS | none broken (ASAP7 PDK Design Rule Manual) | none at either level (records 047 and 048; record 046: 15 and 116 M1.S.2 gaps of 18 nm) | `make layout-rules` |
+| top DRC in the windows of `--seed 4` | clean | clean (198 of 988 windows; records 047 and 048) | `signoff run signoff/bsf_top.toml --only drc --seed 4` |
 
-The top's sign-off fails on `clocks` (clock pin slew at TT, 62.8 ps);
-signoff/pending is empty. Of the project's own checks the partition's
-utilization (52.51%) misses, as listed above.
+Both levels' sign-off passes; signoff/pending is empty. Of the
+project's own checks the partition's utilization (52.51%) misses, as
+listed above.
 
-Thin margins: the top's registers reach 347.7 ps at SS, 2.3 ps inside
-the 350 ps limit and 7.7 ps over the clock budget's own 340 ps line
+Thin margins: the top's registers reach 346.9 ps at SS, 3.1 ps inside
+the 350 ps limit and 6.9 ps over the clock budget's own 340 ps line
 (R46); flat timing reads +2.2 ps of hold inside the partitions; the
-partition's setup is +12.6 ps. The
+partition's setup is +12.6 ps and the top's hold +4.6 ps at FF. The
 split's net runs 129.9 um on M5 at the default width beside 129.2 um of
 wide M7, and its stage reads 53 ps at SS where the plan gives 35 (record
 046).
@@ -183,7 +177,7 @@ interface note reads the value in force, and no case tests either; no
 case puts a lap change in the cycle of STRIPE_END or the next, or wraps
 the accumulator; the OFFSET cases of record 045 check READ values, not
 the link after the next START; `make trunk-table` and `make clock-levels`
-were not run on the databases of records 046 and 047. The design review's R46 and R47 stay open.
+were not run on the databases of records 046 to 048. The design review's R46 and R47 stay open.
 
 ### Release 1.5's metal change (not signed off)
 
